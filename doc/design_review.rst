@@ -1,0 +1,154 @@
+Ninebark-GLM design review
+==========================
+
+The plan was reviewed twice against the requirements by reviewers who had no part in it. Each row gives the failing
+case that was shown, its severity, the change made to the plan or the reason for none, and the test or run that
+covers it. Test names are runs of the top-level testbench (``+test=NAME``). Assertions named here are in the RTL and
+fire in every run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Centre line 2 is labelled during line 3, but its test bytes sit in a single-port memory that is being written
+       with line 3 in every cycle, so the moment unit cannot read them.
+     - serious
+     - Strip-buffer word (line n, pair j) goes to memory (n + j + r) mod 4, so the write and the moment read use
+       neighbouring memories. The corrector's read is prefetched into the free memories (see R2-1).
+     - ``random`` (gaps between frames, 8-line frames), strip-buffer conflict assertions
+   * - DR-2
+     - A threshold write at the start of frame F+1 changes about 12,000 of frame F's pixels, and the chains switch at
+       different times.
+     - serious
+     - Shadow and active sets. The active set is loaded at ``tuser`` (with commit, R2-6) and travels with the frame
+       start marker. Each lane unit switches when it reaches the new frame.
+     - ``config``
+   * - DR-3
+     - A BIST start from the TAP in mid-frame raises ``A_BIST_EN`` for about 5,120 cycles while results stay valid.
+     - serious
+     - Starts are refused unless the unit is idle and drained, beats are discarded during the test, ``A_BIST_EN``
+       changes with the SRAM clocks gated off, and strip state is cleared at the end.
+     - ``bist``
+   * - DR-4
+     - A two-stage reset synchronizer drops an AHB transfer or a frame start in the first cycle after a reset.
+     - serious
+     - Resets are released by the chip in step with their clocks and drive the flops directly. The pixel reset
+       release reaches each lane ahead of the data.
+     - ``resets``
+   * - DR-5
+     - After ``rst_pix_n`` alone the pixel copy of ``HEIGHT`` clears while the bus side still reads the old value.
+     - serious
+     - The configuration lives only in the pixel domain and is read back through the handshake. A sticky
+       ``STATUS.PIX_RESET`` and the interrupt ask software to program again.
+     - ``resets``
+   * - DR-6
+     - A frame cut after line 13 followed by a new frame mixes the two frames and loses the next.
+     - serious
+     - The strip in progress is aborted at once and never output. A ``tuser`` that caused the error starts the next
+       frame.
+     - ``errors``
+   * - DR-7
+     - The seven SRAMs are 3,562 um wide in all against 2,600 um of north and south edge.
+     - serious
+     - The two-port memory alone on the north edge, both banks on the south edge, the four strip buffers as a 2 by 2
+       block in the middle.
+     - lane floorplan run and picture, floorplan check
+   * - DR-8
+     - With SRAMs in the lane's north corners, about 160 boundary pins have only 9 to 81 um of logic edge.
+     - serious
+     - Both north corners are free of SRAM by the arrangement of DR-7.
+     - lane pin placement, floorplan check
+   * - DR-9
+     - Seven intensity thresholds and a gradient test give sixteen regions against eight tables.
+     - minor
+     - Three intensity thresholds and one gradient threshold, label {edge, bin}.
+     - ``edges`` (thresholds at their boundary values)
+   * - DR-10
+     - At four fit reads per window the last entry is read at about 1,426, too late for the corrector at 1,504.
+     - minor
+     - Eight reads per window, groups 0 and 3 first, a pipelined divider, group 0 fitted before group 3.
+     - fit-before-use assertion in every run, ``workload``
+   * - DR-11
+     - The east swath-edge lane waits for a guard that is its own column 255, which arrives at beat 127.
+     - minor
+     - ``edge_west`` and ``edge_east`` ties from ``LANES``, and the lane replicates its own edge column.
+     - ``edges``
+   * - DR-12
+     - The lane array runs past the notch's west edge.
+     - minor
+     - A die of about 4.6 mm with at least 50 um between the lane array and the notch.
+     - top floorplan run, floorplan check
+   * - DR-13
+     - SRAM inputs need 0.8 to 1.1 ns of hold at the slow corner, about one delay cell per driven pin.
+     - minor
+     - Hold buffers added to the lane estimate and area.
+     - hold at both corners after placement and routing
+   * - DR-14
+     - The 512x32's read margin is 0.76 ns with the 5% derate, not 1 ns.
+     - minor
+     - The capture flop sits beside the pins on the SRAM's own gated clock branch.
+     - worst SRAM read paths at the slow corner
+   * - DR-15
+     - The link from stripe 1 to stripe 2 is about 3.8 mm.
+     - minor
+     - Pipeline flops in the east arm and the west strip.
+     - worst link paths in the top's timing
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - 8-line frames start at 0, 1,074 and 2,148. The third frame's writes overlap the corrector of the first and of
+       the second, whose memory phases differ, and every rotation collides with one of them.
+     - serious
+     - The corrector no longer reads at a fixed phase. Its words are prefetched from the two memories that the write
+       and the moment read leave free in each cycle, through a reorder buffer, at a fixed latency.
+     - ``random`` (this frame sequence), strip-buffer conflict and prefetch assertions
+   * - R2-2
+     - A flatness test on N² times the variance treats a 16-pixel region of real contrast as flatter than a
+       1,536-pixel region with one count of noise.
+     - serious
+     - The flatness threshold is a variance: 16 D < N² FLAT_TH, and a zero denominator is always flat.
+     - ``edges`` (flat and gained regions side by side, a one-pixel region)
+   * - R2-3
+     - ``hresetn`` during a crossing write clears the held data just before the pixel side captures it.
+     - serious
+     - The held address and data flops have no reset. After ``hresetn`` no new request starts until the old
+       acknowledge has fallen. A cut write lands whole or not at all.
+     - ``resets``
+   * - R2-4
+     - Three 8-line frames back to back need three live configuration sets, and the plan keeps two.
+     - serious
+     - Each lane queues three sets, and each unit takes its set when it processes its own part of the frame.
+     - ``config`` (three short frames with different thresholds)
+   * - R2-5
+     - A stream error in the first line of a strip leaves the labels of the strip above undefined for the columns
+       whose line below did not arrive.
+     - serious
+     - The lane finishes the line with internally timed beats, keeps the pixels that arrived and replaces the rest
+       (and the west guard) by the line above.
+     - ``errors``
+   * - R2-6
+     - Software updates three thresholds with three writes and a frame starts after the first, so it runs with a
+       mixture of the old and new sets.
+     - serious
+     - A commit bit: a ``tuser`` copies the shadow set only when ``CTRL.COMMIT`` is set, and clears it.
+     - ``config``

@@ -1,0 +1,361 @@
+Ninebark-GLM specification
+==========================
+
+Ninebark-GLM is the gray-level matching unit of a die-to-die wafer-inspection image processor. It compares each
+test-die pixel with the same spot on a reference die after correcting the reference by a gain and an offset that are
+fitted separately for each pattern region. It is built in IHP SG13G2 and runs at 125 MHz.
+
+The 1,024-pixel swath is cut into four 256-column stripes, one per lane, and every lane takes two reference and test
+pairs per cycle, so the unit handles 1.0 Gpixel/s. A lane labels each reference pixel into one of eight regions,
+accumulates moments per region over 64-column groups and 8-line strips, fits gain and offset per region and group,
+and then corrects and thresholds the strip that it has buffered. The top splits the stream, merges the results and
+holds the registers, the memory BIST controller and the TAP. What is seen at the ports and registers is given in the
+interface document.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned size
+   * - lane, hardened
+     - ``glm_lane``
+     - ``u_lane0`` to ``u_lane3``, stripe index = number
+     - 25,000 cells, 7 SRAMs
+   * - top
+     - ``ninebark_glm``
+     -
+     - 22,000 cells besides the lanes
+
+``LANES`` on ``ninebark_glm`` sets the number of stripes (planned 4, accepted 2 to 4). The swath is 256 × ``LANES``
+columns and the throughput scales with it. The lane has no parameters, because every copy is the same hardened
+block. The lane's edge ties ``edge_west`` and ``edge_east`` tell it that its stripe is at a swath edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``clk_pix``
+     - 8 ns
+     - input stage, lanes, merge, configuration, BIST controller, all 28 SRAMs
+   * - ``hclk``
+     - 20 ns
+     - AHB-Lite subordinate, ``STATUS``, ``IRQ_EN``
+   * - ``tck``
+     - 100 ns
+     - TAP
+
+The three clocks are asynchronous to each other, and there are no divided or generated clocks. Three modes are
+timed: ``func``, ``shift`` (every clock at 50 ns with ``scan_en`` high) and ``mbist`` (functional clocking with the
+BIST controller driving the SRAMs' BIST ports at 8 ns).
+
+Each reset is asserted asynchronously and released by the chip in step with its own clock, as AHB-Lite and IEEE
+1149.1 expect. It drives its domain's flops directly, and its release is timed as recovery and removal against an
+input delay. A synchronizer would drop the first transfer after the release, which both bus standards allow the
+initiator to send. In the pixel domain the top passes the release to each lane through a short flop pipeline that is
+shorter than the data path, so no lane is still in reset when an accepted beat reaches it.
+
+Arithmetic
+----------
+
+Pixels are unsigned 8-bit. Swath column x = 256k + c for stripe k and stripe column c. Frame line y runs from 0 to
+H − 1, where H is a multiple of 8.
+
+Labels
+~~~~~~
+
+Every pixel is labelled from reference values only. Let R(dy, dx) be the reference pixel at line y + dy and column
+x + dx, for dy and dx in {−1, 0, 1}. At the frame's top and bottom, line −1 reads line 0 and line H reads line H − 1.
+At the swath's west and east edges, the missing column reads the edge column itself. Between stripes the window reads
+the neighbouring stripe's column, which the top passes to the lane as a guard pixel.
+
+.. code-block:: text
+
+   gx    = (R(-1,+1) + 2 R(0,+1) + R(+1,+1)) - (R(-1,-1) + 2 R(0,-1) + R(+1,-1))
+   gy    = (R(+1,-1) + 2 R(+1,0) + R(+1,+1)) - (R(-1,-1) + 2 R(-1,0) + R(-1,+1))
+   mag   = |gx| + |gy|                                   0 to 2,040
+   edge  = mag > GRAD_TH
+   bin   = (r >= INT_TH0) + (r >= INT_TH1) + (r >= INT_TH2)    r = R(0,0)
+   label = 4 edge + bin                                  0 to 7
+
+The three intensity thresholds give four bins whatever their order, and the gradient threshold splits each bin into
+flat and edge pixels, so there are exactly eight regions.
+
+When a frame is cut by a stream error in the first line of a strip, the strip above still completes and needs that
+line for its last line's labels. A pixel of the cut line that was accepted before the error is used as it is. A pixel
+that did not arrive is replaced by the pixel above it, in the strip's last line. The west guard of the cut line comes
+only with its beat 127, so it is always replaced by the last line's own west guard. A frame that ends normally is the
+case in which no pixel of the line below arrived.
+
+Moments
+~~~~~~~
+
+For each strip, each 64-column group of a stripe (g = c / 64) and each region, the unit sums over the pixels of that
+label:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Width
+     - Largest value
+   * - n, the count
+     - 10 bits
+     - 512
+   * - Sr = Σ r
+     - 17 bits
+     - 130,560
+   * - St = Σ t
+     - 17 bits
+     - 130,560
+   * - Srr = Σ r²
+     - 25 bits
+     - 33,292,800
+   * - Srt = Σ r t
+     - 25 bits
+     - 33,292,800
+
+Fits
+~~~~
+
+A group is fitted from its own sums pooled with those of its two neighbouring groups along the swath. Group 3 of
+stripe k − 1 is the neighbour of group 0 of stripe k. At a swath edge the missing neighbour is left out. The pooled
+sums N, SR, ST, SRR and SRT are at most 1,536, 391,680, 391,680, 99,878,400 and 99,878,400.
+
+.. code-block:: text
+
+   D   = N SRR - SR SR                  unsigned, up to 38 bits (N squared times the reference variance)
+   NG  = N SRT - SR ST                  signed, 39 bits
+   if N == 0:                             G = 4096, O = 0
+   else if D == 0 or 16 D < N N FLAT_TH:  G = 4096                       (flat: offset only)
+   else:                                  G = sat16(sign(NG) floor((|NG| 4096 + floor(D/2)) / D))
+   for N > 0:  NUM = ST 4096 - G SR     signed, 36 bits
+               O   = sat16(sign(NUM) floor((|NUM| + 128 N) / (256 N)))
+
+The gain G is signed 16-bit with 12 fractional bits, so 4,096 is a gain of one, and sat16 clamps to −32,768 to
+32,767. The offset O is signed 16-bit with 4 fractional bits. Both divisions round to nearest with halves away from
+zero.
+
+The flatness test compares the reference variance D / N² with FLAT_TH / 16, in gray levels squared. It does not
+depend on the pixel count. A test of D alone against a threshold would scale with N², so a large region with one
+count of noise would look busier than a small region with a real contrast. A zero denominator is always flat, which
+covers a region of one pixel and a region of one gray value.
+
+Residuals
+~~~~~~~~~
+
+Every pixel of a completed strip is corrected with the G and O of its own strip, group and label:
+
+.. code-block:: text
+
+   P    = G r + 256 O                   Q.12
+   pr   = (P + 2048) >>> 12             round half up
+   res  = sat9(t - pr)                  -256 to 255
+   flag = |res| > RES_TH[label]
+
+Lane data flow
+--------------
+
+A line is 128 cycles and a strip 1,024. Each beat's 32-bit word is written straight into the strip buffer and into
+the classifier. All timings below count cycles from the first beat of strip s at the lane's input register.
+
+Classifier
+~~~~~~~~~~
+
+The two-port 256x32 line buffer holds the two previous reference lines: word j holds column pair j of lines c − 1
+and c, so one read and one write per cycle move the window down a line. Centre line c is labelled while line c + 1
+arrives, pair j one cycle after pair j + 1 has arrived. The east guard of a line arrives with its beat 0, but the west
+guard only with beat 127, so column 0 of each line is labelled at the end of the next line and reaches the moment unit
+late. After the last beat of a frame, and after a stream error in the first line of a strip, the lane runs one
+internally timed line to label the last line with the replacement rule. A new frame may start during that line, and
+its writes use the other port and other words.
+
+Moment unit
+~~~~~~~~~~~
+
+The test bytes of centre line c arrived a line before its labels, so the moment unit reads them back from the strip
+buffer. A pre-add stage forms n, r, t, r² and rt for both pixels of a pair and, when they share a label, their sum.
+The accumulate loop is therefore one adder per field per cycle, and two pixels of one label in every cycle never
+stall it. Accumulators are double-buffered: one set of eight regions fills during a 64-column group while the other
+is added into the group's entry in the moment banks by read-modify-write. Line 0 of a strip writes, so a slot left by
+an aborted strip needs no clearing.
+
+An entry is {n 10, Sr 17, St 17, Srr 25, Srt 25}, 94 bits, split over the two 256x48 banks at the same address. The
+banks hold 2 strips × 4 groups × 8 regions = 64 entries, and their spare words hold the labels, 16 three-bit labels a
+word and 64 words per bank per strip, until the corrector reads them. Per bank, each 32-cycle group window needs 16
+flush accesses, 2 label writes, 2 label reads and at most 8 fit or neighbour reads: 28 of 32, or 30 in the window that
+also takes the late column-0 update.
+
+Fit engine
+~~~~~~~~~~
+
+Once strip s is labelled (about cycle 1,170), the engine reads its 32 entries, groups 0 and 3 first, and sends the
+group 0 and group 3 sums to the stripe neighbours over ``nbr_w_out`` and ``nbr_e_out``: one region's 94 bits in four
+24-bit beats, eight regions in 32 beats. Interior groups are fitted while the neighbours' sums arrive, then group 0,
+which the corrector needs first, then group 3. The engine averages at least one fit every four cycles, which needs a
+pipelined divider. Results go into a double-buffered table of 32 gain and offset pairs in flops, so strip s + 1 can be
+fitted while strip s is corrected.
+
+Strip buffer and corrector
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four single-port 512x32 memories hold two strips, one word per beat, ping-pong by strip slot. Three streams use
+them at once: the write of line n, the moment unit's read of line n − 1 in the same column, and the corrector's read
+of an older strip. Word (line n, pair j) of a strip goes to memory (n + j + r) mod 4, at address {slot, n, j / 4}.
+The write and the moment read then always use neighbouring memories. The rotation r is picked at each frame start so
+that the new frame's writes also stay beside the moment read of the previous frame's internal last line.
+
+The corrector's read cannot keep a fixed memory phase against the writes: with short frames and gaps between them,
+one frame's writes can overlap the corrector of two earlier frames whose phases differ, and no rotation avoids both.
+The corrector's words are therefore prefetched. Each cycle, up to two reads go to the memories that the write and the
+moment read leave free, in stream order within a small window, and a reorder buffer hands the corrector exactly one
+word per cycle. Two memories are free in every cycle, so the prefetch always runs ahead of the corrector's demand.
+Strip s + 2 overwrites strip s from cycle 2,048, long after the corrector has read it.
+
+The corrector starts strip s at cycle 1,503, so every fit of the strip is written about 80 cycles before it is needed,
+and its labels are fetched from the banks ahead of use. It computes the residual and flag of the arithmetic above for
+both pixels of each pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event, cycles from the first beat of strip s
+     - Cycle
+   * - last beat of strip s
+     - 1,023
+   * - centre line 7 labelled, column 0 included
+     - 1,151
+   * - own sums complete after flush
+     - about 1,170
+   * - all 32 entries read, neighbour sums sent
+     - about 1,300
+   * - neighbour sums received
+     - about 1,320
+   * - last fit written
+     - about 1,420
+   * - corrector starts strip s
+     - 1,503
+   * - result at the top's output
+     - about 1,530
+
+The latency is the same for every pixel, about 1,530 cycles against the limit of 1,800. At most three frames are live
+at once in a lane, because 8-line frames can follow each other every 1,024 cycles and a strip's results leave about
+1,530 cycles after its first beat.
+
+Configuration in the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input stage sends the active set down the chains with the frame-start marker, as eight 16-bit words. Each lane
+queues the sets of the frames that it holds: the classifier switches when it labels the new frame's first line, the
+fit engine takes the flatness threshold with each strip, and the corrector takes the residual thresholds when it
+starts each strip. A set is dropped when the frame's last strip has started in the corrector. The queue holds three
+sets, which covers three 8-line frames back to back.
+
+Top
+---
+
+The input stage registers the stream beside its pins, checks framing against the active ``HEIGHT``, picks the guard
+pixels and feeds two distribution chains. The north chain enters ``u_lane1`` and goes on to ``u_lane0``, and the
+south chain enters ``u_lane3`` and goes on to ``u_lane2``. Each lane takes the low 32-bit slot of the chain and passes
+the rest one slot down. Results come back the same way to the merge register at the west edge. The downstream lane
+of a chain receives every beat one cycle later, and the upstream lane's results reach it one cycle later too, so the
+two stripes of a chain leave in the same beat.
+
+The configuration lives only in the pixel domain. AHB accesses to it cross between ``hclk`` and ``clk_pix`` through a
+four-phase request and acknowledge handshake with the address and data held stable, and the subordinate inserts wait
+states until the answer returns. The held address and data are not reset by ``hresetn``, so a write that the reset
+cuts lands whole or not at all. After ``rst_pix_n`` the pixel side stays not ready until it has seen the request low,
+so a request left over from before the reset is never executed. After ``hresetn`` the bus side starts no request until
+the acknowledge of the cut handshake has fallen.
+
+The BIST controller runs March C- on all 28 SRAMs in parallel, through each SRAM's own BIST port, and each lane
+compares its read data locally. ``A_BIST_EN`` has no timing arc, so it changes only while the SRAM clocks are gated
+off, with four idle cycles on each side.
+
+Test structure
+--------------
+
+Every register is on a scan chain, with chains of at most about 2,000 flops and one clock domain each. Each lane has
+four chains and the top four: two in ``clk_pix``, one in ``hclk`` and one in ``tck``. Clock gates are the kit's
+integrated gate with a test enable, behind a wrapper, with the test enable driven by ``scan_en``. An SRAM's
+``A_BIST_CLK`` and ``A_CLK`` (and port B's) share one gated clock. ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Floorplan
+---------
+
+The outline is a rectangle with its southeast 40% by 40% cut away for the chip's sensor receiver. The four lanes sit in
+a 2 by 2 array in the west 60% of the die, all in R0, with 25 um channels between them: stripe 0 northwest, 1
+northeast, 2 southwest and 3 southeast. This puts both chains in the order above and each row's stripes west to east.
+The links between stripes 0 and 1 and between 2 and 3 cross a vertical channel. The link between stripes 1 and 2 runs
+from the east edge of ``u_lane1`` down the east arm, along the horizontal channel and up to the west edge of
+``u_lane2``, about 3.8 mm, with pipeline flops in the east arm and in the west strip.
+
+Pixels enter on the edge above the notch, facing the receiver. Results leave on the west edge toward the packer, from
+a strip about 60 um wide that holds the merge register. AHB-Lite, the TAP and the test pins are on the north edge. The
+east arm above the notch holds the input stage along the notch edge, the register file and TAP under their north pins,
+the BIST controller, and the top's decap.
+
+Lane
+~~~~
+
+A lane contains 0.557 mm² of SRAM and about 0.46 mm² of cells (25,000 cells plus about 700 hold buffers on SRAM
+inputs, which need 0.8 to 1.1 ns of hold at the slow corner). At the starting utilization of 62% the core is about
+1.64 mm², for example 1.30 mm by 1.26 mm.
+
+SRAM signal pins are all on Metal2 along one long edge, so a macro takes its whole width on the side its pins face.
+The two-port 256x32 sits alone in the middle of the north edge with its pins facing south, which leaves both north
+corners (about 300 um each) free for the boundary pins. The two 256x48 banks sit on the south edge, flipped so their
+pins face north. The four 512x32 memories form a 2 by 2 block in the middle, back to back in flipped pairs so their
+pins face the two logic bands above and below. The logic runs east to west in data-flow order in those bands.
+Inputs come in on the north 200 um of the east edge and outputs leave on the north 200 um of the west edge, at the same
+heights, so the pins of neighbouring lanes face each other across the channel.
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Size
+   * - lane array width
+     - 60 um strip + 2 lanes of 1,300 um + 25 um channel
+     - 2,685 um
+   * - die width
+     - array + 50 um to the notch, notch 40% of the width
+     - about 4,600 um (notch west edge at 2,760 um)
+   * - lane array height
+     - 2 lanes of 1,260 um + 25 um channel
+     - 2,545 um
+   * - die height
+     - array and edge margins
+     - about 2,600 um
+   * - notch
+     - 40% by 40%
+     - about 1,840 um by 1,040 um
+   * - east arm
+     - above the notch
+     - about 1,840 um by 1,560 um
+
+Because the notch fixes the east arm at 0.4 of the lane array's area, the top logic fills only about a third of it.
+
+Power
+-----
+
+Lanes route Metal1 to Metal5 and build their grid on Metal5 (horizontal, crossing the SRAMs' Metal4 supply pins) and
+TopMetal1 (vertical). The top adds TopMetal2 horizontal straps over the whole die, with TopMetal1 in the east arm and
+the channels. Supply enters at five taps per rail on TopMetal2, three on the north edge and two on the west.
+
+The limit on static IR drop is 2% per rail at 1.25 times peak power. Drop scales with current, so the limit is 1.6%
+at the workload's power. The lane gets 0.6% and the top 1.0%, and the two add up along any path from a tap to a lane
+cell. ``u_lane3``, at the inside corner of the L, is farthest from the taps and sets the top's strap pitch. Current
+density must stay under 70% of the technology's DCCURRENTDENSITY on every power wire and via at 1.25 times the
+workload's power. Peak power is measured on the workload run: all lanes streaming a dense memory-array image whose
+labels change almost every pixel while fits run.

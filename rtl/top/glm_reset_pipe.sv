@@ -1,0 +1,24 @@
+// Release pipeline for the pixel reset of one lane.
+module glm_reset_pipe #(
+  parameter int STAGES = 3
+) (
+  input  logic clk,
+  input  logic rst_n,
+  output logic lane_rst_n
+);
+
+  logic [STAGES-1:0] release_shift;
+
+  // Assertion reaches the lane at once through the asynchronous clear, and
+  // the release follows STAGES clock edges later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_shift <= '0;
+    end else begin
+      release_shift <= {release_shift[STAGES-2:0], 1'b1};
+    end
+  end
+
+  assign lane_rst_n = release_shift[STAGES-1];
+
+endmodule
