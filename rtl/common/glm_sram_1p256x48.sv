@@ -1,0 +1,46 @@
+// Single-port 256x48 SRAM with its clock gate and BIST port.
+module glm_sram_1p256x48 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        req,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [47:0] wdata,
+  output logic [47:0] rdata,
+  input  logic        bist_mode,
+  input  logic        bist_req,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_addr,
+  input  logic [47:0] bist_wdata
+);
+
+  logic sram_clk;
+
+  glm_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (req | bist_req),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_sram (
+    .A_CLK       (sram_clk),
+    .A_MEN       (req),
+    .A_WEN       (req & write),
+    .A_REN       (req & ~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({48{1'b1}}),
+    .A_BIST_CLK  (sram_clk),
+    .A_BIST_EN   (bist_mode),
+    .A_BIST_MEN  (bist_req),
+    .A_BIST_WEN  (bist_req & bist_write),
+    .A_BIST_REN  (bist_req & ~bist_write),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_wdata),
+    .A_BIST_BM   ({48{1'b1}})
+  );
+
+endmodule
