@@ -1,591 +1,372 @@
-// Gain and offset of one region from its pooled sums, as a fixed-latency pipeline.
-// The products are split into halves over two stages, the gain quotient comes from one of
-// three radix-4 dividers taken in turn, and the offset quotient likewise. A new fit may enter
-// every third cycle, and results leave in entry order 30 cycles later.
+// Gain and offset of one region from its pooled sums, one fit per four-cycle frame at most. Two
+// multipliers are shared over the cycles of a frame (N x SRR, N x SRT, N x FLAT_TH and N x N x
+// FLAT_TH on one, SR x SR, SR x ST and |G| x SR on the other), and one subtractor forms D, NG and
+// the flatness test. Two radix-4 dividers take the gains of alternate frames and a radix-16 divider
+// the offsets, so the gain is written 13 cycles and the offset 21 cycles after the frame start.
 module glm_fit_solve (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
+  input  logic [2:0]  phase,
+  input  logic [15:0] flat_th,
+
+  // pooled sums, held through the frame that takes them
   input  logic        in_valid,
+  input  logic [4:0]  in_tag,
   input  logic [10:0] in_count,
   input  logic [18:0] in_sum_ref,
   input  logic [18:0] in_sum_test,
   input  logic [26:0] in_sum_ref_ref,
   input  logic [26:0] in_sum_ref_test,
-  input  logic [15:0] in_flat_th,
-  input  logic [5:0]  in_tag,
-  output logic        out_valid,
-  output logic [15:0] out_gain,
-  output logic [15:0] out_offset,
-  output logic [5:0]  out_tag
+
+  // results by table index {group, region}
+  output logic        gain_valid,
+  output logic [4:0]  gain_tag,
+  output logic [15:0] gain_value,
+  output logic        offset_valid,
+  output logic [4:0]  offset_tag,
+  output logic [15:0] offset_value
 );
 
-  localparam int UNITS = 3;
   localparam logic [15:0] GAIN_ONE = 16'd4096;
 
-  // Operands that ride along to the offset stages
   typedef struct packed {
-    logic [5:0]  tag;
+    logic        valid;
+    logic [4:0]  tag;
     logic [10:0] count;
     logic [18:0] sum_ref;
     logic [18:0] sum_test;
   } context_t;
 
-  // Stage 1: operands
-  logic        s1_valid;
-  context_t    s1_context;
-  logic [26:0] s1_ref_ref;
-  logic [26:0] s1_ref_test;
-  logic [15:0] s1_flat_th;
+  logic phase0;
+  logic phase1;
+  logic phase2;
+  logic phase3;
+  logic frame_odd;
+
+  assign phase0    = (phase[1:0] == 2'd0);
+  assign phase1    = (phase[1:0] == 2'd1);
+  assign phase2    = (phase[1:0] == 2'd2);
+  assign phase3    = (phase[1:0] == 2'd3);
+  assign frame_odd = phase[2];
+
+  // Fit context, one stage per frame, moved on at the end of cycle 3. The last two stages keep
+  // only what the offset needs.
+  logic        taken;
+  context_t    stage [1:3];
+  context_t    stage_in [1:3];
+  logic [16:0] stage4;
+  logic [5:0]  stage5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid    <= 1'b0;
-      s1_context  <= '0;
-      s1_ref_ref  <= '0;
-      s1_ref_test <= '0;
-      s1_flat_th  <= '0;
-    end else begin
-      s1_valid <= in_valid & ~clear;
-      if (in_valid) begin
-        s1_context  <= '{tag: in_tag, count: in_count, sum_ref: in_sum_ref, sum_test: in_sum_test};
-        s1_ref_ref  <= in_sum_ref_ref;
-        s1_ref_test <= in_sum_ref_test;
-        s1_flat_th  <= in_flat_th;
+      taken <= 1'b0;
+    end else if (phase0) begin
+      taken <= in_valid;
+    end
+  end
+
+  assign stage_in[1] = '{valid: taken && !clear, tag: in_tag, count: in_count, sum_ref: in_sum_ref,
+                         sum_test: in_sum_test};
+
+  for (genvar i = 1; i <= 3; i++) begin : g_stage
+    if (i > 1) begin : g_next
+      always_comb begin
+        stage_in[i]       = stage[i-1];
+        stage_in[i].valid = stage[i-1].valid && !clear;
       end
     end
-  end
 
-  // Stage 2: half products
-  logic        s2_valid;
-  context_t    s2_context;
-  logic [15:0] s2_flat_th;
-  logic [24:0] s2_nrr_low;
-  logic [23:0] s2_nrr_high;
-  logic [28:0] s2_rr_low;
-  logic [27:0] s2_rr_high;
-  logic [24:0] s2_nrt_low;
-  logic [23:0] s2_nrt_high;
-  logic [28:0] s2_rt_low;
-  logic [27:0] s2_rt_high;
-  logic [21:0] s2_count_sq;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s2_valid    <= 1'b0;
-      s2_context  <= '0;
-      s2_flat_th  <= '0;
-      s2_nrr_low  <= '0;
-      s2_nrr_high <= '0;
-      s2_rr_low   <= '0;
-      s2_rr_high  <= '0;
-      s2_nrt_low  <= '0;
-      s2_nrt_high <= '0;
-      s2_rt_low   <= '0;
-      s2_rt_high  <= '0;
-      s2_count_sq <= '0;
-    end else begin
-      s2_valid <= s1_valid & ~clear;
-      if (s1_valid) begin
-        s2_context  <= s1_context;
-        s2_flat_th  <= s1_flat_th;
-        s2_nrr_low  <= 25'(s1_context.count) * 25'(s1_ref_ref[13:0]);
-        s2_nrr_high <= 24'(s1_context.count) * 24'(s1_ref_ref[26:14]);
-        s2_rr_low   <= 29'(s1_context.sum_ref) * 29'(s1_context.sum_ref[9:0]);
-        s2_rr_high  <= 28'(s1_context.sum_ref) * 28'(s1_context.sum_ref[18:10]);
-        s2_nrt_low  <= 25'(s1_context.count) * 25'(s1_ref_test[13:0]);
-        s2_nrt_high <= 24'(s1_context.count) * 24'(s1_ref_test[26:14]);
-        s2_rt_low   <= 29'(s1_context.sum_ref) * 29'(s1_context.sum_test[9:0]);
-        s2_rt_high  <= 28'(s1_context.sum_ref) * 28'(s1_context.sum_test[18:10]);
-        s2_count_sq <= 22'(s1_context.count) * 22'(s1_context.count);
-      end
-    end
-  end
-
-  // Stage 3: full products
-  logic        s3_valid;
-  context_t    s3_context;
-  logic [37:0] s3_n_srr;
-  logic [37:0] s3_sr_sr;
-  logic [37:0] s3_n_srt;
-  logic [37:0] s3_sr_st;
-  logic [29:0] s3_flat_low;
-  logic [29:0] s3_flat_high;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s3_valid     <= 1'b0;
-      s3_context   <= '0;
-      s3_n_srr     <= '0;
-      s3_sr_sr     <= '0;
-      s3_n_srt     <= '0;
-      s3_sr_st     <= '0;
-      s3_flat_low  <= '0;
-      s3_flat_high <= '0;
-    end else begin
-      s3_valid <= s2_valid & ~clear;
-      if (s2_valid) begin
-        s3_context   <= s2_context;
-        s3_n_srr     <= 38'(s2_nrr_low) + {s2_nrr_high, 14'd0};
-        s3_sr_sr     <= 38'(s2_rr_low) + {s2_rr_high, 10'd0};
-        s3_n_srt     <= 38'(s2_nrt_low) + {s2_nrt_high, 14'd0};
-        s3_sr_st     <= 38'(s2_rt_low) + {s2_rt_high, 10'd0};
-        s3_flat_low  <= 30'(s2_count_sq) * 30'(s2_flat_th[7:0]);
-        s3_flat_high <= 30'(s2_count_sq) * 30'(s2_flat_th[15:8]);
-      end
-    end
-  end
-
-  // Stage 4: denominator, numerator and flatness bound
-  logic               s4_valid;
-  context_t           s4_context;
-  logic [37:0]        s4_denominator;
-  logic signed [38:0] s4_numerator;
-  logic [37:0]        s4_flat_bound;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s4_valid       <= 1'b0;
-      s4_context     <= '0;
-      s4_denominator <= '0;
-      s4_numerator   <= '0;
-      s4_flat_bound  <= '0;
-    end else begin
-      s4_valid <= s3_valid & ~clear;
-      if (s3_valid) begin
-        s4_context     <= s3_context;
-        s4_denominator <= s3_n_srr - s3_sr_sr;
-        s4_numerator   <= $signed({1'b0, s3_n_srt}) - $signed({1'b0, s3_sr_st});
-        s4_flat_bound  <= 38'(s3_flat_low) + {s3_flat_high, 8'd0};
-      end
-    end
-  end
-
-  // Stage 5: flatness test and numerator magnitude
-  logic        s5_valid;
-  context_t    s5_context;
-  logic [37:0] s5_denominator;
-  logic [37:0] s5_magnitude;
-  logic        s5_negative;
-  logic        s5_fixed_gain;
-  logic [37:0] numerator_abs;
-
-  // |NG| stays below 2^38 by the Cauchy-Schwarz bound, so bit 38 is dropped
-  assign numerator_abs = s4_numerator[38] ? 38'(-s4_numerator) : 38'(s4_numerator);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s5_valid       <= 1'b0;
-      s5_context     <= '0;
-      s5_denominator <= '0;
-      s5_magnitude   <= '0;
-      s5_negative    <= 1'b0;
-      s5_fixed_gain  <= 1'b0;
-    end else begin
-      s5_valid <= s4_valid & ~clear;
-      if (s4_valid) begin
-        s5_context     <= s4_context;
-        s5_denominator <= s4_denominator;
-        s5_magnitude   <= numerator_abs;
-        s5_negative    <= s4_numerator[38];
-        s5_fixed_gain  <= (s4_context.count == 11'd0) || (s4_denominator == 38'd0) ||
-                          ({s4_denominator, 4'd0} < {4'd0, s4_flat_bound});
-      end
-    end
-  end
-
-  // Stage 6: rounded dividend, |NG| * 4096 + D / 2
-  logic        s6_valid;
-  context_t    s6_context;
-  logic [37:0] s6_denominator;
-  logic [53:0] s6_dividend;
-  logic        s6_negative;
-  logic        s6_fixed_gain;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s6_valid       <= 1'b0;
-      s6_context     <= '0;
-      s6_denominator <= '0;
-      s6_dividend    <= '0;
-      s6_negative    <= 1'b0;
-      s6_fixed_gain  <= 1'b0;
-    end else begin
-      s6_valid <= s5_valid & ~clear;
-      if (s5_valid) begin
-        s6_context     <= s5_context;
-        s6_denominator <= s5_denominator;
-        s6_dividend    <= {4'd0, s5_magnitude, 12'd0} + 54'(s5_denominator[37:1]);
-        s6_negative    <= s5_negative;
-        s6_fixed_gain  <= s5_fixed_gain;
-      end
-    end
-  end
-
-  // Stage 7: quotient overflow, then hand to a gain divider
-  logic        s7_valid;
-  context_t    s7_context;
-  logic [37:0] s7_denominator;
-  logic [53:0] s7_dividend;
-  logic        s7_negative;
-  logic        s7_fixed_gain;
-  logic        s7_overflow;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s7_valid       <= 1'b0;
-      s7_context     <= '0;
-      s7_denominator <= '0;
-      s7_dividend    <= '0;
-      s7_negative    <= 1'b0;
-      s7_fixed_gain  <= 1'b0;
-      s7_overflow    <= 1'b0;
-    end else begin
-      s7_valid <= s6_valid & ~clear;
-      if (s6_valid) begin
-        s7_context     <= s6_context;
-        s7_denominator <= s6_denominator;
-        s7_dividend    <= s6_dividend;
-        s7_negative    <= s6_negative;
-        s7_fixed_gain  <= s6_fixed_gain;
-        s7_overflow    <= (s6_dividend[53:16] >= s6_denominator);
-      end
-    end
-  end
-
-  // Gain dividers, taken in turn
-  localparam int GAIN_TAG = $bits(context_t) + 3;
-
-  logic [1:0]                gain_unit;
-  logic [UNITS-1:0]          gain_start;
-  logic [UNITS-1:0]          gain_busy;
-  logic [UNITS-1:0]          gain_done;
-  logic [15:0]               gain_quotient [UNITS];
-  logic [GAIN_TAG-1:0]       gain_tag [UNITS];
-  logic [GAIN_TAG-1:0]       gain_tag_in;
-  logic [37:0]               gain_divisor;
-  logic [53:0]               gain_dividend;
-
-  // Force a legal division for the cases whose quotient is not used
-  assign gain_divisor  = (s7_fixed_gain || s7_overflow) ? 38'd1 : s7_denominator;
-  assign gain_dividend = (s7_fixed_gain || s7_overflow) ? 54'd0 : s7_dividend;
-  assign gain_tag_in   = {s7_context, s7_negative, s7_fixed_gain, s7_overflow};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gain_unit <= '0;
-    end else if (clear) begin
-      gain_unit <= '0;
-    end else if (s7_valid) begin
-      gain_unit <= (gain_unit == 2'(UNITS - 1)) ? 2'd0 : gain_unit + 2'd1;
-    end
-  end
-
-  for (genvar u = 0; u < UNITS; u++) begin : g_gain_divider
-    assign gain_start[u] = s7_valid && (gain_unit == 2'(u));
-
-    glm_divider #(
-      .DIVISOR_WIDTH  (38),
-      .QUOTIENT_WIDTH (16),
-      .TAG_WIDTH      (GAIN_TAG)
-    ) u_divider (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .clear    (clear),
-      .start    (gain_start[u]),
-      .dividend (gain_dividend),
-      .divisor  (gain_divisor),
-      .tag_in   (gain_tag_in),
-      .busy     (gain_busy[u]),
-      .done     (gain_done[u]),
-      .quotient (gain_quotient[u]),
-      .tag_out  (gain_tag[u])
+    glm_fit_register #(
+      .WIDTH ($bits(context_t))
+    ) u_stage (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (phase3 || clear),
+      .data    (stage_in[i]),
+      .q       (stage[i])
     );
   end
 
-  // Stage 8: saturated gain
-  logic        s8_valid;
-  context_t    s8_context;
-  logic [15:0] s8_gain;
-  logic [15:0] gain_q;
-  logic [GAIN_TAG-1:0] gain_result_tag;
-  context_t    gain_context;
+  glm_fit_register #(
+    .WIDTH (17)
+  ) u_stage4 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (phase3 || clear),
+    .data    ({stage[3].valid && !clear, stage[3].tag, stage[3].count}),
+    .q       (stage4)
+  );
+
+  glm_fit_register #(
+    .WIDTH (6)
+  ) u_stage5 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (phase3 || clear),
+    .data    ({stage4[16] && !clear, stage4[15:11]}),
+    .q       (stage5)
+  );
+
+  // Shared multipliers
+  logic [26:0] narrow_right;
+  logic [37:0] narrow_product;
+  logic [18:0] wide_left;
+  logic [18:0] wide_right;
+  logic [37:0] wide_product;
+  logic [15:0] gain_magnitude;
+
+  always_comb begin
+    case (phase[1:0])
+      2'd0:    narrow_right = in_sum_ref_ref;
+      2'd1:    narrow_right = in_sum_ref_test;
+      2'd2:    narrow_right = 27'(flat_th);
+      default: narrow_right = narrow_product[26:0];
+    endcase
+    wide_left = phase[1] ? stage[3].sum_ref : in_sum_ref;
+    case (phase[1:0])
+      2'd0:    wide_right = in_sum_ref;
+      2'd1:    wide_right = in_sum_test;
+      default: wide_right = 19'(gain_magnitude);
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      narrow_product <= '0;
+      wide_product   <= '0;
+    end else begin
+      narrow_product <= 38'(in_count) * 38'(narrow_right);
+      wide_product   <= 38'(wide_left) * 38'(wide_right);
+    end
+  end
+
+  // Shared subtractor: D in cycle 1, NG in cycle 2, and in cycle 0 the flatness test
+  // N N FLAT_TH - 16 D - 1 of the previous frame, whose sign bit is clear when the region is flat
+  logic [37:0] denominator;
+  logic [38:0] numerator;
+  logic [42:0] subtrahend;
+  // Bits 41 to 39 only carry the sign of the flatness test up to bit 42
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [42:0] difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign subtrahend = phase0 ? {1'b0, denominator, 4'd0} : {5'd0, wide_product};
+  assign difference = {5'd0, narrow_product} + ~subtrahend + 43'(!phase0);
+
+  glm_fit_register #(
+    .WIDTH (38)
+  ) u_denominator (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (phase1),
+    .data    (difference[37:0]),
+    .q       (denominator)
+  );
+
+  glm_fit_register #(
+    .WIDTH (39)
+  ) u_numerator (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (phase2),
+    .data    (difference[38:0]),
+    .q       (numerator)
+  );
+
+  // Gain dividend |NG| * 4096 + D / 2, with |NG| as ones' complement plus a carry in
   logic        gain_negative;
   logic        gain_fixed;
-  logic        gain_overflow;
-  logic [15:0] gain_value;
+  logic [38:0] dividend_high;
+  logic [53:0] gain_dividend;
 
-  always_comb begin
-    gain_q          = '0;
-    gain_result_tag = '0;
-    for (int u = 0; u < UNITS; u++) begin
-      if (gain_done[u]) begin
-        gain_q          = gain_quotient[u];
-        gain_result_tag = gain_tag[u];
-      end
-    end
-  end
+  assign gain_negative = numerator[38];
+  assign gain_fixed    = !difference[42] || (denominator == '0);
+  assign dividend_high = 39'(numerator[37:0] ^ {38{gain_negative}}) + 39'(denominator[37:13]) +
+                         39'(gain_negative);
+  assign gain_dividend = {3'd0, dividend_high, denominator[12:1]};
 
-  assign {gain_context, gain_negative, gain_fixed, gain_overflow} = gain_result_tag;
+  // Gain dividers, one for even and one for odd frames
+  logic [15:0] gain_quotient [2];
+  logic [1:0]  unit_fixed;
+  logic [1:0]  unit_negative;
 
-  always_comb begin
-    if (gain_fixed) begin
-      gain_value = GAIN_ONE;
-    end else if (gain_negative) begin
-      gain_value = (gain_overflow || gain_q > 16'd32768) ? 16'h8000 : 16'(-gain_q);
-    end else begin
-      gain_value = (gain_overflow || gain_q > 16'd32767) ? 16'h7fff : gain_q;
-    end
-  end
+  for (genvar u = 0; u < 2; u++) begin : g_gain_divider
+    logic load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s8_valid   <= 1'b0;
-      s8_context <= '0;
-      s8_gain    <= '0;
-    end else begin
-      s8_valid <= (|gain_done) & ~clear;
-      if (|gain_done) begin
-        s8_context <= gain_context;
-        s8_gain    <= gain_value;
-      end
-    end
-  end
-
-  // Stage 9: G * SR in two halves
-  logic               s9_valid;
-  logic [5:0]         s9_tag;
-  logic [10:0]        s9_count;
-  logic [18:0]        s9_sum_test;
-  logic [15:0]        s9_gain;
-  logic signed [26:0] s9_gsr_low;
-  logic signed [25:0] s9_gsr_high;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s9_valid    <= 1'b0;
-      s9_tag      <= '0;
-      s9_count    <= '0;
-      s9_sum_test <= '0;
-      s9_gain     <= '0;
-      s9_gsr_low  <= '0;
-      s9_gsr_high <= '0;
-    end else begin
-      s9_valid <= s8_valid & ~clear;
-      if (s8_valid) begin
-        s9_tag      <= s8_context.tag;
-        s9_count    <= s8_context.count;
-        s9_sum_test <= s8_context.sum_test;
-        s9_gain     <= s8_gain;
-        s9_gsr_low  <= 27'($signed(s8_gain)) * $signed({17'd0, s8_context.sum_ref[9:0]});
-        s9_gsr_high <= 26'($signed(s8_gain)) * $signed({17'd0, s8_context.sum_ref[18:10]});
-      end
-    end
-  end
-
-  // Stage 10: NUM = ST * 4096 - G * SR
-  logic               s10_valid;
-  logic [5:0]         s10_tag;
-  logic [10:0]        s10_count;
-  logic [15:0]        s10_gain;
-  logic signed [35:0] s10_numerator;
-  logic signed [35:0] gain_sum_ref;
-
-  assign gain_sum_ref = 36'(s9_gsr_low) + (36'(s9_gsr_high) <<< 10);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s10_valid     <= 1'b0;
-      s10_tag       <= '0;
-      s10_count     <= '0;
-      s10_gain      <= '0;
-      s10_numerator <= '0;
-    end else begin
-      s10_valid <= s9_valid & ~clear;
-      if (s9_valid) begin
-        s10_tag       <= s9_tag;
-        s10_count     <= s9_count;
-        s10_gain      <= s9_gain;
-        s10_numerator <= $signed({5'd0, s9_sum_test, 12'd0}) - gain_sum_ref;
-      end
-    end
-  end
-
-  // Stage 11: rounded offset dividend, (|NUM| + 128 N) / 256
-  logic        s11_valid;
-  logic [5:0]  s11_tag;
-  logic [10:0] s11_count;
-  logic [15:0] s11_gain;
-  logic        s11_negative;
-  logic [27:0] s11_dividend;
-  // The division by 256 drops the low byte, so only its carry into bit 8 is kept
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] offset_abs;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [27:0] offset_rounded;
-
-  assign offset_abs     = s10_numerator[35] ? 36'(-s10_numerator) : 36'(s10_numerator);
-  assign offset_rounded = offset_abs[35:8] + {17'd0, s10_count[10:1]} +
-                          28'(offset_abs[7] & s10_count[0]);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s11_valid    <= 1'b0;
-      s11_tag      <= '0;
-      s11_count    <= '0;
-      s11_gain     <= '0;
-      s11_negative <= 1'b0;
-      s11_dividend <= '0;
-    end else begin
-      s11_valid <= s10_valid & ~clear;
-      if (s10_valid) begin
-        s11_tag      <= s10_tag;
-        s11_count    <= s10_count;
-        s11_gain     <= s10_gain;
-        s11_negative <= s10_numerator[35];
-        s11_dividend <= offset_rounded;
-      end
-    end
-  end
-
-  // Offset dividers, taken in turn
-  localparam int OFFSET_TAG = 6 + 16 + 3;
-
-  logic [1:0]            offset_unit;
-  logic [UNITS-1:0]      offset_start;
-  logic [UNITS-1:0]      offset_busy;
-  logic [UNITS-1:0]      offset_done;
-  logic [15:0]           offset_quotient [UNITS];
-  logic [OFFSET_TAG-1:0] offset_tag [UNITS];
-  logic [OFFSET_TAG-1:0] offset_tag_in;
-  logic                  offset_zero;
-  logic                  offset_overflow;
-  logic [10:0]           offset_divisor;
-  logic [26:0]           offset_dividend;
-
-  assign offset_zero     = (s11_count == 11'd0);
-  assign offset_overflow = (s11_dividend[27:16] >= {1'b0, s11_count});
-  assign offset_divisor  = (offset_zero || offset_overflow) ? 11'd1 : s11_count;
-  assign offset_dividend = (offset_zero || offset_overflow) ? 27'd0 : s11_dividend[26:0];
-  assign offset_tag_in   = {s11_tag, s11_gain, s11_negative, offset_zero, offset_overflow};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      offset_unit <= '0;
-    end else if (clear) begin
-      offset_unit <= '0;
-    end else if (s11_valid) begin
-      offset_unit <= (offset_unit == 2'(UNITS - 1)) ? 2'd0 : offset_unit + 2'd1;
-    end
-  end
-
-  for (genvar u = 0; u < UNITS; u++) begin : g_offset_divider
-    assign offset_start[u] = s11_valid && (offset_unit == 2'(u));
+    assign load = phase0 && (frame_odd == 1'(u));
 
     glm_divider #(
-      .DIVISOR_WIDTH  (11),
-      .QUOTIENT_WIDTH (16),
-      .TAG_WIDTH      (OFFSET_TAG)
+      .DIVISOR_WIDTH   (38),
+      .QUOTIENT_WIDTH  (16),
+      .STEPS_PER_CYCLE (2)
     ) u_divider (
       .clk      (clk),
       .rst_n    (rst_n),
-      .clear    (clear),
-      .start    (offset_start[u]),
-      .dividend (offset_dividend),
-      .divisor  (offset_divisor),
-      .tag_in   (offset_tag_in),
-      .busy     (offset_busy[u]),
-      .done     (offset_done[u]),
-      .quotient (offset_quotient[u]),
-      .tag_out  (offset_tag[u])
+      .scan_en  (scan_en),
+      .load     (load),
+      .dividend (gain_dividend),
+      .divisor  (denominator),
+      .quotient (gain_quotient[u])
     );
-  end
 
-  // Stage 12: saturated offset
-  logic [15:0]           offset_q;
-  logic [OFFSET_TAG-1:0] offset_result_tag;
-  logic [5:0]            result_tag;
-  logic [15:0]           result_gain;
-  logic                  result_negative;
-  logic                  result_zero;
-  logic                  result_overflow;
-  logic [15:0]           offset_value;
-
-  always_comb begin
-    offset_q          = '0;
-    offset_result_tag = '0;
-    for (int u = 0; u < UNITS; u++) begin
-      if (offset_done[u]) begin
-        offset_q          = offset_quotient[u];
-        offset_result_tag = offset_tag[u];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        unit_fixed[u]    <= 1'b0;
+        unit_negative[u] <= 1'b0;
+      end else if (load) begin
+        unit_fixed[u]    <= gain_fixed;
+        unit_negative[u] <= gain_negative;
       end
     end
   end
 
-  assign {result_tag, result_gain, result_negative, result_zero, result_overflow} = offset_result_tag;
+  // Gain, from the divider that finishes in this cycle 0
+  logic [15:0] gain_q;
+  logic        gain_q_fixed;
+  logic        gain_q_negative;
+  logic [15:0] magnitude;
+  logic        gain_sign;
+
+  glm_fit_register #(
+    .WIDTH (18)
+  ) u_gain_q (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (phase0),
+    .data    ({gain_quotient[frame_odd], unit_fixed[frame_odd], unit_negative[frame_odd]}),
+    .q       ({gain_q, gain_q_fixed, gain_q_negative})
+  );
 
   always_comb begin
-    if (result_zero) begin
-      offset_value = 16'd0;
-    end else if (result_negative) begin
-      offset_value = (result_overflow || offset_q > 16'd32768) ? 16'h8000 : 16'(-offset_q);
+    if (gain_q_fixed) begin
+      magnitude = GAIN_ONE;
+    end else if (gain_q[15]) begin
+      magnitude = gain_q_negative ? 16'h8000 : 16'h7fff;
     end else begin
-      offset_value = (result_overflow || offset_q > 16'd32767) ? 16'h7fff : offset_q;
+      magnitude = gain_q;
     end
   end
+
+  assign gain_valid = phase1 && stage[3].valid;
+  assign gain_tag   = stage[3].tag;
+  assign gain_value = (gain_q_negative && !gain_q_fixed) ? 16'(-magnitude) : magnitude;
+
+  // The gain register feeds the multiplier in cycle 2 and the sign picks the sum in cycle 3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_magnitude <= '0;
+      gain_sign      <= 1'b0;
+    end else begin
+      gain_magnitude <= magnitude;
+      gain_sign      <= gain_q_negative && !gain_q_fixed;
+    end
+  end
+
+  // NUM = ST * 4096 - G * SR, taken at the end of cycle 3
+  logic signed [35:0] offset_numerator;
+  logic [35:0]        scaled_test;
+
+  assign scaled_test = {5'd0, stage[3].sum_test, 12'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      out_tag    <= '0;
-      out_gain   <= '0;
-      out_offset <= '0;
+      offset_numerator <= '0;
+    end else if (gain_sign) begin
+      offset_numerator <= scaled_test + 36'(wide_product);
     end else begin
-      out_valid <= (|offset_done) & ~clear;
-      if (|offset_done) begin
-        out_tag    <= result_tag;
-        out_gain   <= result_gain;
-        out_offset <= offset_value;
-      end
+      offset_numerator <= scaled_test - 36'(wide_product);
     end
   end
 
-  // Entry rate and divider hand-over
-  logic [1:0] since_entry;
+  // Offset dividend (|NUM| + 128 N) / 256; |NUM| stays below 2^35
+  logic        offset_negative;
+  // The division by 256 drops the low byte
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [34:0] rounded;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [26:0] offset_dividend;
+  logic [15:0] offset_quotient;
+  logic        offset_unit_negative;
+  logic        offset_unit_empty;
+
+  assign offset_negative = offset_numerator[35];
+  assign rounded         = (offset_numerator[34:0] ^ {35{offset_negative}}) + {17'd0, stage4[10:0], 7'd0} +
+                           35'(offset_negative);
+  assign offset_dividend = rounded[34:8];
+
+  glm_divider #(
+    .DIVISOR_WIDTH   (12),
+    .QUOTIENT_WIDTH  (16),
+    .STEPS_PER_CYCLE (4)
+  ) u_offset_divider (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .load     (phase0),
+    .dividend ({1'b0, offset_dividend}),
+    .divisor  ({1'b0, stage4[10:0]}),
+    .quotient (offset_quotient)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      since_entry <= 2'd3;
-    end else if (in_valid) begin
-      since_entry <= 2'd0;
-    end else if (since_entry != 2'd3) begin
-      since_entry <= since_entry + 2'd1;
+      offset_unit_negative <= 1'b0;
+      offset_unit_empty    <= 1'b0;
+    end else if (phase0) begin
+      offset_unit_negative <= offset_negative;
+      offset_unit_empty    <= (stage4[10:0] == '0);
     end
   end
+
+  // Offset
+  logic [15:0] offset_q;
+  logic        offset_q_negative;
+  logic        offset_q_empty;
+  logic [15:0] offset_magnitude;
+
+  glm_fit_register #(
+    .WIDTH (18)
+  ) u_offset_q (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (phase0),
+    .data    ({offset_quotient, offset_unit_negative, offset_unit_empty}),
+    .q       ({offset_q, offset_q_negative, offset_q_empty})
+  );
+
+  always_comb begin
+    if (offset_q_empty) begin
+      offset_magnitude = '0;
+    end else if (offset_q[15]) begin
+      offset_magnitude = offset_q_negative ? 16'h8000 : 16'h7fff;
+    end else begin
+      offset_magnitude = offset_q;
+    end
+  end
+
+  assign offset_valid = phase1 && stage5[5];
+  assign offset_tag   = stage5[4:0];
+  assign offset_value = offset_q_negative ? 16'(-offset_magnitude) : offset_magnitude;
 
   // Checks, off in reset and while the lane clears
   logic checks_on;
 
   assign checks_on = rst_n && !clear;
 
-  assert property (@(posedge clk) disable iff (!checks_on)
-                  !in_valid || since_entry >= 2'd2)
-    else $error("glm_fit_solve: entries closer than three cycles");
+  assert property (@(posedge clk) disable iff (!checks_on) !in_valid || phase0)
+    else $error("glm_fit_solve: fit offered outside cycle 0 of a frame");
 
   assert property (@(posedge clk) disable iff (!checks_on)
-                  !s7_valid || !(|(gain_start & gain_busy)))
-    else $error("glm_fit_solve: gain divider still busy");
-
-  assert property (@(posedge clk) disable iff (!checks_on)
-                  !s11_valid || !(|(offset_start & offset_busy)))
-    else $error("glm_fit_solve: offset divider still busy");
-
-  assert property (@(posedge clk) disable iff (!checks_on)
-                  !s3_valid || s3_n_srr >= s3_sr_sr)
+                  !(phase1 && taken) || !difference[42])
     else $error("glm_fit_solve: negative denominator");
-
-  assert property (@(posedge clk) disable iff (!checks_on)
-                  ((gain_done & (gain_done - 3'd1)) == '0) && ((offset_done & (offset_done - 3'd1)) == '0))
-    else $error("glm_fit_solve: two dividers finished together");
 
 endmodule

@@ -442,6 +442,7 @@ module glm_lane (
   glm_fit u_fit (
     .clk             (clk_pix),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .bist_mode       (bist_mode),
     .edge_west       (edge_west),
     .edge_east       (edge_east),

@@ -1,0 +1,93 @@
+{
+  "top": "glm_lane",
+  "files": [
+    "rtl/common/glm_clock_gate.sv",
+    "rtl/common/glm_sram_1p256x48.sv",
+    "rtl/common/glm_sram_1p512x32.sv",
+    "rtl/common/glm_sram_2p256x32.sv",
+    "rtl/common/glm_sync_bit.sv",
+    "rtl/common/glm_sync_toggle.sv",
+    "rtl/lane/glm_bist_check.sv",
+    "rtl/lane/glm_classifier.sv",
+    "rtl/lane/glm_corrector.sv",
+    "rtl/lane/glm_divider.sv",
+    "rtl/lane/glm_fit.sv",
+    "rtl/lane/glm_fit_link.sv",
+    "rtl/lane/glm_fit_queue.sv",
+    "rtl/lane/glm_fit_register.sv",
+    "rtl/lane/glm_fit_solve.sv",
+    "rtl/lane/glm_fit_table.sv",
+    "rtl/lane/glm_lane.sv",
+    "rtl/lane/glm_lane_config.sv",
+    "rtl/lane/glm_lane_sequencer.sv",
+    "rtl/lane/glm_moment.sv",
+    "rtl/lane/glm_moment_bank.sv",
+    "rtl/lane/glm_strip_buffer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_pix",
+      "period_ns": 8,
+      "target_ns": 8
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "glm_tb",
+    "files": [
+      "rtl/top/glm_ahb_slave.sv",
+      "rtl/top/glm_bist_ctrl.sv",
+      "rtl/top/glm_input_stage.sv",
+      "rtl/top/glm_pipe.sv",
+      "rtl/top/glm_pixel_events.sv",
+      "rtl/top/glm_regfile.sv",
+      "rtl/top/glm_reset_pipe.sv",
+      "rtl/top/glm_result_merge.sv",
+      "rtl/top/glm_status_sync.sv",
+      "rtl/top/glm_tap.sv",
+      "rtl/top/ninebark_glm.sv",
+      "tb/glm_ahb_pkg.sv",
+      "tb/glm_model_pkg.sv",
+      "tb/glm_scene_pkg.sv",
+      "tb/glm_ahb_master.sv",
+      "tb/glm_tap_master.sv",
+      "tb/glm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/glm_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/glm_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gpixel_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
