@@ -75,7 +75,9 @@ First review
    * - DR-10
      - At four fit reads per window the last entry is read at about 1,426, too late for the corrector at 1,504.
      - minor
-     - Eight reads per window, groups 0 and 3 first, a pipelined divider, group 0 fitted before group 3.
+     - Fit reads take every bank slot that flushes and labels leave free (at least eight a window), regions are
+       fitted in order from partial pools, and the solver takes one fit every four cycles. The last fit is written
+       by cycle 1,409 in the four-lane test plans.
      - fit-before-use assertion in every run, ``workload``
    * - DR-11
      - The east swath-edge lane waits for a guard that is its own column 255, which arrives at beat 127.
@@ -137,7 +139,9 @@ Second review
    * - R2-4
      - Three 8-line frames back to back need three live configuration sets, and the plan keeps two.
      - serious
-     - Each lane queues three sets, and each unit takes its set when it processes its own part of the frame.
+     - Each lane queues the sets of its live frames and each unit takes its set when it processes its own part of
+       the frame. The corrector keeps its own copy for the strip in progress, so two queue entries cover three live
+       frames.
      - ``config`` (three short frames with different thresholds)
    * - R2-5
      - A stream error in the first line of a strip leaves the labels of the strip above undefined for the columns

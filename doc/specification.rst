@@ -188,19 +188,30 @@ an aborted strip needs no clearing.
 
 An entry is {n 10, Sr 17, St 17, Srr 25, Srt 25}, 94 bits, split over the two 256x48 banks at the same address. The
 banks hold 2 strips × 4 groups × 8 regions = 64 entries, and their spare words hold the labels, 16 three-bit labels a
-word and 64 words per bank per strip, until the corrector reads them. Per bank, each 32-cycle group window needs 16
-flush accesses, 2 label writes, 2 label reads and at most 8 fit or neighbour reads: 28 of 32, or 30 in the window that
-also takes the late column-0 update.
+word and 64 words per bank per strip, until the corrector reads them. Both banks work in step as one 96-bit memory.
+Each 32-cycle group window needs at most 16 flush accesses, 3 label writes, 3 label reads and 2 accesses for the late
+column-0 update, which leaves at least 8 slots for fit reads. An arbiter reserves the write of every read-modify-write
+three cycles after its read and then serves label writes, label reads, the late update, flushes and fit reads in that
+order. It has no fixed phase, so frames can start in any cycle.
 
 Fit engine
 ~~~~~~~~~~
 
-Once strip s is labelled (about cycle 1,170), the engine reads its 32 entries, groups 0 and 3 first, and sends the
-group 0 and group 3 sums to the stripe neighbours over ``nbr_w_out`` and ``nbr_e_out``: one region's 94 bits in four
-24-bit beats, eight regions in 32 beats. Interior groups are fitted while the neighbours' sums arrive, then group 0,
-which the corrector needs first, then group 3. The engine averages at least one fit every four cycles, which needs a
-pipelined divider. Results go into a double-buffered table of 32 gain and offset pairs in flops, so strip s + 1 can be
-fitted while strip s is corrected.
+Once strip s is labelled (about cycle 1,160), the engine fits the eight regions in order. For each region it reads
+groups 0 to 2 to fit group 1 and groups 1 to 3 to fit group 2, six reads in all, and keeps the partial pools g0 + g1
+and g2 + g3. As it reads its own group 0 and group 3 entries it sends them to the stripe neighbours over
+``nbr_w_out`` and ``nbr_e_out``, one region's 94 bits in four 24-bit beats. Group 0 is then the partial pool g0 + g1
+plus the west neighbour's group 3 of the same region, and group 3 is g2 + g3 plus the east neighbour's group 0. The
+fit reads have the lowest priority at the banks and take the slots that flushes and labels leave free, 48 reads a
+strip.
+
+Both neighbours run the same schedule a few cycles apart, so a neighbour is never more than two regions ahead. The
+received sums wait in three-entry queues in arrival order and the partial pools in two-entry queues, and the engine
+holds back its own reads when a partial queue is full. The solver takes one fit every four cycles: two multipliers
+are shared over a four-cycle frame, two radix-4 dividers form the gains and one radix-16 divider the offsets.
+Results go into a table of 32 gain and offset pairs in flops, which is copied to a second table for the corrector at
+beat 0 of the strip, so strip s + 1 can be fitted while strip s is corrected. The corrector looks up the group first,
+because it changes only every 32 beats, and then the two pixels' labels.
 
 Strip buffer and corrector
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,7 +229,7 @@ moment read leave free, in stream order within a small window, and a reorder buf
 word per cycle. Two memories are free in every cycle, so the prefetch always runs ahead of the corrector's demand.
 Strip s + 2 overwrites strip s from cycle 2,048, long after the corrector has read it.
 
-The corrector starts strip s at cycle 1,503, so every fit of the strip is written about 80 cycles before it is needed,
+The corrector starts strip s at cycle 1,503, so every fit of the strip is written about 100 cycles before it is needed,
 and its labels are fetched from the banks ahead of use. It computes the residual and flag of the arithmetic above for
 both pixels of each pair.
 
@@ -230,21 +241,18 @@ both pixels of each pair.
    * - last beat of strip s
      - 1,023
    * - centre line 7 labelled, column 0 included
-     - 1,151
-   * - own sums complete after flush
-     - about 1,170
-   * - all 32 entries read, neighbour sums sent
-     - about 1,300
-   * - neighbour sums received
-     - about 1,320
+     - about 1,159
+   * - first entry read by the fit engine
+     - about 1,175
    * - last fit written
-     - about 1,420
+     - 1,327 to 1,409 in the four-lane test plans
    * - corrector starts strip s
      - 1,503
    * - result at the top's output
-     - about 1,530
+     - about 1,511
 
-The latency is the same for every pixel, about 1,530 cycles against the limit of 1,800. At most three frames are live
+The latency from the input pins to the output pins is the same for every pixel, 1,516 cycles against the limit of
+1,800. At most three frames are live
 at once in a lane, because 8-line frames can follow each other every 1,024 cycles and a strip's results leave about
 1,530 cycles after its first beat.
 
@@ -254,8 +262,9 @@ Configuration in the lanes
 The input stage sends the active set down the chains with the frame-start marker, as eight 16-bit words. Each lane
 queues the sets of the frames that it holds: the classifier switches when it labels the new frame's first line, the
 fit engine takes the flatness threshold with each strip, and the corrector takes the residual thresholds when it
-starts each strip. A set is dropped when the frame's last strip has started in the corrector. The queue holds three
-sets, which covers three 8-line frames back to back.
+starts each strip. A set is dropped from the queue when the frame's last strip has started in the corrector, which
+keeps its own copy for the strip in progress. A queue of two sets and the corrector's copy therefore cover three
+8-line frames back to back, the most that can be live at once.
 
 Top
 ---

@@ -1,0 +1,69 @@
+Ninebark-GLM integration notes
+==============================
+
+Ninebark-GLM is delivered as one hardened block, ``ninebark_glm``, that contains four hardened lanes. The chip sees
+only the top: its LEF, its Liberty views, its netlist, its GDS and the constraints of its three modes. These notes
+list what the chip has to provide and what it must keep in mind.
+
+Views
+-----
+
+``make handoff`` builds every view from a clean checkout into ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``ninebark_glm.gds``, with the four lanes merged in
+   * - abstract
+     - ``ninebark_glm.lef``
+   * - timing
+     - ``ninebark_glm_slow.lib``, ``ninebark_glm_typ.lib``, ``ninebark_glm_fast.lib``, each written in a session of
+       its own corner
+   * - netlist
+     - ``ninebark_glm.v`` and ``glm_lane.v``
+   * - parasitics
+     - ``ninebark_glm.spef`` and ``glm_lane.spef`` for each corner
+   * - constraints
+     - ``ninebark_glm.func.sdc``, ``ninebark_glm.shift.sdc``, ``ninebark_glm.mbist.sdc``
+
+Outline and pins
+----------------
+
+The outline is a rectangle with its southeast corner notched for the chip's sensor receiver. The block has no
+metal, cells or blockage in the notch, so the receiver can be placed there and route to the pixel pins. The pixel
+input pins lie on the edge above the notch, facing the receiver. The result pins are on the west edge, toward the
+packer. AHB-Lite, TAP and test pins are on the north edge.
+
+Clocks and resets
+-----------------
+
+``clk_pix`` (125 MHz), ``hclk`` (50 MHz) and ``tck`` (10 MHz) are asynchronous to each other. The block has no
+clock dividers, muxes or generated clocks. Each reset must be asserted asynchronously and released synchronously to
+its own clock by the chip's reset controller. The block has no reset synchronizers, because they would drop the
+first transfer after a release, which AHB-Lite and IEEE 1149.1 allow. The release is timed as recovery and removal
+against the input delays in the constraints.
+
+The pixel input budget is 2.8 ns of the 8 ns period, because the source abuts the block. The result output budget is
+4.0 ns, because the packer is across the die. AHB-Lite inputs and outputs have 9 ns of the 20 ns period.
+
+Power
+-----
+
+The block is fed on TopMetal2 at five taps per rail from the chip's ring: three on the north edge and two on the
+west edge. The grid is sized for a static drop of at most 1.6% at the power of the sustained dense workload (2% at
+1.25 times that power), shared as 1.0% in the top and 0.6% in each lane.
+
+Test
+----
+
+Scan uses 20 chains, one clock domain each: bits 4k+3 to 4k of ``scan_in`` and ``scan_out`` are the four chains of
+lane k, bits 16 and 17 are the top's ``clk_pix`` chains, bit 18 is ``hclk`` and bit 19 is ``tck``. Shift runs at
+20 MHz with ``scan_en`` high. ``test_mode`` is high during manufacturing test and forces every clock gate open
+together with ``scan_en``.
+
+Memory BIST runs from the AHB-Lite register ``BIST_CTRL`` or from the TAP's ``BIST`` instruction, as the interface
+document describes. The IDCODE's manufacturer field is 0, which the chip team must replace with its own JEDEC code
+before tape-out (one constant in ``rtl/top/glm_tap.sv``).
