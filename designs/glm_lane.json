@@ -64,7 +64,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=commit",
+      "+test=bist",
+      "+test=reset",
+      "+test=stream",
+      "+test=edges"
     ],
     "instance": "dut.u_lane0"
   },
