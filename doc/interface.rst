@@ -133,8 +133,11 @@ Any of these ends the frame in progress with a stream error:
 An error increments ``ERR_COUNT`` and sets ``STATUS.STREAM_ERR``. The strip in progress, that is the strip of the
 beat at which the error is seen, is aborted at once and none of its results are output. Strips of the frame that had
 all their beats accepted complete normally, and their results are output. The beat that caused a short or long line
-error is discarded. A beat with ``tuser`` that caused the error starts the next frame normally. Every other beat up
-to the next ``tuser`` is discarded and counted in ``DISCARD_COUNT``.
+error is discarded without being counted in ``DISCARD_COUNT``. A beat with ``tuser`` that caused the error starts the
+next frame normally. Every other beat up to the next ``tuser`` is discarded and counted in ``DISCARD_COUNT``.
+
+A beat with both ``tuser`` and ``tlast`` is a short line. It counts as one stream error, aborts a frame in progress,
+starts no frame, takes no commit and is not counted in ``DISCARD_COUNT``.
 
 A completed strip needs the line below its last line for its labels. When that line is the one that was cut, the
 pixels of it that were accepted before the error are used, and every pixel that did not arrive is replaced by the
@@ -286,7 +289,9 @@ Unused bits read as zero and ignore writes. Writes to read-only registers other 
 an OKAY response.
 
 ``STATUS`` resets to 0 on ``hresetn``. PIX_RESET is set whenever the pixel domain leaves reset, so it is normally 1
-after power-up. The live bits are synchronized from the pixel domain and lag it by up to three hclk cycles.
+after power-up, and stays 0 after ``hresetn`` alone. FRAME_ACTIVE is high while a frame is in progress at the input,
+from its first beat to its last beat or to a stream error. BIST_BUSY and BIST_FAIL show BUSY and FAIL of
+``BIST_CTRL``. The live bits are synchronized from the pixel domain and lag it by up to three hclk cycles.
 ``irq`` is high while any of STATUS bits 3 to 0 is set together with its ``IRQ_EN`` bit.
 
 SRAM index i within a lane is 0 for the line buffer, 1 and 2 for the moment banks, and 3 to 6 for the strip buffers.
