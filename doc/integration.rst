@@ -59,8 +59,8 @@ west edge. The grid is sized for a static drop of at most 1.6% at the power of t
 Test
 ----
 
-Scan uses 20 chains, one clock domain each: bits 4k+3 to 4k of ``scan_in`` and ``scan_out`` are the four chains of
-lane k, bits 16 and 17 are the top's ``clk_pix`` chains, bit 18 is ``hclk`` and bit 19 is ``tck``. Shift runs at
+Scan uses 24 chains, one clock domain each: bits 5k+4 to 5k of ``scan_in`` and ``scan_out`` are the five chains of
+lane k, bits 20 and 21 are the top's ``clk_pix`` chains, bit 22 is ``hclk`` and bit 23 is ``tck``. Shift runs at
 20 MHz with ``scan_en`` high. ``test_mode`` is high during manufacturing test and forces every clock gate open
 together with ``scan_en``.
 

@@ -86,11 +86,11 @@ Ports
      - in
      -
      - scan shift enable, low in functional use
-   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
      - in/out
      -
-     - scan chains; bits 4k+3 to 4k belong to lane k, bits 17 and 16 to the top's pixel domain, bit 18 to hclk and
-       bit 19 to tck
+     - scan chains; bits 5k+4 to 5k belong to lane k, bits 21 and 20 to the top's pixel domain, bit 22 to hclk and
+       bit 23 to tck
 
 Pixel input
 -----------

@@ -291,7 +291,7 @@ Test structure
 --------------
 
 Every register is on a scan chain, with chains of at most about 2,000 flops and one clock domain each. Each lane has
-four chains and the top four: two in ``clk_pix``, one in ``hclk`` and one in ``tck``. Clock gates are the kit's
+five chains and the top four: two in ``clk_pix``, one in ``hclk`` and one in ``tck``. Clock gates are the kit's
 integrated gate with a test enable, behind a wrapper, with the test enable driven by ``scan_en``. An SRAM's
 ``A_BIST_CLK`` and ``A_CLK`` (and port B's) share one gated clock. ``A_DLY`` and ``B_DLY`` are tied to 1.
 

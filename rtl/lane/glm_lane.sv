@@ -6,9 +6,9 @@ module glm_lane (
   // Scan chains are stitched into the netlist and test_mode has no use inside the lane
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,
-  input  logic [3:0]  scan_in,
+  input  logic [4:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [3:0]  scan_out,
+  output logic [4:0]  scan_out,
   input  logic        edge_west,
   input  logic        edge_east,
 

@@ -43,10 +43,17 @@ module glm_lane_config (
     if (!rst_n) begin
       sets <= '0;
     end else if (write_now) begin
-      if (write_index == 3'd7) begin
-        sets[write_entry][114:112] <= word_data[2:0];
-      end else begin
-        sets[write_entry][16*write_index +: 16] <= word_data;
+      for (int set = 0; set < 2; set++) begin
+        if (write_entry == 1'(set)) begin
+          for (int word = 0; word < 7; word++) begin
+            if (write_index == 3'(word)) begin
+              sets[set][16*word +: 16] <= word_data;
+            end
+          end
+          if (write_index == 3'd7) begin
+            sets[set][114:112] <= word_data[2:0];
+          end
+        end
       end
     end
   end

@@ -598,8 +598,11 @@ module glm_moment (
     end else if (clear) begin
       label_write_pending <= 1'b0;
     end else begin
-      if (pre_valid && !label_word_done) begin
-        label_word[6*pre_col[3:0] +: 6] <= {pre_label1, pre_label0};
+      // Constant slices, so that every reader of the RTL decodes the column alike
+      for (int pair = 0; pair < 15; pair++) begin
+        if (pre_valid && !label_word_done && pre_col[3:0] == 4'(pair)) begin
+          label_word[6*pair +: 6] <= {pre_label1, pre_label0};
+        end
       end
       if (label_word_done) begin
         label_write_pending <= 1'b1;

@@ -43,8 +43,8 @@ module ninebark_glm #(
   // test
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [23:0]  scan_in,
+  output logic [23:0]  scan_out
 );
 
   // Configuration reset values: RES_TH_HI, RES_TH_LO, FLAT_TH, GRAD_TH, INT_TH
@@ -64,12 +64,12 @@ module ninebark_glm #(
   // The burst and protection attributes are ignored, and the top's own scan
   // chains are stitched by the flow.
   logic unused_inputs;
-  assign unused_inputs = ^{ahb_hburst, ahb_hprot, scan_in[19:16]};
+  assign unused_inputs = ^{ahb_hburst, ahb_hprot, scan_in[23:20]};
 
   // Inputs of stripes beyond LANES are ignored
   if (LANES < 4) begin : g_fewer_lanes
     logic unused_stripes;
-    assign unused_stripes = ^{s_axis_pix_tdata[127:32*LANES], scan_in[15:4*LANES]};
+    assign unused_stripes = ^{s_axis_pix_tdata[127:32*LANES], scan_in[19:5*LANES]};
   end
 
   // Input stage
@@ -374,7 +374,7 @@ module ninebark_glm #(
   logic [LINK_WIDTH-1:0] nbr_w_out [4];
   logic [LINK_WIDTH-1:0] nbr_e_in  [4];
   logic [LINK_WIDTH-1:0] nbr_e_out [4];
-  logic [3:0]  lane_scan_out       [4];
+  logic [4:0]  lane_scan_out       [4];
   logic [SLOT_WIDTH-1:0] south_second;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -440,7 +440,7 @@ module ninebark_glm #(
         .rst_n               (lane_rst_n[k]),
         .scan_en             (scan_en),
         .test_mode           (test_mode),
-        .scan_in             (scan_in[4*k +: 4]),
+        .scan_in             (scan_in[5*k +: 5]),
         .scan_out            (lane_scan_out[k]),
         .edge_west           (k == 0),
         .edge_east           (k == LANES - 1),
