@@ -1,0 +1,120 @@
+# Shared procedures of the layout flow
+
+set ::platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set ::kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Technology, cells and SRAMs with the timing views of the named corners
+proc read_kit {corners macros {blocks {}}} {
+    read_lef $::platform_dir/lef/sg13g2_tech.lef
+    read_lef $::platform_dir/lef/sg13g2_stdcell.lef
+    foreach macro $macros { read_lef $::kit_dir/sg13g2_sram/lef/$macro.lef }
+    foreach block $blocks { read_lef [dict get $block lef] }
+    set several [expr {[llength $corners] > 1}]
+    if {$several} { define_corners {*}$corners }
+    foreach corner $corners {
+        set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
+        set srams [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
+        set option [expr {$several ? [list -corner $corner] : {}}]
+        read_liberty {*}$option $::platform_dir/lib/sg13g2_stdcell_$cells.lib
+        foreach macro $macros { read_liberty {*}$option $::kit_dir/sg13g2_sram/lib/${macro}_$srams.lib }
+        foreach block $blocks { read_liberty {*}$option [dict get $block lib $corner] }
+    }
+}
+
+# Routing tracks on the cells' grid, which the platform's own track file misses
+proc make_kit_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc snap {value grid} {
+    expr {round(double($value) / $grid) * $grid}
+}
+
+proc um {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Instances whose master matches a pattern, in name order
+proc instances_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# Instances whose name matches a pattern
+proc instances_named {pattern} {
+    lmap inst [[ord::get_db_block] getInsts] { if {[string match $pattern [$inst getName]]} { set inst } else continue }
+}
+
+# A placement region for a group of instances. The placer keeps all other cells out of it.
+proc hold_in_region {name insts box} {
+    if {[llength $insts] == 0} { error "floorplan: region $name holds no instance" }
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts { $group addInst $inst }
+    puts "floorplan: [llength $insts] instances held in $name"
+}
+
+# Ports whose names start with a prefix
+proc ports_with_prefix {prefix} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match "${prefix}*" [$bterm getName]]} { lappend found [$bterm getName] }
+    }
+    lsort -dictionary $found
+}
+
+# A row of pins along one edge, from a start point in steps along the edge
+proc place_pin_row {names edge start step layer size} {
+    set die [[ord::get_db_block] getDieArea]
+    set position $start
+    foreach name $names {
+        switch $edge {
+            north { set location [list $position [um [$die yMax]]] }
+            south { set location [list $position [um [$die yMin]]] }
+            east { set location [list [um [$die xMax]] $position] }
+            west { set location [list [um [$die xMin]] $position] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        set position [expr {$position + $step}]
+    }
+    return $position
+}
+
+# Macro placement with a placement keep-out ring, wider on the sides without pins
+proc place_macro {inst x y orient halo pin_halo} {
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set pin_side [expr {$orient in {MX R180} ? "north" : "south"}]
+    set bottom [expr {$pin_side eq "south" ? $pin_halo : $halo}]
+    set top [expr {$pin_side eq "north" ? $pin_halo : $halo}]
+    odb::dbBlockage_create [ord::get_db_block] \
+        [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $bottom]}] \
+        [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $top]}]
+}
+
+# Timing and design reports of a stage
+proc write_stage_reports {dir stage} {
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+        -digits 3 > $dir/${stage}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 3 > $dir/${stage}_hold.rpt
+    report_worst_slack -max -digits 3 > $dir/${stage}_summary.rpt
+    report_worst_slack -min -digits 3 >> $dir/${stage}_summary.rpt
+    report_tns -digits 3 >> $dir/${stage}_summary.rpt
+    report_design_area >> $dir/${stage}_summary.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/${stage}_electrical.rpt
+}

@@ -1,0 +1,17 @@
+# Abstract stage: the placed block's LEF, and its Liberty view at one corner (CORNER) per session, since a
+# session with several corners loaded gives the fast view the slow clock-to-output
+source flow/lib/common.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set corner $::env(CORNER)
+
+read_kit $corner $macros $blocks
+read_db $build/place.odb
+set ::lane_view 1
+read_sdc $sdc
+source $::platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/$design.lef
+}

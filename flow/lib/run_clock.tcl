@@ -1,0 +1,31 @@
+# Clock stage: tree, timing repair against the propagated clocks, legal placement
+source flow/lib/common.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+read_kit slow $macros $blocks
+read_db $build/place.odb
+read_sdc $sdc
+source $::platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+source flow/$::env(LEVEL)/clock.tcl
+
+# Port budgets follow the tree, so the constraints are read again once it stands.
+set ::clock_tree_built 1
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+write_stage_reports $build/reports clock
+report_clock_skew > $build/reports/clock_skew.rpt
+write_db $build/clock.odb
+write_def $build/clock.def

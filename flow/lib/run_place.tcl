@@ -1,0 +1,40 @@
+# Placement stage: scan stitching, timing-driven global placement, electrical repair, detailed placement
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+read_kit slow $macros $blocks
+read_db $build/floorplan.odb
+read_sdc $sdc
+source $::platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Test controls
+# The mode files hold scan enable and test mode by case analysis. Here both stay free, so that the shift
+# paths are timed and the scan enable gets its buffer tree.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# First placement and scan chains
+global_placement -density $place_density -skip_io
+stitch_scan_chains $scan_chain_list $scan_max_flops $scan_skip_patterns $scan_last_avoid
+
+# Port buffers, timing-driven placement and repair
+buffer_ports
+global_placement -density $place_density -timing_driven -incremental
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup repair on legal places, where the wire estimate holds
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_stage_reports $build/reports place
+write_db $build/place.odb
+write_def $build/place.def

@@ -1,0 +1,71 @@
+# Top power grid: TopMetal2 straps over the whole die, TopMetal1 in the east arm, strip and channels,
+# lanes joined from TopMetal2 to their TopMetal1 pins
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 60.0 -offset 15.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 6.0 -pitch 60.0 -offset 20.0
+
+# Channel straps
+# The regular straps stop at the lanes, so one TopMetal1 pair runs down the vertical channel and one
+# TopMetal2 pair along the horizontal channel, where repeaters of the stripe 1 to 2 link stand.
+set core_box [$block getCoreArea]
+set channel_x [expr {$west_x + $lane_width + $lane_channel / 2 - 6.0 - [um [$core_box xMin]]}]
+set channel_y [expr {$south_y + $lane_height + $lane_channel / 2 - 6.0 - [um [$core_box yMin]]}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 10000.0 -offset [snap $channel_x 0.01]
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 4.0 -pitch 10000.0 -offset [snap $channel_y 0.01]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Lanes
+# Each lane brings its own grid up to TopMetal1, so only the vias to the TopMetal2 straps are added.
+define_pdn_grid -name lanes -macro -cells glm_lane
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# Supply taps
+# Five per rail on TopMetal2, three on the north edge and two on the west, where the chip's ring feeds the
+# unit. Each tap is a pin on the outermost strap of its rail.
+proc strap_boxes {net layer} {
+    set boxes {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            if {[[$box getTechLayer] getName] eq $layer} { lappend boxes $box }
+        }
+    }
+    return $boxes
+}
+proc add_tap {net name layer x1 y1 x2 y2} {
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+    $bterm setSpecial
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+}
+set die [$block getDieArea]
+set tap_length [dbu 20.0]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set boxes [strap_boxes $net TopMetal2]
+    set north [lindex [lsort -integer -decreasing -command {apply {{a b} {expr {[$a yMax] - [$b yMax]}}}} $boxes] 0]
+    foreach share {0.15 0.45 0.80} index {0 1 2} {
+        set x [expr {[$die xMin] + round($share * [$die dx])}]
+        add_tap $net ${name}_north_$index TopMetal2 $x [$north yMin] [expr {$x + $tap_length}] [$north yMax]
+    }
+    foreach share {0.30 0.70} index {0 1} {
+        set target [expr {round($share * [$die dy])}]
+        set west [lindex [lsort -integer -command [list apply {{target a b} {expr {abs([$a yMin] - $target) - abs([$b yMin] - $target)}}} $target] $boxes] 0]
+        add_tap $net ${name}_west_$index TopMetal2 [$west xMin] [$west yMin] [expr {[$west xMin] + $tap_length}] [$west yMax]
+    }
+}
