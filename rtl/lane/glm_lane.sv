@@ -3,9 +3,9 @@ module glm_lane (
   input  logic        clk_pix,
   input  logic        rst_n,
   input  logic        scan_en,
-  // Scan chains are stitched into the netlist and test_mode has no use inside the lane
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,
+  // Scan chains are stitched into the netlist
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [4:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [4:0]  scan_out,
@@ -66,6 +66,22 @@ module glm_lane (
   output logic [23:0] nbr_e_out_data
 );
 
+  // Reset release
+  // The top's reset pipeline ends here, so the lane's whole reset tree hangs on one register of its
+  // own and is timed inside the lane. In test mode the pin drives the tree directly.
+  logic reset_release;
+  logic lane_reset_n;
+
+  always_ff @(posedge clk_pix or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_release <= 1'b0;
+    end else begin
+      reset_release <= 1'b1;
+    end
+  end
+
+  assign lane_reset_n = test_mode ? rst_n : reset_release;
+
   // Distribution port register, passed on to the next lane unchanged
   logic        in_valid;
   logic        in_sof;
@@ -83,8 +99,8 @@ module glm_lane (
   logic [8:0]  bist_addr;
   logic        bist_clear;
 
-  always_ff @(posedge clk_pix or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_pix or negedge lane_reset_n) begin
+    if (!lane_reset_n) begin
       in_valid     <= 1'b0;
       in_sof       <= 1'b0;
       in_eol       <= 1'b0;
@@ -146,8 +162,8 @@ module glm_lane (
   logic        nbr_e_valid;
   logic [23:0] nbr_e_data;
 
-  always_ff @(posedge clk_pix or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_pix or negedge lane_reset_n) begin
+    if (!lane_reset_n) begin
       nbr_w_valid <= 1'b0;
       nbr_w_data  <= '0;
       nbr_e_valid <= 1'b0;
@@ -193,7 +209,7 @@ module glm_lane (
 
   glm_lane_sequencer u_sequencer (
     .clk             (clk_pix),
-    .rst_n           (rst_n),
+    .rst_n                  (lane_reset_n),
     .clear           (clear),
     .in_valid        (in_valid),
     .in_sof          (in_sof),
@@ -238,7 +254,7 @@ module glm_lane (
 
   glm_lane_config u_config (
     .clk         (clk_pix),
-    .rst_n       (rst_n),
+    .rst_n              (lane_reset_n),
     .clear       (clear),
     .start       (cfg_start),
     .start_entry (cfg_entry),
@@ -272,7 +288,7 @@ module glm_lane (
 
   glm_classifier u_classifier (
     .clk             (clk_pix),
-    .rst_n           (rst_n),
+    .rst_n                  (lane_reset_n),
     .scan_en         (scan_en),
     .clear           (clear),
     .edge_west       (edge_west),
@@ -338,7 +354,7 @@ module glm_lane (
 
   glm_strip_buffer u_strip_buffer (
     .clk         (clk_pix),
-    .rst_n       (rst_n),
+    .rst_n              (lane_reset_n),
     .scan_en     (scan_en),
     .clear       (clear),
     .wr_valid    (wr_valid),
@@ -389,7 +405,7 @@ module glm_lane (
 
   glm_moment u_moment (
     .clk            (clk_pix),
-    .rst_n          (rst_n),
+    .rst_n                 (lane_reset_n),
     .scan_en        (scan_en),
     .mom_valid      (mom_valid),
     .mom_slot       (mom_slot),
@@ -441,7 +457,7 @@ module glm_lane (
 
   glm_fit u_fit (
     .clk             (clk_pix),
-    .rst_n           (rst_n),
+    .rst_n                  (lane_reset_n),
     .scan_en         (scan_en),
     .bist_mode       (bist_mode),
     .edge_west       (edge_west),
@@ -483,7 +499,7 @@ module glm_lane (
 
   glm_corrector u_corrector (
     .clk            (clk_pix),
-    .rst_n          (rst_n),
+    .rst_n                 (lane_reset_n),
     .bist_mode      (bist_mode),
     .corr_start     (corr_start),
     .corr_slot      (corr_slot),
@@ -512,8 +528,8 @@ module glm_lane (
 
   // Result chain. The register takes the upstream lane's results straight from the pins;
   // they left that lane one cycle ahead of ours, as its beats did.
-  always_ff @(posedge clk_pix or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_pix or negedge lane_reset_n) begin
+    if (!lane_reset_n) begin
       res_out_valid     <= 1'b0;
       res_out_sof       <= 1'b0;
       res_out_eol       <= 1'b0;
@@ -540,7 +556,7 @@ module glm_lane (
 
   logic checks_on;
 
-  assign checks_on = rst_n && !clear;
+  assign checks_on = lane_reset_n && !clear;
 
   assert property (@(posedge clk_pix) disable iff (!checks_on)
                   !own_valid || ($past(corr_valid, CORRECTOR_DELAY) && own_eol == $past(corr_eol, CORRECTOR_DELAY)))

@@ -4,6 +4,7 @@ module glm_reset_pipe #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   output logic lane_rst_n
 );
 
@@ -19,6 +20,7 @@ module glm_reset_pipe #(
     end
   end
 
-  assign lane_rst_n = release_shift[STAGES-1];
+  // Test mode bypass, so that scan shift through these registers cannot reset the lane
+  assign lane_rst_n = test_mode ? rst_n : release_shift[STAGES-1];
 
 endmodule

@@ -53,10 +53,11 @@ module ninebark_glm #(
   // Pipeline depths. The distribution chains take DIST_STAGES flops from the
   // input stage to u_lane1 and u_lane3. A lane's reset release must reach it
   // one cycle before the first beat can, and u_lane0 and u_lane2 see every
-  // beat one cycle after the first lane of their chain.
+  // beat one cycle after the first lane of their chain. Each lane adds one
+  // release register of its own behind these stages.
   localparam int DIST_STAGES        = 2;
-  localparam int FIRST_RESET_STAGES = DIST_STAGES + 1;
-  localparam int NEXT_RESET_STAGES  = DIST_STAGES + 2;
+  localparam int FIRST_RESET_STAGES = DIST_STAGES;
+  localparam int NEXT_RESET_STAGES  = DIST_STAGES + 1;
   localparam int CHAIN_WIDTH        = 132;
   localparam int SLOT_WIDTH         = 84;
   localparam int LINK_WIDTH         = 25;
@@ -432,6 +433,7 @@ module ninebark_glm #(
       ) u_reset_pipe (
         .clk        (clk_pix),
         .rst_n      (rst_pix_n),
+        .test_mode  (test_mode),
         .lane_rst_n (lane_rst_n[k])
       );
 
