@@ -1,0 +1,64 @@
+# The project's own checks beside sign-off: scan shift, reset, flat timing and current density
+
+include tools/checks.mk
+
+LEVEL ?= glm_lane
+THREADS ?= 8
+BUILD_ROOT ?= build
+CHECKS := $(BUILD_ROOT)/checks
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_MEMORIES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# Simulation models of the kit's cells and memories
+CHECK_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/verilog/$(memory).v)
+
+.PHONY: checks scan-shift reset-x flat-timing current-density
+
+checks:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=glm_lane
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=ninebark_glm
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x flat-timing
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) current-density LEVEL=glm_lane
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) current-density LEVEL=ninebark_glm
+
+# Scan shift through every chain of the latest layout of LEVEL; the top takes the lane's netlist along
+scan_netlist = mkdir -p $(CHECKS)/$(1)/scan && LEVEL=$(1) BUILD_ROOT=$(BUILD_ROOT) CHECK_OUT=$(CHECKS)/$(1)/scan \
+    $(CHECK_LAYOUT) -log $(CHECKS)/$(1)/scan/netlist.log scripts/scan_shift.tcl > /dev/null || \
+    { tail -5 $(CHECKS)/$(1)/scan/netlist.log; exit 1; }
+SCAN_NETLIST ?= $(CHECKS)/$(LEVEL)/scan/netlist.v
+SCAN_LANE_NETLIST ?= $(if $(filter ninebark_glm,$(LEVEL)),$(CHECKS)/glm_lane/scan/netlist.v)
+
+scan-shift:
+	@$(call scan_netlist,$(LEVEL))
+	@$(if $(filter ninebark_glm,$(LEVEL)),$(call scan_netlist,glm_lane))
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --top $(LEVEL) \
+	    $(if $(SCAN_LANE_NETLIST),--lane-netlist $(SCAN_LANE_NETLIST)) \
+	    --models $(CHECK_MODELS) --out $(CHECKS)/$(LEVEL)/scan --simulate '$(CHECK_SIMULATE)'
+
+# Four-state reset simulation of the top's RTL
+reset-x:
+	python3 scripts/reset_x.py --design designs/ninebark_glm.json --bench scripts/reset_x.sv $(RESET_X_EXTRA) \
+	    --models $(CHECK_MODELS) --out $(CHECKS)/reset_x --simulate '$(CHECK_SIMULATE)'
+
+# Flat timing of the top in every mode at both corners. Routed levels take the extracted parasitics, for
+# example TOP_PARASITICS=build/signoff/ninebark_glm/parasitics, with one CORNER.spef each.
+TOP_PARASITICS ?=
+LANE_PARASITICS ?=
+flat-timing:
+	python3 scripts/flat_timing.py --build $(BUILD_ROOT) --out $(CHECKS)/flat_timing \
+	    --top-parasitics '$(TOP_PARASITICS)' --lane-parasitics '$(LANE_PARASITICS)' --session '$(CHECK_TIMING)'
+
+# Current density of the supply nets from the sign-off IR run of LEVEL
+IR_RUN ?= $(BUILD_ROOT)/signoff/$(LEVEL)/ir
+IR_DEF ?= $(BUILD_ROOT)/$(LEVEL)/final.def
+current-density:
+	python3 scripts/current_density.py --def $(IR_DEF) --currents $(IR_RUN) \
+	    --tech-lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	    --cell-lefs $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	        $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/lef/$(memory).lef) \
+	        $(wildcard $(BUILD_ROOT)/glm_lane/glm_lane.lef)
+
+include tests/checks.mk

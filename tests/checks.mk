@@ -1,0 +1,70 @@
+# Each of the project's own checks must fail on a damaged input
+
+TEST_RUNS := $(CHECKS)/tests
+NEGATIVE_TESTS := check-scan-shift-fails check-scan-enable-fails check-reset-x-fails check-flat-timing-fails \
+    check-current-density-fails check-current-density-missing-fails
+
+.PHONY: negative-tests check-current-density-case $(NEGATIVE_TESTS)
+
+negative-tests: check-current-density-case $(NEGATIVE_TESTS)
+	@echo "$(words $(NEGATIVE_TESTS)) damaged inputs, each failed as expected"
+
+# $(call expect_failure,COMMAND,LOG,MESSAGE): the command must fail, and its output must hold the message
+expect_failure = mkdir -p $(dir $(2)) && if $(1) > $(2) 2>&1; then echo "$@: the check passed a damaged input"; \
+    exit 1; elif ! grep -q -e '$(3)' $(2); then echo "$@: failed without '$(3)', see $(2)"; exit 1; \
+    else echo "$@: failed as expected ($(3))"; fi
+
+# Lane netlist with one chain broken: a flop's scan input tied low
+$(TEST_RUNS)/broken_chain.v: FORCE
+	@$(call scan_netlist,glm_lane)
+	@mkdir -p $(dir $@)
+	@awk '/sg13g2_sdfrb/ { flop = 1 } flop && /\.SCD\(/ && !done { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)"); done = 1 } \
+	    /;$$/ { flop = 0 } { print }' $(CHECKS)/glm_lane/scan/netlist.v > $@
+
+check-scan-shift-fails: $(TEST_RUNS)/broken_chain.v
+	@$(call expect_failure,python3 scripts/scan_shift.py --netlist $< --top glm_lane --models $(CHECK_MODELS) \
+	    --out $(TEST_RUNS)/broken_chain --simulate '$(CHECK_SIMULATE)',$(TEST_RUNS)/broken_chain.log,is fed from)
+
+# Lane netlist with one flop out of shift: its scan enable tied low, which only the simulation can see
+$(TEST_RUNS)/scan_enable.v: FORCE
+	@$(call scan_netlist,glm_lane)
+	@mkdir -p $(dir $@)
+	@awk '/sg13g2_sdfrb/ { flop = 1 } flop && /\.SCE\(/ && !done { sub(/\.SCE\([^)]*\)/, ".SCE(1'"'"'b0)"); done = 1 } \
+	    /;$$/ { flop = 0 } { print }' $(CHECKS)/glm_lane/scan/netlist.v > $@
+
+check-scan-enable-fails: $(TEST_RUNS)/scan_enable.v
+	@$(call expect_failure,python3 scripts/scan_shift.py --netlist $< --top glm_lane --models $(CHECK_MODELS) \
+	    --out $(TEST_RUNS)/scan_enable --simulate '$(CHECK_SIMULATE)',$(TEST_RUNS)/scan_enable.log,[1-9][0-9]* wrong)
+
+# The bench with irq forced unknown after the bus reset
+check-reset-x-fails:
+	@$(call expect_failure,python3 scripts/reset_x.py --design designs/ninebark_glm.json --bench scripts/reset_x.sv \
+	    --extra tests/cases/reset_x_irq_unknown.sv --models $(CHECK_MODELS) --out $(TEST_RUNS)/reset_x \
+	    --simulate '$(CHECK_SIMULATE)',$(TEST_RUNS)/reset_x.log,bus reset: unknown irq)
+
+# Flat timing told to take the lane's parasitics from a folder without them
+check-flat-timing-fails:
+	@mkdir -p $(TEST_RUNS)/no_parasitics
+	@$(call expect_failure,python3 scripts/flat_timing.py --build $(BUILD_ROOT) --out $(TEST_RUNS)/flat_timing \
+	    --lane-parasitics $(TEST_RUNS)/no_parasitics --modes func --corners slow \
+	    --session '$(CHECK_TIMING)',$(TEST_RUNS)/flat_timing.log,did not finish)
+
+# Current density of a small hand-made grid, as written and with its currents doubled
+CURRENT_CASE := tests/cases/current_density
+current_density_case = python3 scripts/current_density.py --def $(CURRENT_CASE)/layout.def --nets VDD \
+    --tech-lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef --currents $(1)
+
+check-current-density-case:
+	$(call current_density_case,$(CURRENT_CASE))
+
+check-current-density-fails:
+	@mkdir -p $(TEST_RUNS)/doubled
+	@awk -F, 'NR == 1 { print; next } { $$7 = sprintf("%.4e", 2 * $$7); print }' OFS=, \
+	    $(CURRENT_CASE)/VDD.current.csv > $(TEST_RUNS)/doubled/VDD.current.csv
+	@$(call expect_failure,$(call current_density_case,$(TEST_RUNS)/doubled),$(TEST_RUNS)/doubled.log,(over))
+
+check-current-density-missing-fails:
+	@mkdir -p $(TEST_RUNS)/no_currents
+	@$(call expect_failure,$(call current_density_case,$(TEST_RUNS)/no_currents),$(TEST_RUNS)/no_currents.log,missing)
+
+FORCE:
