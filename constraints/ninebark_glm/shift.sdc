@@ -1,8 +1,8 @@
 # Top, scan shift mode
 
 # Shift clocks
-# The tester drives all three clocks from one 20 MHz source while shifting, so they are timed as one
-# synchronous group and no crossing bound applies.
+# The tester drives all three clocks from one 20 MHz source while shifting. Each chain holds one clock
+# domain, so the only paths between the clocks are the functional crossings, which keep their bounds.
 create_clock -name clk_pix -period 50.0 [get_ports clk_pix]
 create_clock -name hclk -period 50.0 [get_ports hclk]
 create_clock -name tck -period 50.0 [get_ports tck]
@@ -16,3 +16,4 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/ninebark_glm/boundary.sdc
+source constraints/ninebark_glm/crossings.sdc
