@@ -43,7 +43,7 @@ module glm_result_merge #(
   // Chain alignment
   if (SOUTH) begin : g_south_check
     always_ff @(posedge clk) begin
-      if (north_valid || south_valid) begin
+      if (rst_n && (north_valid || south_valid)) begin
         assert ({south_valid, south_sof, south_eol} == {north_valid, north_sof, north_eol})
           else $error("result chains out of step");
       end

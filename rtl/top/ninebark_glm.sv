@@ -425,85 +425,291 @@ module ninebark_glm #(
   assign nbr_w_in[3] = nbr_e_out[2];
   assign nbr_e_in[2] = (LANES == 4) ? nbr_w_out[3] : '0;
 
-  // Lanes
-  for (genvar k = 0; k < 4; k++) begin : g_lane
-    if (k < LANES) begin : g_present
-      glm_reset_pipe #(
-        .STAGES ((k % 2 == 1) ? FIRST_RESET_STAGES : NEXT_RESET_STAGES)
-      ) u_reset_pipe (
-        .clk        (clk_pix),
-        .rst_n      (rst_pix_n),
-        .test_mode  (test_mode),
-        .lane_rst_n (lane_rst_n[k])
-      );
+  // Lanes, one per stripe. Stripes 0 and 1 are always present.
+  glm_reset_pipe #(
+    .STAGES (NEXT_RESET_STAGES)
+  ) u_reset_pipe0 (
+    .clk        (clk_pix),
+    .rst_n      (rst_pix_n),
+    .test_mode  (test_mode),
+    .lane_rst_n (lane_rst_n[0])
+  );
 
-      glm_lane u_lane (
-        .clk_pix             (clk_pix),
-        .rst_n               (lane_rst_n[k]),
-        .scan_en             (scan_en),
-        .test_mode           (test_mode),
-        .scan_in             (scan_in[5*k +: 5]),
-        .scan_out            (lane_scan_out[k]),
-        .edge_west           (k == 0),
-        .edge_east           (k == LANES - 1),
-        .dist_in_valid       (dist_in_valid[k]),
-        .dist_in_sof         (dist_in_sof[k]),
-        .dist_in_eol         (dist_in_eol[k]),
-        .dist_in_eof         (dist_in_eof[k]),
-        .dist_in_abort       (dist_in_abort[k]),
-        .dist_in_data        (dist_in_data[k]),
-        .dist_in_guard       (dist_in_guard[k]),
-        .dist_in_cfg_valid   (dist_in_cfg_valid[k]),
-        .dist_in_cfg_data    (dist_in_cfg_data[k]),
-        .dist_in_bist_mode   (dist_in_bist_mode[k]),
-        .dist_in_bist_valid  (dist_in_bist_valid[k]),
-        .dist_in_bist_write  (dist_in_bist_write[k]),
-        .dist_in_bist_data   (dist_in_bist_data[k]),
-        .dist_in_bist_addr   (dist_in_bist_addr[k]),
-        .dist_in_bist_clear  (dist_in_bist_clear[k]),
-        .dist_out_valid      (dist_out[k][83]),
-        .dist_out_sof        (dist_out[k][82]),
-        .dist_out_eol        (dist_out[k][81]),
-        .dist_out_eof        (dist_out[k][80]),
-        .dist_out_abort      (dist_out[k][79]),
-        .dist_out_data       (dist_out[k][78:47]),
-        .dist_out_guard      (dist_out[k][46:31]),
-        .dist_out_cfg_valid  (dist_out[k][30]),
-        .dist_out_cfg_data   (dist_out[k][29:14]),
-        .dist_out_bist_mode  (dist_out[k][13]),
-        .dist_out_bist_valid (dist_out[k][12]),
-        .dist_out_bist_write (dist_out[k][11]),
-        .dist_out_bist_data  (dist_out[k][10]),
-        .dist_out_bist_addr  (dist_out[k][9:1]),
-        .dist_out_bist_clear (dist_out[k][0]),
-        .res_in_data         (res_in_data[k]),
-        .res_in_bist_fail    (res_in_bist_fail[k]),
-        .res_out_valid       (res_out_valid[k]),
-        .res_out_sof         (res_out_sof[k]),
-        .res_out_eol         (res_out_eol[k]),
-        .res_out_data        (res_out_data[k]),
-        .res_out_bist_fail   (res_out_bist_fail[k]),
-        .nbr_w_in_valid      (nbr_w_in[k][24]),
-        .nbr_w_in_data       (nbr_w_in[k][23:0]),
-        .nbr_w_out_valid     (nbr_w_out[k][24]),
-        .nbr_w_out_data      (nbr_w_out[k][23:0]),
-        .nbr_e_in_valid      (nbr_e_in[k][24]),
-        .nbr_e_in_data       (nbr_e_in[k][23:0]),
-        .nbr_e_out_valid     (nbr_e_out[k][24]),
-        .nbr_e_out_data      (nbr_e_out[k][23:0])
-      );
-    end else begin : g_absent
-      assign lane_rst_n[k]        = 1'b0;
-      assign dist_out[k]          = '0;
-      assign res_out_valid[k]     = 1'b0;
-      assign res_out_sof[k]       = 1'b0;
-      assign res_out_eol[k]       = 1'b0;
-      assign res_out_data[k]      = '0;
-      assign res_out_bist_fail[k] = '0;
-      assign nbr_w_out[k]         = '0;
-      assign nbr_e_out[k]         = '0;
-      assign lane_scan_out[k]     = '0;
-    end
+  glm_lane u_lane0 (
+    .clk_pix             (clk_pix),
+    .rst_n               (lane_rst_n[0]),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .scan_in             (scan_in[4:0]),
+    .scan_out            (lane_scan_out[0]),
+    .edge_west           (1'b1),
+    .edge_east           (1'b0),
+    .dist_in_valid       (dist_in_valid[0]),
+    .dist_in_sof         (dist_in_sof[0]),
+    .dist_in_eol         (dist_in_eol[0]),
+    .dist_in_eof         (dist_in_eof[0]),
+    .dist_in_abort       (dist_in_abort[0]),
+    .dist_in_data        (dist_in_data[0]),
+    .dist_in_guard       (dist_in_guard[0]),
+    .dist_in_cfg_valid   (dist_in_cfg_valid[0]),
+    .dist_in_cfg_data    (dist_in_cfg_data[0]),
+    .dist_in_bist_mode   (dist_in_bist_mode[0]),
+    .dist_in_bist_valid  (dist_in_bist_valid[0]),
+    .dist_in_bist_write  (dist_in_bist_write[0]),
+    .dist_in_bist_data   (dist_in_bist_data[0]),
+    .dist_in_bist_addr   (dist_in_bist_addr[0]),
+    .dist_in_bist_clear  (dist_in_bist_clear[0]),
+    .dist_out_valid      (dist_out[0][83]),
+    .dist_out_sof        (dist_out[0][82]),
+    .dist_out_eol        (dist_out[0][81]),
+    .dist_out_eof        (dist_out[0][80]),
+    .dist_out_abort      (dist_out[0][79]),
+    .dist_out_data       (dist_out[0][78:47]),
+    .dist_out_guard      (dist_out[0][46:31]),
+    .dist_out_cfg_valid  (dist_out[0][30]),
+    .dist_out_cfg_data   (dist_out[0][29:14]),
+    .dist_out_bist_mode  (dist_out[0][13]),
+    .dist_out_bist_valid (dist_out[0][12]),
+    .dist_out_bist_write (dist_out[0][11]),
+    .dist_out_bist_data  (dist_out[0][10]),
+    .dist_out_bist_addr  (dist_out[0][9:1]),
+    .dist_out_bist_clear (dist_out[0][0]),
+    .res_in_data         (res_in_data[0]),
+    .res_in_bist_fail    (res_in_bist_fail[0]),
+    .res_out_valid       (res_out_valid[0]),
+    .res_out_sof         (res_out_sof[0]),
+    .res_out_eol         (res_out_eol[0]),
+    .res_out_data        (res_out_data[0]),
+    .res_out_bist_fail   (res_out_bist_fail[0]),
+    .nbr_w_in_valid      (nbr_w_in[0][24]),
+    .nbr_w_in_data       (nbr_w_in[0][23:0]),
+    .nbr_w_out_valid     (nbr_w_out[0][24]),
+    .nbr_w_out_data      (nbr_w_out[0][23:0]),
+    .nbr_e_in_valid      (nbr_e_in[0][24]),
+    .nbr_e_in_data       (nbr_e_in[0][23:0]),
+    .nbr_e_out_valid     (nbr_e_out[0][24]),
+    .nbr_e_out_data      (nbr_e_out[0][23:0])
+  );
+
+  glm_reset_pipe #(
+    .STAGES (FIRST_RESET_STAGES)
+  ) u_reset_pipe1 (
+    .clk        (clk_pix),
+    .rst_n      (rst_pix_n),
+    .test_mode  (test_mode),
+    .lane_rst_n (lane_rst_n[1])
+  );
+
+  glm_lane u_lane1 (
+    .clk_pix             (clk_pix),
+    .rst_n               (lane_rst_n[1]),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .scan_in             (scan_in[9:5]),
+    .scan_out            (lane_scan_out[1]),
+    .edge_west           (1'b0),
+    .edge_east           (LANES == 2),
+    .dist_in_valid       (dist_in_valid[1]),
+    .dist_in_sof         (dist_in_sof[1]),
+    .dist_in_eol         (dist_in_eol[1]),
+    .dist_in_eof         (dist_in_eof[1]),
+    .dist_in_abort       (dist_in_abort[1]),
+    .dist_in_data        (dist_in_data[1]),
+    .dist_in_guard       (dist_in_guard[1]),
+    .dist_in_cfg_valid   (dist_in_cfg_valid[1]),
+    .dist_in_cfg_data    (dist_in_cfg_data[1]),
+    .dist_in_bist_mode   (dist_in_bist_mode[1]),
+    .dist_in_bist_valid  (dist_in_bist_valid[1]),
+    .dist_in_bist_write  (dist_in_bist_write[1]),
+    .dist_in_bist_data   (dist_in_bist_data[1]),
+    .dist_in_bist_addr   (dist_in_bist_addr[1]),
+    .dist_in_bist_clear  (dist_in_bist_clear[1]),
+    .dist_out_valid      (dist_out[1][83]),
+    .dist_out_sof        (dist_out[1][82]),
+    .dist_out_eol        (dist_out[1][81]),
+    .dist_out_eof        (dist_out[1][80]),
+    .dist_out_abort      (dist_out[1][79]),
+    .dist_out_data       (dist_out[1][78:47]),
+    .dist_out_guard      (dist_out[1][46:31]),
+    .dist_out_cfg_valid  (dist_out[1][30]),
+    .dist_out_cfg_data   (dist_out[1][29:14]),
+    .dist_out_bist_mode  (dist_out[1][13]),
+    .dist_out_bist_valid (dist_out[1][12]),
+    .dist_out_bist_write (dist_out[1][11]),
+    .dist_out_bist_data  (dist_out[1][10]),
+    .dist_out_bist_addr  (dist_out[1][9:1]),
+    .dist_out_bist_clear (dist_out[1][0]),
+    .res_in_data         (res_in_data[1]),
+    .res_in_bist_fail    (res_in_bist_fail[1]),
+    .res_out_valid       (res_out_valid[1]),
+    .res_out_sof         (res_out_sof[1]),
+    .res_out_eol         (res_out_eol[1]),
+    .res_out_data        (res_out_data[1]),
+    .res_out_bist_fail   (res_out_bist_fail[1]),
+    .nbr_w_in_valid      (nbr_w_in[1][24]),
+    .nbr_w_in_data       (nbr_w_in[1][23:0]),
+    .nbr_w_out_valid     (nbr_w_out[1][24]),
+    .nbr_w_out_data      (nbr_w_out[1][23:0]),
+    .nbr_e_in_valid      (nbr_e_in[1][24]),
+    .nbr_e_in_data       (nbr_e_in[1][23:0]),
+    .nbr_e_out_valid     (nbr_e_out[1][24]),
+    .nbr_e_out_data      (nbr_e_out[1][23:0])
+  );
+
+  if (LANES > 2) begin : g_stripe2
+    glm_reset_pipe #(
+      .STAGES (NEXT_RESET_STAGES)
+    ) u_reset_pipe2 (
+      .clk        (clk_pix),
+      .rst_n      (rst_pix_n),
+      .test_mode  (test_mode),
+      .lane_rst_n (lane_rst_n[2])
+    );
+
+    glm_lane u_lane2 (
+      .clk_pix             (clk_pix),
+      .rst_n               (lane_rst_n[2]),
+      .scan_en             (scan_en),
+      .test_mode           (test_mode),
+      .scan_in             (scan_in[14:10]),
+      .scan_out            (lane_scan_out[2]),
+      .edge_west           (1'b0),
+      .edge_east           (LANES == 3),
+      .dist_in_valid       (dist_in_valid[2]),
+      .dist_in_sof         (dist_in_sof[2]),
+      .dist_in_eol         (dist_in_eol[2]),
+      .dist_in_eof         (dist_in_eof[2]),
+      .dist_in_abort       (dist_in_abort[2]),
+      .dist_in_data        (dist_in_data[2]),
+      .dist_in_guard       (dist_in_guard[2]),
+      .dist_in_cfg_valid   (dist_in_cfg_valid[2]),
+      .dist_in_cfg_data    (dist_in_cfg_data[2]),
+      .dist_in_bist_mode   (dist_in_bist_mode[2]),
+      .dist_in_bist_valid  (dist_in_bist_valid[2]),
+      .dist_in_bist_write  (dist_in_bist_write[2]),
+      .dist_in_bist_data   (dist_in_bist_data[2]),
+      .dist_in_bist_addr   (dist_in_bist_addr[2]),
+      .dist_in_bist_clear  (dist_in_bist_clear[2]),
+      .dist_out_valid      (dist_out[2][83]),
+      .dist_out_sof        (dist_out[2][82]),
+      .dist_out_eol        (dist_out[2][81]),
+      .dist_out_eof        (dist_out[2][80]),
+      .dist_out_abort      (dist_out[2][79]),
+      .dist_out_data       (dist_out[2][78:47]),
+      .dist_out_guard      (dist_out[2][46:31]),
+      .dist_out_cfg_valid  (dist_out[2][30]),
+      .dist_out_cfg_data   (dist_out[2][29:14]),
+      .dist_out_bist_mode  (dist_out[2][13]),
+      .dist_out_bist_valid (dist_out[2][12]),
+      .dist_out_bist_write (dist_out[2][11]),
+      .dist_out_bist_data  (dist_out[2][10]),
+      .dist_out_bist_addr  (dist_out[2][9:1]),
+      .dist_out_bist_clear (dist_out[2][0]),
+      .res_in_data         (res_in_data[2]),
+      .res_in_bist_fail    (res_in_bist_fail[2]),
+      .res_out_valid       (res_out_valid[2]),
+      .res_out_sof         (res_out_sof[2]),
+      .res_out_eol         (res_out_eol[2]),
+      .res_out_data        (res_out_data[2]),
+      .res_out_bist_fail   (res_out_bist_fail[2]),
+      .nbr_w_in_valid      (nbr_w_in[2][24]),
+      .nbr_w_in_data       (nbr_w_in[2][23:0]),
+      .nbr_w_out_valid     (nbr_w_out[2][24]),
+      .nbr_w_out_data      (nbr_w_out[2][23:0]),
+      .nbr_e_in_valid      (nbr_e_in[2][24]),
+      .nbr_e_in_data       (nbr_e_in[2][23:0]),
+      .nbr_e_out_valid     (nbr_e_out[2][24]),
+      .nbr_e_out_data      (nbr_e_out[2][23:0])
+    );
+  end else begin : g_no_stripe2
+    assign lane_rst_n[2]        = 1'b0;
+    assign dist_out[2]          = '0;
+    assign res_out_valid[2]     = 1'b0;
+    assign res_out_sof[2]       = 1'b0;
+    assign res_out_eol[2]       = 1'b0;
+    assign res_out_data[2]      = '0;
+    assign res_out_bist_fail[2] = '0;
+    assign nbr_w_out[2]         = '0;
+    assign nbr_e_out[2]         = '0;
+    assign lane_scan_out[2]     = '0;
+  end
+
+  if (LANES > 3) begin : g_stripe3
+    glm_reset_pipe #(
+      .STAGES (FIRST_RESET_STAGES)
+    ) u_reset_pipe3 (
+      .clk        (clk_pix),
+      .rst_n      (rst_pix_n),
+      .test_mode  (test_mode),
+      .lane_rst_n (lane_rst_n[3])
+    );
+
+    glm_lane u_lane3 (
+      .clk_pix             (clk_pix),
+      .rst_n               (lane_rst_n[3]),
+      .scan_en             (scan_en),
+      .test_mode           (test_mode),
+      .scan_in             (scan_in[19:15]),
+      .scan_out            (lane_scan_out[3]),
+      .edge_west           (1'b0),
+      .edge_east           (1'b1),
+      .dist_in_valid       (dist_in_valid[3]),
+      .dist_in_sof         (dist_in_sof[3]),
+      .dist_in_eol         (dist_in_eol[3]),
+      .dist_in_eof         (dist_in_eof[3]),
+      .dist_in_abort       (dist_in_abort[3]),
+      .dist_in_data        (dist_in_data[3]),
+      .dist_in_guard       (dist_in_guard[3]),
+      .dist_in_cfg_valid   (dist_in_cfg_valid[3]),
+      .dist_in_cfg_data    (dist_in_cfg_data[3]),
+      .dist_in_bist_mode   (dist_in_bist_mode[3]),
+      .dist_in_bist_valid  (dist_in_bist_valid[3]),
+      .dist_in_bist_write  (dist_in_bist_write[3]),
+      .dist_in_bist_data   (dist_in_bist_data[3]),
+      .dist_in_bist_addr   (dist_in_bist_addr[3]),
+      .dist_in_bist_clear  (dist_in_bist_clear[3]),
+      .dist_out_valid      (dist_out[3][83]),
+      .dist_out_sof        (dist_out[3][82]),
+      .dist_out_eol        (dist_out[3][81]),
+      .dist_out_eof        (dist_out[3][80]),
+      .dist_out_abort      (dist_out[3][79]),
+      .dist_out_data       (dist_out[3][78:47]),
+      .dist_out_guard      (dist_out[3][46:31]),
+      .dist_out_cfg_valid  (dist_out[3][30]),
+      .dist_out_cfg_data   (dist_out[3][29:14]),
+      .dist_out_bist_mode  (dist_out[3][13]),
+      .dist_out_bist_valid (dist_out[3][12]),
+      .dist_out_bist_write (dist_out[3][11]),
+      .dist_out_bist_data  (dist_out[3][10]),
+      .dist_out_bist_addr  (dist_out[3][9:1]),
+      .dist_out_bist_clear (dist_out[3][0]),
+      .res_in_data         (res_in_data[3]),
+      .res_in_bist_fail    (res_in_bist_fail[3]),
+      .res_out_valid       (res_out_valid[3]),
+      .res_out_sof         (res_out_sof[3]),
+      .res_out_eol         (res_out_eol[3]),
+      .res_out_data        (res_out_data[3]),
+      .res_out_bist_fail   (res_out_bist_fail[3]),
+      .nbr_w_in_valid      (nbr_w_in[3][24]),
+      .nbr_w_in_data       (nbr_w_in[3][23:0]),
+      .nbr_w_out_valid     (nbr_w_out[3][24]),
+      .nbr_w_out_data      (nbr_w_out[3][23:0]),
+      .nbr_e_in_valid      (nbr_e_in[3][24]),
+      .nbr_e_in_data       (nbr_e_in[3][23:0]),
+      .nbr_e_out_valid     (nbr_e_out[3][24]),
+      .nbr_e_out_data      (nbr_e_out[3][23:0])
+    );
+  end else begin : g_no_stripe3
+    assign lane_rst_n[3]        = 1'b0;
+    assign dist_out[3]          = '0;
+    assign res_out_valid[3]     = 1'b0;
+    assign res_out_sof[3]       = 1'b0;
+    assign res_out_eol[3]       = 1'b0;
+    assign res_out_data[3]      = '0;
+    assign res_out_bist_fail[3] = '0;
+    assign nbr_w_out[3]         = '0;
+    assign nbr_e_out[3]         = '0;
+    assign lane_scan_out[3]     = '0;
   end
 
   // With three lanes the south chain has no first lane, so this register
