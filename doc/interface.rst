@@ -161,7 +161,8 @@ occupies ``m_axis_res_tdata[10p+9:10p]``:
      - flag: the magnitude of the residual exceeds the threshold of the pixel's region
 
 The 1,024 beats of a strip leave in 1,024 consecutive cycles, and the strips of a frame follow each other without a
-gap. ``tlast`` is high on beat 127 of every line and ``tuser`` on beat 0 of the first line of strip 0. A frame whose
+gap. ``tlast`` is high on beat 127 of every line and ``tuser`` on beat 0 of the first line of strip 0. Both are low
+whenever ``tvalid`` is low. A frame whose
 strip 0 was aborted produces no output, and so has no ``tuser`` beat.
 
 Every pixel leaves the same number of cycles after its input beat was accepted. That latency is fixed by the
