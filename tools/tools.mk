@@ -22,3 +22,8 @@ synthesis_summary = grep -h "FLOW-040" $(1)/logs/synth.log
 
 # $(call layout,STAGE,BUILD): one layout stage as a Tcl script
 layout = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(2)/logs/$(1).log flow/lib/run_$(1).tcl > /dev/null
+
+# Layout views of the kit for the GDS stream
+LAYOUT_LEFS = $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
+LAYOUT_GDS = $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
