@@ -15,10 +15,14 @@ ifeq ($(LEVEL),glm_lane)
 RTL := $(LANE_RTL)
 export SYNTH_BLACKBOXES :=
 BLOCK_STAMP :=
+BLOCK_GDS :=
+BLOCK_LEF :=
 else ifeq ($(LEVEL),ninebark_glm)
 RTL := $(TOP_RTL)
 export SYNTH_BLACKBOXES := glm_lane
 BLOCK_STAMP := $(BUILD_ROOT)/glm_lane/abstract.hash
+BLOCK_GDS := $(BUILD_ROOT)/glm_lane/final.gds
+BLOCK_LEF := $(BUILD_ROOT)/glm_lane/glm_lane.lef
 else
 $(error LEVEL must be glm_lane or ninebark_glm)
 endif
@@ -33,9 +37,12 @@ FLOW_LIB := flow/lib/common.tcl flow/lib/scan.tcl
 STAGE_SCRIPTS_floorplan := $(FLOW_LIB) flow/lib/run_floorplan.tcl $(wildcard flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl)
 STAGE_SCRIPTS_place := $(FLOW_LIB) flow/lib/run_place.tcl flow/$(LEVEL)/setup.tcl
 STAGE_SCRIPTS_clock := $(FLOW_LIB) flow/lib/run_clock.tcl flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/clock.tcl
-STAGE_SCRIPTS_abstract := $(FLOW_LIB) flow/lib/run_abstract.tcl flow/$(LEVEL)/setup.tcl
+STAGE_SCRIPTS_route := $(FLOW_LIB) flow/lib/run_route.tcl flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/route.tcl)
+STAGE_SCRIPTS_eco := $(FLOW_LIB) flow/lib/run_eco.tcl flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/eco.tcl
+STAGE_SCRIPTS_abstract := $(FLOW_LIB) flow/lib/run_abstract.tcl flow/$(LEVEL)/setup.tcl $(wildcard constraints/$(LEVEL)/*.sdc)
+STAGE_SCRIPTS_gds := flow/lib/stream_gds.py $(BLOCK_GDS)
 
-.PHONY: help synth floorplan place clock abstract picture check lane top all clean FORCE
+.PHONY: help synth floorplan place clock route eco gds abstract handoff signoff picture check lane top all clean FORCE
 
 help:
 	@echo "make TARGET [LEVEL=glm_lane|ninebark_glm] [THREADS=8]"
@@ -43,8 +50,13 @@ help:
 	@echo "  floorplan  scan flops, floorplan, pins and power grid (floorplan.odb, .def)"
 	@echo "  place      scan chains, global placement, repair, detailed placement (place.odb, .def)"
 	@echo "  clock      clock tree and timing repair on the placement (clock.odb, .def), ahead of routing"
-	@echo "  abstract   LEF and one Liberty view per corner of the placed lane"
-	@echo "  picture    PNG of the placed LEVEL"
+	@echo "  route      global and detailed routing, antennas, repair on extracted wires, fill (route.odb, .def)"
+	@echo "  eco        the level's ECO script on the routed database (final.odb, .def, .v)"
+	@echo "  gds        GDS of the final database with the kit's cells and SRAMs, and the lanes at the top"
+	@echo "  abstract   LEF and one Liberty view per corner, each in its own session, of the routed LEVEL"
+	@echo "  handoff    GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in $(BUILD_ROOT)/handoff"
+	@echo "  signoff    every level from a clean build to GDS, then the sign-off runs, lane then top"
+	@echo "  picture    PNG of the placed LEVEL, or of another stage with STAGE=final"
 	@echo "  check      floorplan and flow settings check of the placed LEVEL"
 	@echo "  lane, top  place and check one level; top builds the lane's abstract first"
 	@echo "  all        lane, then top"
@@ -67,8 +79,17 @@ $(B)/place.hash: $(B)/floorplan.hash FORCE
 $(B)/clock.hash: $(B)/place.hash FORCE
 	@$(call update_hash,$(B)/place.hash $(STAGE_SCRIPTS_clock),clock)
 
-$(B)/abstract.hash: $(B)/place.hash FORCE
-	@$(call update_hash,$(B)/place.hash $(STAGE_SCRIPTS_abstract),abstract)
+$(B)/route.hash: $(B)/clock.hash FORCE
+	@$(call update_hash,$(B)/clock.hash $(STAGE_SCRIPTS_route),route)
+
+$(B)/eco.hash: $(B)/route.hash FORCE
+	@$(call update_hash,$(B)/route.hash $(STAGE_SCRIPTS_eco),eco)
+
+$(B)/gds.hash: $(B)/eco.hash FORCE
+	@$(call update_hash,$(B)/eco.hash $(STAGE_SCRIPTS_gds),gds)
+
+$(B)/abstract.hash: $(B)/eco.hash FORCE
+	@$(call update_hash,$(B)/eco.hash $(STAGE_SCRIPTS_abstract),abstract)
 
 ifneq ($(BLOCK_STAMP),)
 $(BLOCK_STAMP): FORCE
@@ -95,7 +116,25 @@ $(B)/clock.odb: $(B)/clock.hash $(B)/place.odb
 	@$(call layout,clock,$(B)) || { tail -20 $(B)/logs/clock.log; exit 1; }
 	@cat $(B)/reports/clock_summary.rpt
 
-$(B)/abstract.done: $(B)/abstract.hash $(B)/place.odb
+$(B)/route.odb: $(B)/route.hash $(B)/clock.odb
+	@echo "route $(LEVEL)"
+	@$(call layout,route,$(B)) || { tail -20 $(B)/logs/route.log; exit 1; }
+	@cat $(B)/reports/route_summary.rpt
+
+$(B)/final.odb: $(B)/eco.hash $(B)/route.odb
+	@echo "eco $(LEVEL)"
+	@$(call layout,eco,$(B)) || { tail -20 $(B)/logs/eco.log; exit 1; }
+	@grep -h "^eco:" $(B)/logs/eco.log
+	@cat $(B)/reports/final_summary.rpt
+
+$(B)/final.gds: $(B)/gds.hash $(B)/final.odb
+	@echo "gds $(LEVEL)"
+	@klayout -zz -r flow/lib/stream_gds.py -rd lyt=$(KIT_PLATFORM)/sg13g2.lyt -rd layer_map=$(KIT_PLATFORM)/sg13g2.map \
+	    -rd def_file=$(abspath $(B)/final.def) -rd out=$(abspath $@) -rd lefs="$(abspath $(LAYOUT_LEFS) $(BLOCK_LEF))" \
+	    -rd layouts="$(abspath $(LAYOUT_GDS) $(BLOCK_GDS))" > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
+	@tail -1 $(B)/logs/gds.log
+
+$(B)/abstract.done: $(B)/abstract.hash $(B)/final.odb
 	@echo "abstract $(LEVEL)"
 	@for corner in slow typ fast; do \
 	    CORNER=$$corner $(call layout,abstract,$(B)) || { tail -20 $(B)/logs/abstract.log; exit 1; }; \
@@ -107,11 +146,53 @@ synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 place: $(B)/place.odb
 clock: $(B)/clock.odb
+route: $(B)/route.odb
+eco: $(B)/final.odb
+gds: $(B)/final.gds
 abstract: $(B)/abstract.done
 
-picture: $(B)/place.odb
-	@QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(B)/logs/picture.log scripts/layout_picture.tcl > /dev/null
-	@echo "$(B)/reports/place.png"
+# Hand-off views of the unit. SPEF comes from the sign-off runs' own extraction at each corner, because
+# the flow's extraction rules hold one nominal model.
+HANDOFF := $(BUILD_ROOT)/handoff
+CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+handoff:
+	@$(MAKE) --no-print-directory gds abstract LEVEL=glm_lane
+	@$(MAKE) --no-print-directory gds abstract LEVEL=ninebark_glm
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@cp $(BUILD_ROOT)/ninebark_glm/final.gds $(HANDOFF)/ninebark_glm.gds
+	@cp $(BUILD_ROOT)/ninebark_glm/ninebark_glm.lef $(HANDOFF)/
+	@for corner in slow typ fast; do cp $(BUILD_ROOT)/ninebark_glm/ninebark_glm_$$corner.lib $(HANDOFF)/; done
+	@cp $(BUILD_ROOT)/ninebark_glm/final.v $(HANDOFF)/ninebark_glm.v
+	@cp $(BUILD_ROOT)/glm_lane/final.v $(HANDOFF)/glm_lane.v
+	@for level in glm_lane ninebark_glm; do for corner in $(CORNER_NAMES); do \
+	    spef=$(BUILD_ROOT)/signoff/$$level/parasitics/$$corner.spef; \
+	    test -f $$spef || { echo "handoff: no $$spef, run make signoff first"; exit 1; }; \
+	    cp $$spef $(HANDOFF)/$${level}_$$corner.spef; done; done
+	@for mode in func shift mbist; do \
+	    MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF)) LEVEL=ninebark_glm BUILD_DIR=$(BUILD_ROOT)/ninebark_glm \
+	    $(call layout,handoff,$(BUILD_ROOT)/ninebark_glm) || { tail -20 $(BUILD_ROOT)/ninebark_glm/logs/handoff.log; exit 1; }; \
+	done
+	@ls $(HANDOFF)
+
+# Sign-off from a clean build: every level to GDS, then one whole run a level, the lane first since the
+# top reads its report, and the project's own checks on the result
+signoff:
+	rm -rf $(BUILD_ROOT)/glm_lane $(BUILD_ROOT)/ninebark_glm
+	@$(MAKE) --no-print-directory gds abstract LEVEL=glm_lane
+	signoff run signoff/glm_lane.toml --out $(BUILD_ROOT)/signoff/glm_lane > $(BUILD_ROOT)/signoff_glm_lane.log 2>&1; \
+	    tail -1 $(BUILD_ROOT)/signoff_glm_lane.log
+	@$(MAKE) --no-print-directory gds LEVEL=ninebark_glm
+	signoff run signoff/ninebark_glm.toml --out $(BUILD_ROOT)/signoff/ninebark_glm > $(BUILD_ROOT)/signoff_ninebark_glm.log 2>&1; \
+	    tail -1 $(BUILD_ROOT)/signoff_ninebark_glm.log
+	$(MAKE) --no-print-directory -f checks.mk checks BUILD_ROOT=$(BUILD_ROOT) \
+	    TOP_PARASITICS=$(BUILD_ROOT)/signoff/ninebark_glm/parasitics LANE_PARASITICS=$(BUILD_ROOT)/signoff/glm_lane/parasitics
+	@! grep -h -E "^SIGNOFF (FAIL|ERROR)" $(BUILD_ROOT)/signoff_glm_lane.log $(BUILD_ROOT)/signoff_ninebark_glm.log
+
+STAGE ?= place
+picture: $(B)/$(STAGE).odb
+	@STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(B)/logs/picture.log scripts/layout_picture.tcl > /dev/null
+	@echo "$(B)/reports/$(STAGE).png"
 
 check: $(B)/place.odb
 	@openroad -no_splash -exit -log $(B)/logs/check.log scripts/check_floorplan.tcl > /dev/null || \

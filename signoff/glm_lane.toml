@@ -17,3 +17,37 @@ sdc = ["constraints/glm_lane/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/glm_lane/mbist.sdc"]
+
+# Port budgets of the lane: every port is registered inside, and the top drives the static ties and the
+# reset from cells beside the pins, so those get 1.0 ns and the links 4.0 ns.
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 1.0]
+output_ns = [-0.1, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "dist_in_*"
+input_ns = [0.1, 4.0]
+
+[[timing.port]]
+name = "res_in_*"
+input_ns = [0.1, 4.0]
+
+[[timing.port]]
+name = "nbr_*_in_*"
+input_ns = [0.1, 4.0]
+
+# Scan flops and chains are put in by the layout flow; the RTL has the ports with the outputs tied low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
+
+# Workload window: the dense run's peak, from the bench figures bench_peak_from_ns and bench_peak_to_ns
+[power]
+workload = "test=workload"
+from_ns = 14316
+to_ns = 100484

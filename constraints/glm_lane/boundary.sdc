@@ -1,9 +1,9 @@
 # Lane boundary: drivers, loads, budgets and derates, shared by every mode
 
 # Electrical environment and on-chip variation
-# The lane's timing views are written with neither the slow library's driving cells nor derates, because
-# the top puts its own drivers and derates on the view's arcs. The abstract step sets ::lane_view for that.
-if {![info exists ::lane_view]} {
+# The timing views are written with neither the slow library's driving cells nor derates, because the
+# parent puts its own drivers and derates on the view's arcs. The abstract step sets ::timing_view for that.
+if {![info exists ::timing_view]} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
     set_timing_derate -early 0.95 -cell_delay
     set_timing_derate -late 1.05 -cell_delay

@@ -1,14 +1,16 @@
 # Top boundary: drivers, loads, derates and port budgets, shared by every mode
 
-# Electrical environment
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Electrical environment and on-chip variation
+# The hand-off timing views are written with neither the slow library's driving cells nor derates, because
+# the chip puts its own on the view's arcs. The abstract step sets ::timing_view for that.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
+}
 set_load 0.020 [all_outputs]
-
-# On-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
 
 source /opt/signoff/sdc.tcl
 set pixel_clock [at_mean_arrival clk_pix]
@@ -46,11 +48,11 @@ set_output_delay {*}$tap_clock -max 20.0 [get_ports tdo]
 set_output_delay {*}$tap_clock -min 0.0 [get_ports tdo]
 
 # Test ports
-# Bits 15 to 0 pass straight to the lanes' chains, bits 17 and 16 are the top's pixel clock chains, bit 18 its
-# register bus chain and bit 19 its TAP chain.
+# Bits 19 to 0 pass straight to the lanes' chains, bits 21 and 20 are the top's pixel clock chains, bit 22 its
+# register bus chain and bit 23 its TAP chain.
 set pixel_scan_in {}
 set pixel_scan_out {}
-for {set bit 0} {$bit < 18} {incr bit} {
+for {set bit 0} {$bit < 22} {incr bit} {
     lappend pixel_scan_in "scan_in\[$bit\]"
     lappend pixel_scan_out "scan_out\[$bit\]"
 }
@@ -58,11 +60,11 @@ set_input_delay {*}$pixel_clock -max 2.0 [get_ports [list scan_en test_mode {*}$
 set_input_delay {*}$pixel_clock -min 0.0 [get_ports [list scan_en test_mode {*}$pixel_scan_in]]
 set_output_delay {*}$pixel_clock -max 2.0 [get_ports $pixel_scan_out]
 set_output_delay {*}$pixel_clock -min 0.0 [get_ports $pixel_scan_out]
-set_input_delay {*}$bus_clock -max 2.0 [get_ports {scan_in[18]}]
-set_input_delay {*}$bus_clock -min 0.0 [get_ports {scan_in[18]}]
-set_output_delay {*}$bus_clock -max 2.0 [get_ports {scan_out[18]}]
-set_output_delay {*}$bus_clock -min 0.0 [get_ports {scan_out[18]}]
-set_input_delay {*}$tap_clock -max 2.0 [get_ports {scan_in[19]}]
-set_input_delay {*}$tap_clock -min 0.0 [get_ports {scan_in[19]}]
-set_output_delay {*}$tap_clock -max 2.0 [get_ports {scan_out[19]}]
-set_output_delay {*}$tap_clock -min 0.0 [get_ports {scan_out[19]}]
+set_input_delay {*}$bus_clock -max 2.0 [get_ports {scan_in[22]}]
+set_input_delay {*}$bus_clock -min 0.0 [get_ports {scan_in[22]}]
+set_output_delay {*}$bus_clock -max 2.0 [get_ports {scan_out[22]}]
+set_output_delay {*}$bus_clock -min 0.0 [get_ports {scan_out[22]}]
+set_input_delay {*}$tap_clock -max 2.0 [get_ports {scan_in[23]}]
+set_input_delay {*}$tap_clock -min 0.0 [get_ports {scan_in[23]}]
+set_output_delay {*}$tap_clock -max 2.0 [get_ports {scan_out[23]}]
+set_output_delay {*}$tap_clock -min 0.0 [get_ports {scan_out[23]}]

@@ -31,10 +31,19 @@ set clock_layers Metal3-Metal5
 set place_density 0.62
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# Clock tree and repair
+# The SRAM inputs need 0.8 to 1.1 ns of hold at the slow corner, and the fast corner with its own SRAM view
+# leaves little margin, so hold is repaired 0.1 ns beyond the limit.
+set hold_margin 0.1
+
+# Routing
+# Global routing capacity cut by layer, most on Metal2, where the cell pins crowd the tracks
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
 # Scan
-# Four chains on the pixel clock, the only clock of the lane
+# Five chains on the pixel clock, the only clock of the lane
 set scan_chain_list {}
-foreach index {0 1 2 3} { lappend scan_chain_list [list "scan_in\[$index\]" "scan_out\[$index\]" clk_pix] }
+foreach index {0 1 2 3 4} { lappend scan_chain_list [list "scan_in\[$index\]" "scan_out\[$index\]" clk_pix] }
 set scan_max_flops 2000
 set scan_skip_patterns {}
 set scan_last_avoid {*sync*.meta*}

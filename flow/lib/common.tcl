@@ -118,3 +118,73 @@ proc write_stage_reports {dir stage} {
     report_design_area >> $dir/${stage}_summary.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/${stage}_electrical.rpt
 }
+
+# Filler cells that stand in runs longer than max_run microns, away from any logic cell, are removed again.
+# Wells and rails need fill only between cells, and the open rows of the top would otherwise take several
+# hundred thousand filler instances. Each open gap is cut back to lines 20 sites apart, so that the well
+# ends of neighbouring rows either line up or stand far apart: ends one or two sites apart would leave an
+# N-well notch under the 0.62 um rule.
+proc trim_fill {prefix max_run} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set site [dbu 0.48]
+    set grid [expr {20 * $site}]
+    set origin [[$block getCoreArea] xMin]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        dict lappend rows $y [list $x $inst]
+    }
+    set limit [dbu $max_run]
+    set removed 0
+    set added 0
+    dict for {y cells} $rows {
+        set run {}
+        foreach item [concat [lsort -integer -index 0 $cells] {{-1 {}}}] {
+            set inst [lindex $item 1]
+            set filler [expr {$inst ne "" && [string match "${prefix}*" [$inst getName]]}]
+            # A run ends at a cell, and also where the row breaks, such as at a lane
+            set joined [expr {[llength $run] == 0 || ($filler && [[$inst getBBox] xMin] == [[[lindex $run end] getBBox] xMax])}]
+            if {$filler && $joined} {
+                lappend run $inst
+                continue
+            }
+            if {[llength $run] > 0} {
+                set start [[lindex $run 0] getBBox]
+                set end [[lindex $run end] getBBox]
+                if {[$end xMax] - [$start xMin] > $limit} {
+                    set left [$start xMin]
+                    set right [$end xMax]
+                    set orient [[lindex $run 0] getOrient]
+                    foreach cell $run { odb::dbInst_destroy $cell; incr removed }
+                    set open_left [expr {$origin + int(ceil(double($left - $origin) / $grid)) * $grid}]
+                    set open_right [expr {$origin + int(floor(double($right - $origin) / $grid)) * $grid}]
+                    incr added [fill_span $prefix $left $open_left $y $orient]
+                    incr added [fill_span $prefix $open_right $right $y $orient]
+                }
+            }
+            if {$filler} { set run [list $inst] } else { set run {} }
+        }
+    }
+    puts "fill: $removed ${prefix} cells removed from runs over $max_run um, $added put back at the ends"
+}
+
+# Fill cells over one span of a row, widest first
+proc fill_span {prefix left right y orient} {
+    set db [ord::get_db]
+    set count 0
+    set x $left
+    foreach name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
+        set master [$db findMaster $name]
+        while {$x + [$master getWidth] <= $right} {
+            set inst [odb::dbInst_create [ord::get_db_block] $master "${prefix}end_[incr ::fill_ends]"]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set x [expr {$x + [$master getWidth]}]
+            incr count
+        }
+    }
+    return $count
+}

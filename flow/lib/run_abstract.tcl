@@ -1,15 +1,18 @@
-# Abstract stage: the placed block's LEF, and its Liberty view at one corner (CORNER) per session, since a
+# Abstract stage: the routed level's LEF, and its Liberty view at one corner (CORNER) per session, since a
 # session with several corners loaded gives the fast view the slow clock-to-output
 source flow/lib/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set corner $::env(CORNER)
 
 read_kit $corner $macros $blocks
-read_db $build/place.odb
-set ::lane_view 1
+read_db $build/final.odb
+set ::timing_view 1
+set ::clock_tree_built 1
 read_sdc $sdc
 source $::platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $::platform_dir/IHP_rcx_patterns.rules
+extract_parasitics -for_timing
 
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
 if {$corner eq "slow"} {

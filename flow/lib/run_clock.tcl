@@ -1,8 +1,8 @@
-# Clock stage: tree, timing repair against the propagated clocks, legal placement
+# Clock stage: tree, timing repair against the propagated clocks at the slow and fast corners, legal placement
 source flow/lib/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
-read_kit slow $macros $blocks
+read_kit {slow fast} $macros $blocks
 read_db $build/place.odb
 read_sdc $sdc
 source $::platform_dir/setRC.tcl
@@ -20,12 +20,13 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 write_stage_reports $build/reports clock
 report_clock_skew > $build/reports/clock_skew.rpt
+report_clock_latency > $build/reports/clock_latency.rpt
 write_db $build/clock.odb
 write_def $build/clock.def

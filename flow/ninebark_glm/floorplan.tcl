@@ -42,14 +42,13 @@ foreach inst $lanes {
 }
 cut_rows -halo_width_x $lane_halo -halo_width_y $lane_halo
 
-# Rows in the margins north and south of the array would hold no cells and float without straps above
-# them, so they end at the east arm.
+# Rows in the south margin would hold no cells and float without straps above them, so they end at the
+# east arm. The north margin keeps its rows for the corridor's repeaters and link stages.
 set array_bottom [dbu [expr {$south_y - $lane_halo}]]
-set array_top [dbu [expr {$north_y + $lane_height + $lane_halo}]]
 set arm_start [dbu [expr {$east_x + $lane_width + $lane_halo}]]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $array_top && [$box yMax] > $array_bottom} continue
+    if {[$box yMax] > $array_bottom} continue
     if {[$box xMin] >= $arm_start} continue
     set site [$row getSite]
     set name [$row getName]
@@ -62,16 +61,22 @@ foreach row [$block getRows] {
     if {$sites > 0} { odb::dbRow_create $block $name $site $origin $y $orient HORIZONTAL $sites [$site getWidth] }
 }
 
-# Stripe 1 to 2 link registers
-# By wire length alone the placer puts every stage of this link into the vertical channel, which the
-# lanes close on all routing layers. Two regions hold the arm stages in the east arm beside u_lane1 and
-# the west stages in the west strip beside u_lane2's link pins, so the link runs down the arm and along
-# the horizontal channel. The placer keeps other cells out of a region, so both are narrow strips.
+# Stripe 1 to 2 link and BIST fail bits
+# By wire length alone the placer puts the link stages into the channels, which the lanes close on all
+# routing layers. Three regions set the route instead: the arm stages and the arm's fail-bit register at
+# the north end of the east arm beside u_lane1's link pins, the first west stages and the west fail-bit
+# register at the west end of the north corridor, and the last west stages in the west strip beside
+# u_lane2's link pins. The long stage then runs along the north corridor and the horizontal channel stays
+# free. The placer keeps other cells out of a region, so all three are narrow.
 set arm_west [expr {$east_x + $lane_width + $lane_halo}]
-hold_in_region link_arm [instances_named {*link_12.u_arm*}] [list $arm_west [expr {$south_y + $lane_height}] \
-    [expr {$arm_west + $link_strip_width}] [expr {$north_y + $lane_height - $lane_pin_zone}]]
+set array_top [expr {$north_y + $lane_height + $lane_halo}]
+hold_in_region link_arm [concat [instances_named {*link_12.u_arm*}] [instances_named {u_fail_arm.*}]] \
+    [list $arm_west [expr {$north_y + $lane_height - $lane_pin_zone}] [expr {$arm_west + $link_strip_width}] \
+    [expr {$die_height - $core_margin}]]
+hold_in_region link_corridor [concat [instances_named {*link_12.u_west0*}] [instances_named {u_fail_west.*}]] \
+    [list $core_margin $array_top [expr {$west_x + $corridor_region_length}] [expr {$die_height - $core_margin}]]
 set lane2_pins [expr {$south_y + $lane_height - $lane_pin_zone}]
-hold_in_region link_west [instances_named {*link_12.u_west*}] [list $core_margin [expr {$lane2_pins - $link_strip_length / 2}] \
+hold_in_region link_west [instances_named {*link_12.u_west1*}] [list $core_margin [expr {$lane2_pins - $link_strip_length / 2}] \
     [expr {$west_x - $lane_halo}] [expr {$lane2_pins + $link_strip_length / 2}]]
 
 # Pixel stream pins
@@ -100,15 +105,15 @@ set start [snap [expr {$array_east + $notch_gap + 40.0}] $vertical_pin_pitch]
 set next [place_pin_row $bus_pins north $start $vertical_pin_pitch Metal2 $pin_size_vertical]
 
 # Test pins
-# Each lane takes four bits of the scan ports on its west edge, so stripes 0 and 2 get theirs above the west
+# Each lane takes five bits of the scan ports on its west edge, so stripes 0 and 2 get theirs above the west
 # strip and stripes 1 and 3 theirs above the vertical channel, with scan_en and test_mode. This keeps the
 # chains out of the horizontal channel, which the stripe 1 to 2 link fills. The top's own bits follow the
 # bus pins.
 proc lane_scan_pins {stripes} {
     set names {}
     foreach stripe $stripes {
-        foreach bit {0 1 2 3} {
-            set index [expr {4 * $stripe + $bit}]
+        foreach bit {0 1 2 3 4} {
+            set index [expr {5 * $stripe + $bit}]
             lappend names "scan_in\[$index\]" "scan_out\[$index\]"
         }
     }
@@ -121,5 +126,5 @@ set start [snap [expr {$west_x + $lane_width + $lane_channel / 2 - [llength $cha
     $vertical_pin_pitch]
 place_pin_row $channel_pins north $start $vertical_pin_pitch Metal2 $pin_size_vertical
 set top_test_pins {}
-foreach index {16 17 18 19} { lappend top_test_pins "scan_in\[$index\]" "scan_out\[$index\]" }
+foreach index {20 21 22 23} { lappend top_test_pins "scan_in\[$index\]" "scan_out\[$index\]" }
 place_pin_row $top_test_pins north [expr {$next + 10 * $vertical_pin_pitch}] $vertical_pin_pitch Metal2 $pin_size_vertical

@@ -11,16 +11,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 60.0 -offset 15.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 6.0 -pitch 60.0 -offset 20.0
+# TopMetal2 carries the lanes' current from the edge taps to u_lane3 at the inside corner of the L, so its
+# straps take two thirds of the die (the rule allows 70%). At 10 um the drop there was 2.57%.
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 6.0 -pitch 60.0 -offset 20.0
 
 # Channel straps
-# The regular straps stop at the lanes, so one TopMetal1 pair runs down the vertical channel and one
-# TopMetal2 pair along the horizontal channel, where repeaters of the stripe 1 to 2 link stand.
+# The TopMetal1 straps stop at the lanes, so one TopMetal1 pair runs down the vertical channel. The
+# TopMetal2 straps cross the horizontal channel at their own pitch.
 set core_box [$block getCoreArea]
 set channel_x [expr {$west_x + $lane_width + $lane_channel / 2 - 6.0 - [um [$core_box xMin]]}]
-set channel_y [expr {$south_y + $lane_height + $lane_channel / 2 - 6.0 - [um [$core_box yMin]]}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 10000.0 -offset [snap $channel_x 0.01]
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 4.0 -pitch 10000.0 -offset [snap $channel_y 0.01]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -59,7 +59,8 @@ foreach name {VDD VSS} {
     set net [$block findNet $name]
     set boxes [strap_boxes $net TopMetal2]
     set north [lindex [lsort -integer -decreasing -command {apply {{a b} {expr {[$a yMax] - [$b yMax]}}}} $boxes] 0]
-    foreach share {0.15 0.45 0.80} index {0 1 2} {
+    # The north taps stand over the lane array, which draws nearly all of the current.
+    foreach share {0.10 0.30 0.50} index {0 1 2} {
         set x [expr {[$die xMin] + round($share * [$die dx])}]
         add_tap $net ${name}_north_$index TopMetal2 $x [$north yMin] [expr {$x + $tap_length}] [$north yMax]
     }

@@ -1,0 +1,49 @@
+# Top ECO on the routed database
+
+# Timing
+# Setup or hold misses left by routing, at either corner, are repaired on the extracted wires and routed
+# again. Hold keeps the margin of the clock stage.
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "eco: worst setup %.3f ns, worst hold %.3f ns" $setup_slack $hold_slack]
+if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+    foreach inst [instances_named FILLER_*] { odb::dbInst_destroy $inst }
+    repair_routed_timing -hold_margin $hold_margin
+    filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    if {[info exists fill_run]} { trim_fill FILLER_ $fill_run }
+}
+
+# Router markers
+detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
+set report [open $build/reports/eco_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "eco: $markers router markers"
+if {$markers > 0} { finish_route }
+
+# Antennas
+# Routing can leave a long wire just over its ratio at a lane input, where a diode does not help, since
+# the rule gives no credit for one. Each such pin gets a buffer beside it, which takes the long wire, and
+# the fill is laid again around the new cells.
+set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
+puts "eco: $antennas antenna violations"
+if {$antennas > 0} {
+    foreach inst [instances_named FILLER_*] { odb::dbInst_destroy $inst }
+    set report [open $build/reports/eco_antenna.rpt]
+    set lane_pins [lsort -unique [regexp -all -inline -line {^\s*Pin:\s+(\S+) \(glm_lane\)} [read $report]]]
+    close $report
+    global_route -start_incremental
+    foreach {line name} $lane_pins {
+        set pin [get_pins $name]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list [expr {[um $x] + 4.0}] [um $y]] \
+            -buffer_name antenna_buffer -net_name antenna_net
+    }
+    detailed_placement
+    global_route -end_incremental
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route -output_drc $build/reports/eco_drc.rpt
+    filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    if {[info exists fill_run]} { trim_fill FILLER_ $fill_run }
+    puts "eco: [expr {[llength $lane_pins] / 2}] lane pins buffered, [check_antennas] antenna violations left"
+}

@@ -1,0 +1,57 @@
+# Top steps ahead of routing: antenna diodes at the lane boundary, decap in the east arm
+
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+
+# Lane boundary diodes
+# The lane's abstract carries no antenna areas, so the router cannot see the gates behind a lane input or
+# the diffusion behind a lane output. One diode goes beside every lane input pin and beside every gate that a
+# lane output drives.
+proc add_diode {net x y} {
+    set name "lane_diode_[incr ::diode_count]"
+    set inst [odb::dbInst_create [ord::get_db_block] $::diode $name]
+    $inst setLocation [expr {max(0, $x - [$::diode getWidth] / 2)}] [expr {max(0, $y - [$::diode getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+}
+set ::diode_count 0
+foreach lane [instances_of glm_lane] {
+    foreach iterm [$lane getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} { add_diode $net $x $y }
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load getInst] eq $lane || ![$load isInputSignal]} continue
+                if {[[[$load getInst] getMaster] isBlock]} continue
+                lassign [[$load getInst] getLocation] x y
+                add_diode $net $x $y
+            }
+        }
+    }
+}
+puts "route: $::diode_count antenna diodes at the lane boundary"
+
+# East arm decap
+# The arm holds the top's logic on a third of its rows. Decap cells go into the gaps of those rows, near
+# the logic that draws the current, before detailed routing, where they cannot meet a routed wire.
+# The one-site fill cell only closes gaps that the decap widths leave, and goes again with the cells
+# outside the arm.
+filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_1}
+set arm_start 0
+foreach lane [instances_of glm_lane] { set arm_start [expr {max($arm_start, [[$lane getBBox] xMax] + [dbu $lane_halo])}] }
+set outside 0
+foreach inst [$block getInsts] {
+    if {![string match DECAP_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] eq "sg13g2_fill_1" || [lindex [$inst getLocation] 0] < $arm_start} {
+        odb::dbInst_destroy $inst
+        incr outside
+    }
+}
+puts "route: $outside decap and gap cells outside the east arm or between decaps removed"
+trim_fill DECAP_ $decap_run
+global_connect
+detailed_placement
+check_placement

@@ -1,0 +1,41 @@
+Runs
+====
+
+One row a run that decided something. Slack is in ns at the slow corner with 5 % derate, hold at the
+fast corner once a tree stands, and area is the level's design area (cells, SRAMs and lanes) with its
+share of the core. Overflow is the global router's, in tracks beyond the full capacity of a layer.
+
+=================================  ===========  =======  ======  ============  ==============  =====  ====================
+Run                                Stage        WNS      TNS     Hold          Overflow        DRC    Area
+=================================  ===========  =======  ======  ============  ==============  =====  ====================
+``glm_lane_place``                 placement    +0.478   0       ideal clocks  13 gcells over  n/a    1.47 mm2, 64 %
+                                                                               (trial)
+``ninebark_glm_place``             placement    +1.062   0       ideal clocks  1,013 gcells    n/a    top cells
+                                                                               over (trial)           0.157 mm2
+``glm_lane_route``                 GDS          +0.491   0       +0.115        0               0      1.61 mm2, 70 %
+``ninebark_glm_route``, west       global       +0.162   0       +0.100        2,257           n/a    9.46 mm2, 56 %
+strip of 60 um                     route        (tree)
+``ninebark_glm_route``             GDS          +1.153   0       +0.093        0               0      9.49 mm2, 56 %
+``ninebark_glm_route``, lanes      GDS, ECO     +0.998   0       +0.113        0               0      9.49 mm2, 56 %
+renamed, fill ends on grid
+``glm_lane_signoff``, first        sign-off     +0.343   0       +0.095        n/a             0      1.61 mm2, 70 %
+(FAIL: bench, power, ir, gatesim,
+mutants, record)
+``glm_lane_signoff``, second       sign-off     +0.343   0       +0.095        n/a             0      1.61 mm2, 70 %
+(OPEN: mutants)
+``ninebark_glm_signoff``, first    sign-off     +1.173   0       +0.081        n/a             4      17.0 mm2 die, 56 %
+(FAIL: structure, crossings, drc,
+levels, mutants, record)
+``ninebark_glm_signoff``, second   sign-off     +1.245   0       +0.105        n/a             0      17.0 mm2 die, 56 %
+(FAIL: gatesim, ir 2.57 %)
+=================================  ===========  =======  ======  ============  ==============  =====  ====================
+
+Records
+-------
+
+- ``glm_lane_place.rst``, ``ninebark_glm_place.rst``: floorplans and placement of both levels.
+- ``glm_lane_route.rst``: five scan chains, the lane's clock tree and routing.
+- ``ninebark_glm_route.rst``: the north corridor of the long link, the wider west strip, the top's tree,
+  antenna diodes, decap and the antenna ECO.
+- ``glm_lane_signoff.rst``, ``ninebark_glm_signoff.rst``: the whole sign-off runs of both levels.
+- ``signoff.csv``: the figures that the sign-off runs recorded.

@@ -1,0 +1,133 @@
+Top routing
+===========
+
+Run ``ninebark_glm/route`` and ``ninebark_glm/eco`` through ``make gds LEVEL=ninebark_glm``, first on the top
+RTL with generated lane names and then, for the last column of figures, on the RTL with the lanes named
+``u_lane0`` to ``u_lane3`` and with the fill ends of record ``ninebark_glm_signoff``. The four lanes
+are hard blocks from the abstract of the routed lane (record ``glm_lane_route``), with one timing view
+per corner, each written in its own session from constraints without the slow library's driving cells.
+Lane figures inside this run rest on those views.
+
+Results
+-------
+
+=================================  ============================  ============================
+Figure                             First run                     Last run
+=================================  ============================  ============================
+die                                4,660 x 3,650 um, notch 1,864 x 1,460 um
+channels                           24.96 um (vertical), 24.78 um (horizontal)
+west strip, north corridor         100 um, 50 um
+top cells (placed, decap, fill)    7,627, 11,646, 6,258          8,211, 11,506, 18,172
+scan chains                        848 and 847 (clk_pix), 119 (hclk), 114 (tck)
+clk_pix top registers              3.30 to 3.60 ns               about the same
+lane clock pins                    1.54 to 1.70 ns
+largest register clock slew        98 ps                         74 ps
+worst setup slack                  +1.153 ns                     +0.998 ns
+total negative slack               0                             0
+worst hold slack                   +0.093 ns                     +0.113 ns
+global route overflow              0 (253 edges over the         0 (462 edges over the
+                                   reduced capacity)             reduced capacity)
+router markers                     0                             0
+antenna violations                 0 (1,335 boundary diodes)     1 after routing, 0 after
+                                                                 the ECO (1,397 diodes)
+=================================  ============================  ============================
+
+Long link and BIST return
+-------------------------
+
+The trial global route of the previous placement found about 1,013 congested gcells, up to twice their
+capacity, nearly all in the horizontal channel. That channel carried the stripe 1 to 2 link, lane 2's
+BIST fail bits and the clock, reset and test wiring. The channels must stay at 25 um, so these wires
+now run in a corridor along the north edge instead. The north margin grew from 20 to 50 um and keeps its
+rows for the repeaters, and three placement regions fix the route of the pipeline stages:
+
+===================  =======================================  ==========================================
+Region               Contents                                 Place
+===================  =======================================  ==========================================
+``link_arm``         ``u_arm0_*``, ``u_arm1_*``, ``u_fail_arm``  north end of the east arm, beside
+                                                              ``u_lane1``'s link pins
+``link_corridor``    ``u_west0_*``, ``u_fail_west``           west end of the north corridor
+``link_west``        ``u_west1_*``                            west strip, beside ``u_lane2``'s link pins
+===================  =======================================  ==========================================
+
+The long stage from the arm to the corridor's west end is about 3.6 mm and meets setup with 4.0 to
+4.4 ns to spare:
+
+.. code-block:: text
+
+   g_link_12.u_west0_eastward.out_data[16]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)   10.59    6.18    4.41 (MET)
+   g_link_12.u_arm1_westward.out_data[11]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)   10.42    6.41    4.01 (MET)
+   u_fail_arm.out_data[13]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)   10.39    6.25    4.14 (MET)
+
+West strip
+----------
+
+The first global route with the corridor failed in the west strip, which now takes the link's way
+down to ``u_lane2`` as well as the lane 0 results on their way to the merge register:
+
+.. code-block:: text
+
+   [WARNING GRT-1285] 286 nets must cross the edge of the area from (0.0, 0.0) to (64.8, 3146.4) um,
+   but at these settings the router counts 264 tracks across it, so the route can't finish.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Repair buffers that found no room in the strip had also gone into the mouth of the horizontal channel
+(251 % there). The strip is a margin of the die, not a channel between partitions, so it was widened
+from 60 to 100 um. The die grew by 70 um in width and the notch stays at 40 % of each side.
+
+=====================  =====================================  =====================================
+Figure                 West strip 60 um                       West strip 100 um
+=====================  =====================================  =====================================
+global route           failed, 2,257 tracks over on 1,477     routed, no overflow
+                       edges, 507 short of tracks
+tightest spot          251 % (strip at the channel mouth)     91 %
+worst setup slack      +0.162 ns after the tree               +1.153 ns routed
+=====================  =====================================  =====================================
+
+Clock tree
+----------
+
+The earlier top tree had 4.0 to 5.3 ns of latency and a slew of 3.3 ns at the lane clock pins. The
+cause was the lane's view from the placed lane, whose ``clk_pix`` pin carried the 8.2 pF of all
+9,300 lane clock pins. The view of the routed lane has 0.028 pF there, the root buffer of the lane's
+own tree. With the same skew bound and leaf size as the lane, the top's registers now sit at 3.30 to
+3.60 ns at the slow corner, and the tree reaches the lane pins at 1.54 to 1.70 ns, since the lane views
+carry 1.5 to 1.9 ns of their own tree. The reset release into ``u_fail_arm``, which missed recovery by
+0.06 ns on a trial tree, meets it now with +1.25 ns.
+
+Antennas and decap
+------------------
+
+The lane's abstract has no antenna areas, so an ``sg13g2_antennanp`` stands beside each lane input pin
+and beside each gate that a lane output drives, 1,335 in all, placed before global routing. Decap fills
+the gaps of up to 60 um between the top's cells in the east arm (11,506 cells in the last run), before detailed routing.
+Fill cells close the smaller gaps in all rows, and longer runs of empty row stay open, which spares about
+300,000 filler instances in the open rows.
+
+.. image:: ninebark_glm_route.png
+   :width: 400
+
+ECO
+---
+
+In the last run one net from the arm into ``u_lane3`` (``dist_in_cfg_data[15]``) came out of routing just
+over the cumulative Metal3 ratio, and neither a diode nor a jumper cured it:
+
+.. code-block:: text
+
+   Pin:   g_stripe3.u_lane3/dist_in_cfg_data[15] (glm_lane)
+     Layer: Metal3
+       Cumulative area ratio:  200.38
+       Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+The rule gives no credit for the diode beside the pin. The top's ECO stage now reads the antenna
+report of the routed database and puts a buffer beside each lane input that is listed, so that the long
+wire ends at a cell of the kit. It then routes the touched nets again and lays the fill anew. The run
+left no antenna violation and no router marker, and slack did not move (+0.998 ns, hold +0.113 ns).
+
+What failed or was not checked
+------------------------------
+
+- Hold in the first run (+0.093 ns) was under the 0.1 ns repair margin, but positive at both corners.
+- The stricter antenna deck of the kit was not run on the top's GDS.
+- The decap amount is not derived from a current figure. It fills the gaps near the logic only.

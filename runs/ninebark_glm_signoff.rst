@@ -1,0 +1,129 @@
+Top sign-off, first whole run
+=============================
+
+Run ``signoff run signoff/ninebark_glm.toml --out build/signoff/ninebark_glm`` on the routed top of record
+``ninebark_glm_route``, with the lane's views and GDS from record ``glm_lane_route``. It took 14 minutes,
+11 of them in DRC. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ninebark_glm (not signed off): 25 passed; failed: mutants, structure, crossings, drc,
+   levels, record; not applicable: frozen, rebuilt, faults
+
+Timing, clocks, electrical, routing, antenna, LVS, power, IR, bench and gate simulation passed.
+
+Figures
+-------
+
+=================================  ===================================================
+Figure                             Value
+=================================  ===================================================
+setup slack                        +1.173 ns
+hold slack                         +0.081 ns
+power                              20.4 mW, top cells only
+static IR drop                     0.19 % on VDD from the five taps, top cells only
+DRC markers                        4 (NW.b)
+die, core                          17.0 mm2, 16.9 mm2
+top cell area                      0.182 mm2
+=================================  ===================================================
+
+The power and IR figures leave out the lanes. The lane's own run had measured no power (its bench copy
+was misnamed then), so the top counted each lane at 0 W. Both figures are therefore far from the unit's
+and do not judge the top's grid yet.
+
+Failures and fixes
+------------------
+
+structure
+   Eight register bus inputs are never read: ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``. The
+   slave answers every transfer alike, so these now stand under ``[[allow]]`` with that reason.
+
+crossings
+   1,539 crossings had no entry. The sign-off run's drafts match the plan's handshake, so three entries
+   were added: the synchronized request, acknowledge, status and event bits, and the held data of
+   both directions of the register handshake as qualified by those synchronizers. A run of
+   ``--only crossings,structure`` then passed both (7 of 7 crossing items).
+
+drc
+   Four N-well markers, each two well edges 0.48 um apart across the supply rail of two rows:
+
+   .. code-block:: text
+
+      edge-pair: (90.48,1938.75;90.48,1939.922)|(90,1939.53;90,1938.358)
+      edge-pair: (2756.4,2210.518;2756.4,2211.69)|(2755.92,2212.082;2755.92,2210.91)
+
+   In one row a filled stretch ended at x, and in the neighbouring row one began at x + 0.48. Both ends
+   came from the removal of long fill runs in the open rows, which had left row ends at any site. The
+   removal now cuts each open gap back to lines 20 sites (9.6 um) apart and puts fill back up to them, so
+   the ends of neighbouring rows either line up or stand at least 9.6 um apart.
+
+levels
+   The lane's run said FAIL (record ``glm_lane_signoff``).
+
+mutants
+   25 of 30 caught (83.3 %, at least 85 asked). This is the testbench's, and stands in
+   ``signoff/pending``.
+
+record
+   The figures table of the runs folder gets its row from a run with ``--record``.
+
+Second whole run
+================
+
+Run ``signoff run signoff/ninebark_glm.toml --out build/signoff/ninebark_glm --record`` after the fixes
+above, on the top with the lanes named ``u_lane0`` to ``u_lane3`` and the ECO's antenna buffer (record
+``ninebark_glm_route``), and with the lane's second run at OPEN. It took 14 minutes. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ninebark_glm (not signed off): 26 passed; failed: mutants, gatesim, ir; open: levels;
+   not applicable: frozen, rebuilt, faults, record
+
+=================================  =====================  =====================
+Figure                             First run              Second run
+=================================  =====================  =====================
+setup slack                        +1.173 ns              +1.245 ns
+hold slack                         +0.081 ns              +0.105 ns
+clock latency, skew                                       3.35 ns, 0.266 ns
+port skew, clock slew                                     0.181 ns, 49 ps
+DRC markers                        4 (NW.b)               0
+structure, crossings               fail                   pass
+power                              20.4 mW (lanes at 0)   331 mW (311 mW lanes)
+static IR drop, VDD                0.19 % (lanes at 0)    2.57 %, limit 1.0 %
+=================================  =====================  =====================
+
+The fill ends on the 20-site grid cleared the N-well markers, and the crossing and unread-input entries
+cleared structure and crossings. The mutant check reached its bar at the top this time, so its
+pending row had nothing left to cover and failed for that alone. The row is removed.
+
+IR drop
+   With the lanes' own power the drop is 2.57 % on VDD and 2.56 % on VSS, against 1.0 % for the top:
+
+   .. code-block:: text
+
+      fail drop/VDD: 2.5661 % (at most 1), 30.8 mV at g_stripe3.u_lane3 (2092.04, 908.46)
+      fail drop/VSS: 2.5592 % (at most 1), 30.7 mV at g_stripe3.u_lane3 (2084.04, 908.534)
+
+   The worst point is inside ``u_lane3``, at the inside corner of the L, farthest from the three north
+   and two west taps, as the plan expected. The top's TopMetal2 straps are 10 um wide at a 60 um pitch,
+   and current from the north taps reaches the south row only through the lanes' own 4 um TopMetal1
+   straps. The grid has to be rebuilt for about a 2.6 times lower resistance, for example TopMetal2 straps
+   twice as wide or at half the pitch, with the channel strap pair moved clear of them. That was not
+   tried in this run.
+
+gatesim
+   With a random start state (seed 3) every test, on both netlists, trips the fit queue's assertion in
+   ``u_lane1``:
+
+   .. code-block:: text
+
+      %Error: glm_fit_queue.sv:59: Assertion failed in glm_tb.dut.u_u_lane1.u_fit.u_west_partials:
+      glm_fit_queue: push into a full queue
+
+   The lane's own run passes all 16, so this comes from the RTL and the testbench, not the layout.
+
+levels
+   Open because the lane is open (its mutants).
+
+The project's own scan shift check passed on the same layouts: 5 lane chains of 1,862 flops and the top's
+24 chains (846, 845, 119 and 114 flops for its own).

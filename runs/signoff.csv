@@ -1,0 +1,36 @@
+name,figure,value
+glm_lane,bench_bist_cycles,5242
+glm_lane,bench_gpixel_per_s,1
+glm_lane,bench_latency_cycles,1516
+glm_lane,bench_peak_from_ns,14316
+glm_lane,bench_peak_to_ns,100484
+glm_lane,cell_area_um2,1.05196e+06
+glm_lane,core_area_um2,2.29947e+06
+glm_lane,die_area_um2,2.32635e+06
+glm_lane,excepted_endpoints,0
+glm_lane,exceptions,6
+glm_lane,hold_slack_ns,0.095423
+glm_lane,period_ns,8
+glm_lane,power_mw,77.8526
+glm_lane,setup_slack_ns,0.342737
+glm_lane,synth_cells,35613
+glm_lane,timed_endpoints,88020
+glm_lane,wire_length_um,3.29186e+06
+ninebark_glm,bench_bist_cycles,5242
+ninebark_glm,bench_gpixel_per_s,1
+ninebark_glm,bench_latency_cycles,1516
+ninebark_glm,bench_peak_from_ns,14316
+ninebark_glm,bench_peak_to_ns,100484
+ninebark_glm,cell_area_um2,183122
+ninebark_glm,core_area_um2,1.69099e+07
+ninebark_glm,die_area_um2,1.7009e+07
+ninebark_glm,excepted_endpoints,2052
+ninebark_glm,exceptions,14
+ninebark_glm,hold_slack_ns,0.105018
+ninebark_glm,max_delays_ns,8
+ninebark_glm,period_ns,8
+ninebark_glm,power_mw,331.203
+ninebark_glm,setup_slack_ns,1.24484
+ninebark_glm,synth_cells,3607
+ninebark_glm,timed_endpoints,19767
+ninebark_glm,wire_length_um,1.37572e+06
