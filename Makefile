@@ -209,3 +209,6 @@ clean:
 	rm -rf $(B)
 
 FORCE:
+
+include tools/equivalence.mk
+include ci.mk
