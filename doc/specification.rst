@@ -302,28 +302,32 @@ The outline is a rectangle with its southeast 40% by 40% cut away for the chip's
 a 2 by 2 array in the west 60% of the die, all in R0, with 25 um channels between them: stripe 0 northwest, 1
 northeast, 2 southwest and 3 southeast. This puts both chains in the order above and each row's stripes west to east.
 The links between stripes 0 and 1 and between 2 and 3 cross a vertical channel. The link between stripes 1 and 2 runs
-from the east edge of ``u_lane1`` down the east arm, along the horizontal channel and up to the west edge of
-``u_lane2``, about 3.8 mm, with pipeline flops in the east arm and in the west strip.
+from the east edge of ``u_lane1`` up the east arm, west along the north corridor above the north lanes and down the
+west strip to the west edge of ``u_lane2``, about 5 mm, with pipeline flops at the arm end of the corridor, at its
+west end and beside ``u_lane2``. The horizontal channel, which the plan gave this link, has too few tracks for it
+beside the clock, reset and test wiring of the south lanes.
 
 Pixels enter on the edge above the notch, facing the receiver. Results leave on the west edge toward the packer, from
-a strip about 60 um wide that holds the merge register. AHB-Lite, the TAP and the test pins are on the north edge. The
+a strip 100 um wide that holds the merge register. AHB-Lite, the TAP and the test pins are on the north edge. The
 east arm above the notch holds the input stage along the notch edge, the register file and TAP under their north pins,
 the BIST controller, and the top's decap.
 
 Lane
 ~~~~
 
-A lane contains 0.557 mm² of SRAM and about 0.46 mm² of cells (25,000 cells plus about 700 hold buffers on SRAM
-inputs, which need 0.8 to 1.1 ns of hold at the slow corner). At the starting utilization of 62% the core is about
-1.64 mm², for example 1.30 mm by 1.26 mm.
+A lane contains 0.557 mm² of SRAM and, as synthesized, 35,600 cells of 0.866 mm² after the scan flops are swapped
+in. At the starting utilization of 62% the core is 2.30 mm². The core keeps the planned width of 1,299.84 um, which
+the 703 um two-port memory and the two 300 um north corners need, and takes its height from the area: 468 rows,
+1,769.04 um. The die of the lane is 1,309.44 um by 1,776.60 um. The plan's 1.26 mm height assumed 25,000 cells, and
+the fit engine and the moment unit came out larger.
 
 SRAM signal pins are all on Metal2 along one long edge, so a macro takes its whole width on the side its pins face.
 The two-port 256x32 sits alone in the middle of the north edge with its pins facing south, which leaves both north
 corners (about 300 um each) free for the boundary pins. The two 256x48 banks sit on the south edge, flipped so their
 pins face north. The four 512x32 memories form a 2 by 2 block in the middle, back to back in flipped pairs so their
-pins face the two logic bands above and below. The logic runs east to west in data-flow order in those bands.
-Inputs come in on the north 200 um of the east edge and outputs leave on the north 200 um of the west edge, at the same
-heights, so the pins of neighbouring lanes face each other across the channel.
+pins face the two logic bands above and below, and a placement region keeps each memory's capture registers beside
+its pins. Inputs come in on the north 207 um of the east edge and outputs leave on the north 207 um of the west
+edge, at the same heights, so the pins of neighbouring lanes face each other across the channel.
 
 Die
 ~~~
@@ -334,26 +338,31 @@ Die
    * - Item
      - Derivation
      - Size
+   * - west strip
+     - merge register, result pins, and the stripe 1 to 2 link on its way down to ``u_lane2``
+     - 100 um
    * - lane array width
-     - 60 um strip + 2 lanes of 1,300 um + 25 um channel
-     - 2,685 um
+     - west strip + 2 lanes of 1,309.44 um + 25 um channel
+     - 2,744 um
    * - die width
-     - array + 50 um to the notch, notch 40% of the width
-     - about 4,600 um (notch west edge at 2,760 um)
-   * - lane array height
-     - 2 lanes of 1,260 um + 25 um channel
-     - 2,545 um
+     - array + at least 50 um to the notch, notch 40% of the width
+     - 4,660 um (notch west edge at 2,796 um, 52 um from the array)
+   * - north corridor
+     - the stripe 1 to 2 link and the BIST fail bits, which would crowd the horizontal channel
+     - 50 um
    * - die height
-     - array and edge margins
-     - about 2,600 um
+     - 20 um south margin + 2 lanes of 1,776.60 um + 25 um channel + north corridor
+     - 3,650 um
    * - notch
      - 40% by 40%
-     - about 1,840 um by 1,040 um
+     - 1,864 um by 1,460 um
    * - east arm
      - above the notch
-     - about 1,840 um by 1,560 um
+     - 1,864 um by 2,190 um
 
-Because the notch fixes the east arm at 0.4 of the lane array's area, the top logic fills only about a third of it.
+The first top route with a 60 um west strip overflowed there, where 286 nets met 264 tracks, so the strip is 100 um
+wide. The channels between lanes stay at 25 um. Because the notch fixes the east arm, the top's logic fills only a
+small part of it, and the top's decap stands there.
 
 Power
 -----

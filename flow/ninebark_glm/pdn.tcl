@@ -21,6 +21,12 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 6.0 -pitch 60.0 
 set core_box [$block getCoreArea]
 set channel_x [expr {$west_x + $lane_width + $lane_channel / 2 - 6.0 - [um [$core_box xMin]]}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 10000.0 -offset [snap $channel_x 0.01]
+
+# West strip straps
+# The west taps feed one TopMetal2 strap each, so a wide TopMetal1 pair in the west strip spreads their
+# current over every strap of the south and north rows before it heads east to the lanes.
+set strip_x [expr {($west_x - 65.0) / 2 - [um [$core_box xMin]]}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 30.0 -spacing 5.0 -pitch 10000.0 -offset [snap $strip_x 0.01]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -59,12 +65,15 @@ foreach name {VDD VSS} {
     set net [$block findNet $name]
     set boxes [strap_boxes $net TopMetal2]
     set north [lindex [lsort -integer -decreasing -command {apply {{a b} {expr {[$a yMax] - [$b yMax]}}}} $boxes] 0]
-    # The north taps stand over the lane array, which draws nearly all of the current.
-    foreach share {0.10 0.30 0.50} index {0 1 2} {
+    # The outermost north strap of a rail may lie in the corridor above the lanes, where only the top's
+    # TopMetal1 straps join it to the straps over the lanes. The north taps therefore stand where those
+    # come up: in the west strip, over the vertical channel and at the west end of the east arm.
+    foreach share {0.01 0.305 0.61} index {0 1 2} {
         set x [expr {[$die xMin] + round($share * [$die dx])}]
         add_tap $net ${name}_north_$index TopMetal2 $x [$north yMin] [expr {$x + $tap_length}] [$north yMax]
     }
-    foreach share {0.30 0.70} index {0 1} {
+    # One west tap faces each row of lanes.
+    foreach share {0.25 0.72} index {0 1} {
         set target [expr {round($share * [$die dy])}]
         set west [lindex [lsort -integer -command [list apply {{target a b} {expr {abs([$a yMin] - $target) - abs([$b yMin] - $target)}}} $target] $boxes] 0]
         add_tap $net ${name}_west_$index TopMetal2 [$west xMin] [$west yMin] [expr {[$west xMin] + $tap_length}] [$west yMax]
