@@ -24,86 +24,88 @@ First review
      - serious
      - Strip-buffer word (line n, pair j) goes to memory (n + j + r) mod 4, so the write and the moment read use
        neighbouring memories. The corrector's read is prefetched into the free memories (see R2-1).
-     - ``random`` (gaps between frames, 8-line frames), strip-buffer conflict assertions
+     - ``random`` with gaps between frames and 8-line frames, and the strip-buffer conflict assertions: pass
    * - DR-2
      - A threshold write at the start of frame F+1 changes about 12,000 of frame F's pixels, and the chains switch at
        different times.
      - serious
      - Shadow and active sets. The active set is loaded at ``tuser`` (with commit, R2-6) and travels with the frame
        start marker. Each lane unit switches when it reaches the new frame.
-     - ``config``
+     - ``commit``: pass
    * - DR-3
      - A BIST start from the TAP in mid-frame raises ``A_BIST_EN`` for about 5,120 cycles while results stay valid.
      - serious
      - Starts are refused unless the unit is idle and drained, beats are discarded during the test, ``A_BIST_EN``
        changes with the SRAM clocks gated off, and strip state is cleared at the end.
-     - ``bist``
+     - ``bist``: pass; BIST passes every SRAM in gate simulation of the routed lane (sign-off run
+       ``glm_lane_signoff``)
    * - DR-4
      - A two-stage reset synchronizer drops an AHB transfer or a frame start in the first cycle after a reset.
      - serious
      - Resets are released by the chip in step with their clocks and drive the flops directly. The pixel reset
        release reaches each lane ahead of the data.
-     - ``resets``
+     - ``reset``: pass
    * - DR-5
      - After ``rst_pix_n`` alone the pixel copy of ``HEIGHT`` clears while the bus side still reads the old value.
      - serious
      - The configuration lives only in the pixel domain and is read back through the handshake. A sticky
        ``STATUS.PIX_RESET`` and the interrupt ask software to program again.
-     - ``resets``
+     - ``reset``: pass
    * - DR-6
      - A frame cut after line 13 followed by a new frame mixes the two frames and loses the next.
      - serious
      - The strip in progress is aborted at once and never output. A ``tuser`` that caused the error starts the next
        frame.
-     - ``errors``
+     - ``stream``: pass
    * - DR-7
      - The seven SRAMs are 3,562 um wide in all against 2,600 um of north and south edge.
      - serious
      - The two-port memory alone on the north edge, both banks on the south edge, the four strip buffers as a 2 by 2
        block in the middle.
-     - lane floorplan run and picture, floorplan check
+     - run ``glm_lane_place`` and its picture; the floorplan check passes
    * - DR-8
      - With SRAMs in the lane's north corners, about 160 boundary pins have only 9 to 81 um of logic edge.
      - serious
      - Both north corners are free of SRAM by the arrangement of DR-7.
-     - lane pin placement, floorplan check
+     - run ``glm_lane_place``: corners of 299 and 298 um, 239 link pins on the north 207 um of each side
    * - DR-9
      - Seven intensity thresholds and a gradient test give sixteen regions against eight tables.
      - minor
      - Three intensity thresholds and one gradient threshold, label {edge, bin}.
-     - ``edges`` (thresholds at their boundary values)
+     - ``edges``, thresholds at their boundary values: pass
    * - DR-10
      - At four fit reads per window the last entry is read at about 1,426, too late for the corrector at 1,504.
      - minor
      - Fit reads take every bank slot that flushes and labels leave free (at least eight a window), regions are
        fitted in order from partial pools, and the solver takes one fit every four cycles. The last fit is written
        by cycle 1,409 in the four-lane test plans.
-     - fit-before-use assertion in every run, ``workload``
+     - the fit-before-use assertion in every run, and ``workload``: pass
    * - DR-11
      - The east swath-edge lane waits for a guard that is its own column 255, which arrives at beat 127.
      - minor
      - ``edge_west`` and ``edge_east`` ties from ``LANES``, and the lane replicates its own edge column.
-     - ``edges``
+     - ``edges``: pass
    * - DR-12
      - The lane array runs past the notch's west edge.
      - minor
      - A die of about 4.6 mm with at least 50 um between the lane array and the notch.
-     - top floorplan run, floorplan check
+     - run ``ninebark_glm_place``: 52 um from the array to the notch; the floorplan check passes
    * - DR-13
      - SRAM inputs need 0.8 to 1.1 ns of hold at the slow corner, about one delay cell per driven pin.
      - minor
      - Hold buffers added to the lane estimate and area.
-     - hold at both corners after placement and routing
+     - sign-off run ``glm_lane_signoff``: hold +0.095 ns at the fast corner
    * - DR-14
      - The 512x32's read margin is 0.76 ns with the 5% derate, not 1 ns.
      - minor
      - The capture flop sits beside the pins on the SRAM's own gated clock branch.
-     - worst SRAM read paths at the slow corner
+     - run ``glm_lane_route``: the 512x32 read meets setup with +0.63 ns at the slow corner
    * - DR-15
      - The link from stripe 1 to stripe 2 is about 3.8 mm.
      - minor
-     - Pipeline flops in the east arm and the west strip.
-     - worst link paths in the top's timing
+     - Pipeline flops in the east arm and the west strip. The link now runs in a corridor along the north edge,
+       about 5 mm, because the horizontal channel lacked the tracks.
+     - run ``ninebark_glm_route``: the long link stage meets setup with 4.0 ns to spare
 
 Second review
 -------------
@@ -123,36 +125,36 @@ Second review
      - serious
      - The corrector no longer reads at a fixed phase. Its words are prefetched from the two memories that the write
        and the moment read leave free in each cycle, through a reorder buffer, at a fixed latency.
-     - ``random`` (this frame sequence), strip-buffer conflict and prefetch assertions
+     - ``random`` with this frame sequence, and the strip-buffer conflict and prefetch assertions: pass
    * - R2-2
      - A flatness test on N² times the variance treats a 16-pixel region of real contrast as flatter than a
        1,536-pixel region with one count of noise.
      - serious
      - The flatness threshold is a variance: 16 D < N² FLAT_TH, and a zero denominator is always flat.
-     - ``edges`` (flat and gained regions side by side, a one-pixel region)
+     - ``edges`` with flat and gained regions side by side and a one-pixel region: pass
    * - R2-3
      - ``hresetn`` during a crossing write clears the held data just before the pixel side captures it.
      - serious
      - The held address and data flops have no reset. After ``hresetn`` no new request starts until the old
        acknowledge has fallen. A cut write lands whole or not at all.
-     - ``resets``
+     - ``reset``, a write cut at several points: pass
    * - R2-4
      - Three 8-line frames back to back need three live configuration sets, and the plan keeps two.
      - serious
      - Each lane queues the sets of its live frames and each unit takes its set when it processes its own part of
        the frame. The corrector keeps its own copy for the strip in progress, so two queue entries cover three live
        frames.
-     - ``config`` (three short frames with different thresholds)
+     - ``commit`` with three short frames of different thresholds: pass
    * - R2-5
      - A stream error in the first line of a strip leaves the labels of the strip above undefined for the columns
        whose line below did not arrive.
      - serious
      - The lane finishes the line with internally timed beats, keeps the pixels that arrived and replaces the rest
        (and the west guard) by the line above.
-     - ``errors``
+     - ``stream``: pass
    * - R2-6
      - Software updates three thresholds with three writes and a frame starts after the first, so it runs with a
        mixture of the old and new sets.
      - serious
      - A commit bit: a ``tuser`` copies the shadow set only when ``CTRL.COMMIT`` is set, and clears it.
-     - ``config``
+     - ``commit``: pass

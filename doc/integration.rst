@@ -8,7 +8,7 @@ list what the chip has to provide and what it must keep in mind.
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``:
+``make handoff`` builds every view into ``build/handoff/`` after ``make signoff`` has extracted the parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +25,9 @@ Views
    * - netlist
      - ``ninebark_glm.v`` and ``glm_lane.v``
    * - parasitics
-     - ``ninebark_glm.spef`` and ``glm_lane.spef`` for each corner
+     - ``ninebark_glm_CORNER.spef`` and ``glm_lane_CORNER.spef`` for the slow, typical and fast corners
    * - constraints
-     - ``ninebark_glm.func.sdc``, ``ninebark_glm.shift.sdc``, ``ninebark_glm.mbist.sdc``
+     - ``ninebark_glm_func.sdc``, ``ninebark_glm_shift.sdc``, ``ninebark_glm_mbist.sdc``
 
 Outline and pins
 ----------------
@@ -53,7 +53,9 @@ Power
 -----
 
 The block is fed on TopMetal2 at five taps per rail from the chip's ring: three on the north edge and two on the
-west edge. The grid is sized for a static drop of at most 1.6% at the power of the sustained dense workload (2% at
+west edge. Each tap is a pin on the outermost strap of its rail. The north taps stand over the west strip, the
+vertical channel and the west end of the east arm, where the top's TopMetal1 joins the outermost straps to those
+over the lanes, and the west taps face the middle of each row of lanes. The grid is sized for a static drop of at most 1.6% at the power of the sustained dense workload (2% at
 1.25 times that power), shared as 1.0% in the top and 0.6% in each lane.
 
 Test
