@@ -28,6 +28,12 @@ mutants, record)
 levels, mutants, record)
 ``ninebark_glm_signoff``, second   sign-off     +1.245   0       +0.105        n/a             0      17.0 mm2 die, 56 %
 (FAIL: gatesim, ir 2.57 %)
+``ninebark_glm_ir``, five grid     IR           n/a      n/a     n/a           n/a             n/a    VSS 2.56 to 1.12 %,
+changes (see its record)                                                                                      VDD 2.57 to 0.68 %
+``ninebark_glm_signoff``, third    sign-off     +1.340   0       +0.107        n/a             0      17.0 mm2 die, 56 %
+(FAIL: gatesim, antenna; OPEN: ir,
+levels)
+``ninebark_glm_flat``              flat timing  +0.343   0       +0.032        n/a             n/a    all modes and corners
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records
@@ -38,4 +44,6 @@ Records
 - ``ninebark_glm_route.rst``: the north corridor of the long link, the wider west strip, the top's tree,
   antenna diodes, decap and the antenna ECO.
 - ``glm_lane_signoff.rst``, ``ninebark_glm_signoff.rst``: the whole sign-off runs of both levels.
+- ``ninebark_glm_ir.rst``: the grid changes of the top against its share of the static drop.
+- ``ninebark_glm_flat.rst``: flat timing of the top with the lanes' parasitics.
 - ``signoff.csv``: the figures that the sign-off runs recorded.
