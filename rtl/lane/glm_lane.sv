@@ -68,7 +68,9 @@ module glm_lane (
 
   // Reset release
   // The top's reset pipeline ends here, so the lane's whole reset tree hangs on one register of its
-  // own and is timed inside the lane. In test mode the pin drives the tree directly.
+  // own and is timed inside the lane. The pin is ANDed in as well, so that the tree is low for as long
+  // as the pin is, whatever the release register holds; the release still comes from the register.
+  // In test mode the pin drives the tree directly.
   logic reset_release;
   logic lane_reset_n;
 
@@ -80,7 +82,7 @@ module glm_lane (
     end
   end
 
-  assign lane_reset_n = test_mode ? rst_n : reset_release;
+  assign lane_reset_n = test_mode ? rst_n : (reset_release & rst_n);
 
   // Distribution port register, passed on to the next lane unchanged
   logic        in_valid;
