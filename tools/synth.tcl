@@ -21,6 +21,9 @@ set_clock_gating -cells sg13g2_slgcp_1
 # Sources
 foreach box $::env(SYNTH_BLACKBOXES) { read_rtl -blackbox $box }
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
+# With an exception through the lane's reset gate, synthesis takes no clock-gate enable at all (SEQ-011),
+# so the constraints leave that exception out when ::synthesis is set.
+set ::synthesis 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize
