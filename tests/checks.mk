@@ -2,7 +2,8 @@
 
 TEST_RUNS := $(CHECKS)/tests
 NEGATIVE_TESTS := check-scan-shift-fails check-scan-enable-fails check-reset-x-fails check-flat-timing-fails \
-    check-current-density-fails check-current-density-missing-fails
+    check-current-density-fails check-current-density-missing-fails check-current-density-unplaced-fails \
+    check-current-density-layout-fails
 
 .PHONY: negative-tests check-current-density-case $(NEGATIVE_TESTS)
 
@@ -49,22 +50,40 @@ check-flat-timing-fails:
 	    --lane-parasitics $(TEST_RUNS)/no_parasitics --modes func --corners slow \
 	    --session '$(CHECK_TIMING)',$(TEST_RUNS)/flat_timing.log,did not finish)
 
-# Current density of a small hand-made grid, as written and with its currents doubled
+# Current density of a small hand-made grid, as written and damaged in four ways
 CURRENT_CASE := tests/cases/current_density
 current_density_case = python3 scripts/current_density.py --def $(CURRENT_CASE)/layout.def --nets VDD \
-    --tech-lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef --currents $(1)
+    --tech-lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+    --cell-lefs $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --currents $(1)
 
 check-current-density-case:
 	$(call current_density_case,$(CURRENT_CASE))
 
+# Every current doubled
 check-current-density-fails:
 	@mkdir -p $(TEST_RUNS)/doubled
 	@awk -F, 'NR == 1 { print; next } { $$7 = sprintf("%.4e", 2 * $$7); print }' OFS=, \
 	    $(CURRENT_CASE)/VDD.current.csv > $(TEST_RUNS)/doubled/VDD.current.csv
+	@cp $(CURRENT_CASE)/VDD.voltage.csv $(TEST_RUNS)/doubled/
 	@$(call expect_failure,$(call current_density_case,$(TEST_RUNS)/doubled),$(TEST_RUNS)/doubled.log,(over))
 
+# No IR run at all
 check-current-density-missing-fails:
 	@mkdir -p $(TEST_RUNS)/no_currents
 	@$(call expect_failure,$(call current_density_case,$(TEST_RUNS)/no_currents),$(TEST_RUNS)/no_currents.log,missing)
+
+# One more segment, on Metal3 where the grid has no shape
+check-current-density-unplaced-fails:
+	@mkdir -p $(TEST_RUNS)/unplaced
+	@cp $(CURRENT_CASE)/VDD.current.csv $(CURRENT_CASE)/VDD.voltage.csv $(TEST_RUNS)/unplaced/
+	@echo "Metal3,90.0000,10.0000,Metal3,95.0000,10.0000,1.000e-06" >> $(TEST_RUNS)/unplaced/VDD.current.csv
+	@$(call expect_failure,$(call current_density_case,$(TEST_RUNS)/unplaced),$(TEST_RUNS)/unplaced.log,1 unplaced Metal3)
+
+# An IR run of another layout, which names an instance that this one lacks
+check-current-density-layout-fails:
+	@mkdir -p $(TEST_RUNS)/other_layout
+	@cp $(CURRENT_CASE)/VDD.current.csv $(TEST_RUNS)/other_layout/
+	@sed 's/^buffer,/moved_buffer,/' $(CURRENT_CASE)/VDD.voltage.csv > $(TEST_RUNS)/other_layout/VDD.voltage.csv
+	@$(call expect_failure,$(call current_density_case,$(TEST_RUNS)/other_layout),$(TEST_RUNS)/other_layout.log,did not read this layout)
 
 FORCE:
