@@ -59,7 +59,11 @@ Each reset is asserted asynchronously and released by the chip in step with its 
 1149.1 expect. It drives its domain's flops directly, and its release is timed as recovery and removal against an
 input delay. A synchronizer would drop the first transfer after the release, which both bus standards allow the
 initiator to send. In the pixel domain the top passes the release to each lane through a short flop pipeline that is
-shorter than the data path, so no lane is still in reset when an accepted beat reaches it.
+shorter than the data path, so no lane is still in reset when an accepted beat reaches it. Inside the lane the
+release comes from one register, and the lane's reset pin is ANDed with it, so the lane's reset tree falls with the
+pin even while that register still holds a one. The gate never releases the tree, since the register is cleared
+while the pin is low, which an assertion in the RTL checks at each rising edge of the pin; its rising path is
+therefore a false path in the lane's constraints.
 
 Arithmetic
 ----------

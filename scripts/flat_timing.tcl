@@ -70,6 +70,18 @@ set ::clock_tree_built $::env(CLOCK_TREE)
 read_sdc [need constraints/$top/$mode.sdc]
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
+# Lane reset gates
+# The lane's own constraints hold its one exception: the reset pin never releases the lane through the
+# gate beside its release register. The flat netlist gets it for each lane.
+if {$step eq "flat"} {
+    foreach lane $lanes {
+        set gate_net [get_nets -quiet [get_full_name $lane]/gated_reset_n]
+        if {[llength $gate_net] == 0} { fail "no reset gate net in [get_full_name $lane]" }
+        set gate_pin [get_pins -of_objects $gate_net -filter "direction == output"]
+        set_false_path -rise_through [get_pins [get_full_name $lane]/rst_n] -through $gate_pin
+    }
+}
+
 # Parasitics
 read_spef [need $::env(TOP_SPEF)]
 if {$step eq "flat"} {

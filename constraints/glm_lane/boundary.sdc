@@ -32,6 +32,13 @@ set_output_delay {*}$pixel_clock -min -0.1 $link_outputs
 # and removal.
 set_input_delay {*}$pixel_clock -max 1.0 [get_ports rst_n]
 set_input_delay {*}$pixel_clock -min 0.1 [get_ports rst_n]
+# The pin also asserts the tree through the reset gate, but the gate never releases it: reset_release is
+# cleared while the pin is low, so the gate is still closed when the pin rises. An assertion in the RTL
+# checks this at every rising edge of the pin. Synthesis reads this file without the exception (see the
+# tools notes).
+if {![info exists ::synthesis]} {
+    set_false_path -rise_from [get_ports rst_n] -through [get_pins -of_objects [get_nets gated_reset_n] -filter "direction == output"]
+}
 
 # Edge ties
 # The top ties these from LANES with a tie cell beside the pin, so they settle long before any edge. The

@@ -68,9 +68,10 @@ module glm_lane (
 
   // Reset release
   // The top's reset pipeline ends here, so the lane's whole reset tree hangs on one register of its
-  // own and is timed inside the lane. The pin is ANDed in as well, so that the tree is low for as long
-  // as the pin is, whatever the release register holds; the release still comes from the register.
-  // In test mode the pin drives the tree directly.
+  // own and is timed inside the lane. The pin also asserts the tree through an AND gate, so that the
+  // tree is low for as long as the pin is, whatever the register holds. The gate never releases the
+  // tree, because the register is low whenever the pin rises, so its rising path is a false path in the
+  // constraints, which name its kept output net. In test mode the pin drives the tree directly.
   logic reset_release;
   logic lane_reset_n;
 
@@ -82,7 +83,14 @@ module glm_lane (
     end
   end
 
-  assign lane_reset_n = test_mode ? rst_n : (reset_release & rst_n);
+  (* keep *) logic gated_reset_n;
+
+  assign gated_reset_n = reset_release & rst_n;
+
+  assign lane_reset_n = test_mode ? rst_n : gated_reset_n;
+
+  assert property (@(posedge rst_n) !reset_release)
+    else $error("lane reset released by its pin");
 
   // Distribution port register, passed on to the next lane unchanged
   logic        in_valid;
