@@ -189,18 +189,43 @@ proc fill_span {prefix left right y orient} {
     return $count
 }
 
-# Routed repair of an ECO: setup or hold misses left by routing, at either corner, are repaired on the
-# extracted wires and routed again, with the clock stage's hold margin, and router markers are cleared.
+# Margins of the routed stages against sign-off's extraction
+# Sign-off extracts the slow corner at 1.12 times the capacitance of the extraction rules (0.88 times at the
+# fast corner), and the flow's extraction gives the rules' own values at both. Routed repair therefore keeps
+# every driver within the cells' default capacitance limit of 0.3 pF divided by that factor. Setup is aimed
+# beyond zero by more than the two readings differ: on the lane's worst path, whose flop drives a 480 um net,
+# the flow read +0.156 ns and sign-off -0.164 ns, since the larger load slows that net and the clock buffers.
+set ::signoff_slow_capacitance 1.12
+set ::cell_max_capacitance 0.3
+set ::routed_setup_margin 0.4
+# The design's limit counts only where it is below a cell's own, so the cells' limits come back with one far
+# above them; reports are written with those.
+proc limit_routed_capacitance {{on 1}} {
+    if {$on} {
+        set_max_capacitance [expr {$::cell_max_capacitance / $::signoff_slow_capacitance}] [current_design]
+    } else {
+        set_max_capacitance 10.0 [current_design]
+    }
+}
+
+# Routed repair of an ECO: setup misses within the routed margin, hold misses at either corner and
+# capacitance over the routed limit are repaired on the extracted wires and routed again, with the clock
+# stage's hold margin, and router markers are cleared.
 proc repair_routed_layout {build hold_margin} {
+    limit_routed_capacitance
     set setup_slack [sta::worst_slack -max]
     set hold_slack [sta::worst_slack -min]
-    puts [format "eco: worst setup %.3f ns, worst hold %.3f ns" $setup_slack $hold_slack]
-    if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+    set over_capacitance [sta::max_capacitance_violation_count]
+    puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d drivers over the routed capacitance limit" \
+        $setup_slack $hold_slack $over_capacitance]
+    if {$setup_slack < $::routed_setup_margin || $hold_slack < 0.0 || $over_capacitance > 0} {
         foreach inst [instances_named FILLER_*] { odb::dbInst_destroy $inst }
-        repair_routed_timing -hold_margin $hold_margin
+        repair_routed_timing -hold_margin $hold_margin -setup_margin $::routed_setup_margin
         filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         if {[info exists ::fill_run]} { trim_fill FILLER_ $::fill_run }
     }
+
+    limit_routed_capacitance 0
 
     detailed_route -check_only -output_drc $build/reports/eco_drc.rpt
     set report [open $build/reports/eco_drc.rpt]
