@@ -189,6 +189,16 @@ proc fill_span {prefix left right y orient} {
     return $count
 }
 
+# Test ports in the flow
+# The flow times scan_en and test_mode free, so that shift paths get hold repair, and sign-off's modes hold
+# them by case analysis. Paths that exist only with both free can be listed by a level in ::flow_exceptions,
+# a script run after the constraints.
+proc free_test_ports {} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    if {[info exists ::flow_exceptions]} { uplevel #0 $::flow_exceptions }
+}
+
 # Margins of the routed stages against sign-off's extraction
 # Sign-off extracts the slow corner at 1.12 times the capacitance of the extraction rules (0.88 times at the
 # fast corner), and the flow's extraction gives the rules' own values at both. Routed repair therefore keeps

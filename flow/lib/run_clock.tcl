@@ -8,16 +8,14 @@ read_sdc $sdc
 source $::platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+free_test_ports
 
 source flow/$::env(LEVEL)/clock.tcl
 
 # Port budgets follow the tree, so the constraints are read again once it stands.
 set ::clock_tree_built 1
 read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+free_test_ports
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -9,8 +9,7 @@ read_sdc $sdc
 source $::platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+free_test_ports
 set_extraction_rules_file $::platform_dir/IHP_rcx_patterns.rules
 extract_parasitics -for_timing
 

@@ -13,8 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Test controls
 # The mode files hold scan enable and test mode by case analysis. Here both stay free, so that the shift
 # paths are timed and the scan enable gets its buffer tree.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+free_test_ports
 
 # First placement and scan chains
 global_placement -density $place_density -skip_io

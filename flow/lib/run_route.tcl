@@ -10,8 +10,7 @@ source $::platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+free_test_ports
 
 # Steps of the level ahead of routing
 if {[file exists flow/$::env(LEVEL)/route.tcl]} { source flow/$::env(LEVEL)/route.tcl }

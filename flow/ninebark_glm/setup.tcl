@@ -43,6 +43,13 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Hold is repaired 0.1 ns beyond the limit at both corners, as in the lane, since the lane views carry the
 # SRAM input paths only as setup and hold arcs of their pins.
 set hold_margin 0.1
+# With test_mode free, the reset pin also reaches each lane's reset pin through the test bypass mux, within
+# one 8 ns cycle from a 2 ns input delay and through the whole die. That path is live only in shift mode,
+# where sign-off times it at the 50 ns shift clock, so the flow leaves out its setup check; its hold stays.
+set ::flow_exceptions {
+    set_false_path -setup -from [get_ports rst_pix_n] \
+        -to [get_pins -of_objects [get_cells -filter "ref_name == glm_lane" *] -filter "name == rst_n"]
+}
 
 # Routing
 # Global routing capacity cut by layer, most on Metal2, where the cell pins crowd the tracks
