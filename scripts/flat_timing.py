@@ -69,6 +69,17 @@ def tcl_words(line):
     return words
 
 
+
+def corner_spef(folder, corner):
+    """The parasitics of a corner in a folder: CORNER.spef, or the one file CORNER_*.spef, as sign-off names
+    them by corner and condition (slow_1p08V_125C.spef). A missing or ambiguous file is passed on as the
+    plain name, which the session then fails to read."""
+    plain = folder / f"{corner}.spef"
+    if plain.exists():
+        return plain
+    named = sorted(folder.glob(f"{corner}_*.spef"))
+    return named[0] if len(named) == 1 else plain
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="ninebark_glm")
@@ -118,7 +129,7 @@ def main():
     for mode in args.modes:
         for corner in args.corners:
             for view in ("flat", "hier"):
-                spef = {level: (Path(exports[level][1]) / f"{corner}.spef" if exports[level][1]
+                spef = {level: (corner_spef(Path(exports[level][1]), corner) if exports[level][1]
                                 else out / level / f"{level}.spef") for level in exports}
                 folder = out / f"{view}_{mode}_{corner}"
                 (folder / "result.txt").unlink(missing_ok=True)
