@@ -53,9 +53,11 @@ Power
 -----
 
 The block is fed on TopMetal2 at five taps per rail from the chip's ring: three on the north edge and two on the
-west edge. Each tap is a pin on the outermost strap of its rail. The north taps stand over the west strip, the
-vertical channel and the west end of the east arm, where the top's TopMetal1 joins the outermost straps to those
-over the lanes, and the west taps face the middle of each row of lanes. The grid is sized for a static drop of at most 1.6% at the power of the sustained dense workload (2% at
+west edge. Each tap is a pin on the outermost strap of its rail. The north VSS taps stand over the west strip, the
+vertical channel and the west end of the east arm (centred at x 56.6, 1431.3 and 2852.6 um, 20 um wide). At each of them
+a 20 um TopMetal2 bridge runs south through a gap in the outermost VDD strap to the first VSS strap over the lanes.
+Each north VDD tap stands 32 um east of its VSS tap, just past the gap, and the west taps face the middle of each
+row of lanes. The chip's feed to a north VSS tap must therefore come from the north and not cross the VDD strap. The grid is sized for a static drop of at most 1.6% at the power of the sustained dense workload (2% at
 1.25 times that power), shared as 1.0% in the top and 0.6% in each lane.
 
 Test

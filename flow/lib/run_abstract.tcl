@@ -17,4 +17,16 @@ extract_parasitics -for_timing
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/$design.lef
+
+    # Gate areas for every layer
+    # The layout tool's antenna check counts a pin's gate area only on the layer that it names, and so
+    # missed long wires into the lane's inputs at the top. The gate areas are written without a layer.
+    set handle [open $build/$design.lef]
+    set text [read $handle]
+    close $handle
+    set count [regsub -all {(ANTENNAGATEAREA [0-9.]+) LAYER [^ ;]+ ;} $text {\1 ;} text]
+    set handle [open $build/$design.lef w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "abstract: $count gate areas written for every layer"
 }

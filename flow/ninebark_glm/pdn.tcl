@@ -37,9 +37,7 @@ add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
 pdngen
 
-# Supply taps
-# Five per rail on TopMetal2, three on the north edge and two on the west, where the chip's ring feeds the
-# unit. Each tap is a pin on the outermost strap of its rail.
+# Strap shapes
 proc strap_boxes {net layer} {
     set boxes {}
     foreach swire [$net getSWires] {
@@ -50,6 +48,64 @@ proc strap_boxes {net layer} {
     }
     return $boxes
 }
+# A strap that the core edge clips to a sliver does not count as the outermost one.
+proc northmost {boxes} {
+    set full [lmap box $boxes { if {[$box dy] < [dbu 10.0]} continue; set box }]
+    lindex [lsort -integer -decreasing -command {apply {{a b} {expr {[$a yMax] - [$b yMax]}}}} $full] 0
+}
+set die [$block getDieArea]
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set north_vdd [northmost [strap_boxes $vdd TopMetal2]]
+set north_vss [northmost [strap_boxes $vss TopMetal2]]
+set below {}
+foreach box [strap_boxes $vss TopMetal2] {
+    if {[$box yMax] < [$north_vdd yMin]} { lappend below $box }
+}
+set inner_vss [northmost $below]
+set vdd_y1 [$north_vdd yMin]
+set vdd_y2 [$north_vdd yMax]
+
+# North VSS bridges
+# The outermost VSS strap lies in the corridor above the lanes and touches none of their pins, so the
+# north VSS taps fed the lanes only through the top's TopMetal1 in the strip, channel and east arm. At each
+# north tap a TopMetal2 bridge joins it to the first VSS strap over the lanes, through a gap cut in the
+# VDD strap between them. The VDD vias inside the gap go with it. Bridges 60 um wide instead of 20 moved the
+# worst VSS drop only from 1.090 % to 1.085 %, so they are as wide as the taps.
+set tap_length [dbu 20.0]
+set bridge_width [dbu 20.0]
+set bridge_gap [dbu 6.0]
+set tap_shares {0.01 0.305 0.61}
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+foreach share $tap_shares {
+    set x1 [expr {[$die xMin] + round($share * [$die dx])}]
+    set x2 [expr {$x1 + $bridge_width}]
+    set gap_x1 [expr {$x1 - $bridge_gap}]
+    set gap_x2 [expr {$x2 + $bridge_gap}]
+    foreach swire [$vdd getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box xMax] <= $gap_x1 || [$box xMin] >= $gap_x2} continue
+            if {[$box yMax] <= $vdd_y1 || [$box yMin] >= $vdd_y2} continue
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                if {[$via getTopLayer] eq $tm2} { odb::dbSBox_destroy $box }
+                continue
+            }
+            if {[$box getTechLayer] ne $tm2} continue
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]] bx1 by1 bx2 by2 shape
+            odb::dbSBox_destroy $box
+            if {$bx1 < $gap_x1} { odb::dbSBox_create $swire $tm2 $bx1 $by1 $gap_x1 $by2 $shape }
+            if {$bx2 > $gap_x2} { odb::dbSBox_create $swire $tm2 $gap_x2 $by1 $bx2 $by2 $shape }
+        }
+    }
+    set swire [lindex [$vss getSWires] 0]
+    odb::dbSBox_create $swire $tm2 $x1 [$inner_vss yMin] $x2 [$north_vss yMax] STRIPE
+}
+
+# Supply taps
+# Five per rail on TopMetal2, three on the north edge and two on the west, where the chip's ring feeds the
+# unit. Each tap is a pin on the outermost strap of its rail, the north VDD taps just east of the gaps.
 proc add_tap {net name layer x1 y1 x2 y2} {
     set bterm [odb::dbBTerm_create $net $name]
     $bterm setIoType INOUT
@@ -59,20 +115,15 @@ proc add_tap {net name layer x1 y1 x2 y2} {
     odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
     $bpin setPlacementStatus FIRM
 }
-set die [$block getDieArea]
-set tap_length [dbu 20.0]
-foreach name {VDD VSS} {
-    set net [$block findNet $name]
-    set boxes [strap_boxes $net TopMetal2]
-    set north [lindex [lsort -integer -decreasing -command {apply {{a b} {expr {[$a yMax] - [$b yMax]}}}} $boxes] 0]
-    # The outermost north strap of a rail may lie in the corridor above the lanes, where only the top's
-    # TopMetal1 straps join it to the straps over the lanes. The north taps therefore stand where those
-    # come up: in the west strip, over the vertical channel and at the west end of the east arm.
-    foreach share {0.01 0.305 0.61} index {0 1 2} {
-        set x [expr {[$die xMin] + round($share * [$die dx])}]
-        add_tap $net ${name}_north_$index TopMetal2 $x [$north yMin] [expr {$x + $tap_length}] [$north yMax]
+set north_spans [list [list $vdd_y1 $vdd_y2] [list [$north_vss yMin] [$north_vss yMax]]]
+foreach net [list $vdd $vss] span $north_spans offset [list [expr {$bridge_width + 2 * $bridge_gap}] 0] {
+    set name [$net getName]
+    foreach share $tap_shares index {0 1 2} {
+        set x [expr {[$die xMin] + round($share * [$die dx]) + $offset}]
+        add_tap $net ${name}_north_$index TopMetal2 $x [lindex $span 0] [expr {$x + $tap_length}] [lindex $span 1]
     }
     # One west tap faces each row of lanes.
+    set boxes [strap_boxes $net TopMetal2]
     foreach share {0.25 0.72} index {0 1} {
         set target [expr {round($share * [$die dy])}]
         set west [lindex [lsort -integer -command [list apply {{target a b} {expr {abs([$a yMin] - $target) - abs([$b yMin] - $target)}}} $target] $boxes] 0]

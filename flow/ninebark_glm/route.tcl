@@ -4,9 +4,9 @@ set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
 # Lane boundary diodes
-# The lane's abstract carries no antenna areas, so the router cannot see the gates behind a lane input or
-# the diffusion behind a lane output. One diode goes beside every lane input pin and beside every gate that a
-# lane output drives.
+# Long wires across the lane's edge are the ones most likely to break an antenna rule, so one diode goes
+# beside every lane input pin and beside every gate that a lane output drives, ahead of the router's own
+# repair.
 proc add_diode {net x y} {
     set name "lane_diode_[incr ::diode_count]"
     set inst [odb::dbInst_create [ord::get_db_block] $::diode $name]
