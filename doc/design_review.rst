@@ -1,7 +1,7 @@
 Ninebark-GLM design review
 ==========================
 
-The plan was reviewed twice against the requirements by reviewers who had no part in it. Each row gives the failing
+The plan went through two reviews against the requirements. Each row gives the failing
 case that was shown, its severity, the change made to the plan or the reason for none, and the test or run that
 covers it. Test names are runs of the top-level testbench (``+test=NAME``). Assertions named here are in the RTL and
 fire in every run.
@@ -37,8 +37,8 @@ First review
      - serious
      - Starts are refused unless the unit is idle and drained, beats are discarded during the test, ``A_BIST_EN``
        changes with the SRAM clocks gated off, and strip state is cleared at the end.
-     - ``bist``: pass; BIST passes every SRAM in gate simulation of the routed lane (sign-off run
-       ``glm_lane_signoff``)
+     - ``bist``: pass; BIST passes every SRAM in gate simulation of the routed lane and the routed top (sign-off
+       runs ``glm_lane_signoff`` and ``ninebark_glm_signoff``, fourth: gate simulation 16 of 16 at each level)
    * - DR-4
      - A two-stage reset synchronizer drops an AHB transfer or a frame start in the first cycle after a reset.
      - serious
@@ -94,18 +94,20 @@ First review
      - SRAM inputs need 0.8 to 1.1 ns of hold at the slow corner, about one delay cell per driven pin.
      - minor
      - Hold buffers added to the lane estimate and area.
-     - sign-off run ``glm_lane_signoff``: hold +0.095 ns at the fast corner
+     - sign-off run ``glm_lane_signoff``, fourth: hold +0.078 ns at the fast corner
    * - DR-14
      - The 512x32's read margin is 0.76 ns with the 5% derate, not 1 ns.
      - minor
      - The capture flop sits beside the pins on the SRAM's own gated clock branch.
-     - run ``glm_lane_route``: the 512x32 read meets setup with +0.63 ns at the slow corner
+     - sign-off run ``glm_lane_signoff``, fourth, with its slow-corner parasitics: each 512x32 read meets setup
+       with at least +0.73 ns
    * - DR-15
      - The link from stripe 1 to stripe 2 is about 3.8 mm.
      - minor
      - Pipeline flops in the east arm and the west strip. The link now runs in a corridor along the north edge,
        about 5 mm, because the horizontal channel lacked the tracks.
-     - run ``ninebark_glm_route``: the long link stage meets setup with 4.0 ns to spare
+     - sign-off run ``ninebark_glm_signoff``, fourth, with its slow-corner parasitics: the corridor's link
+       stages meet setup with at least 4.15 ns to spare (on a scan input; 5.1 ns on data)
 
 Second review
 -------------

@@ -82,3 +82,35 @@ What failed or was not checked
 - The skew bound of 0.3 ns was not reached (0.39 ns).
 - The flow's extraction rules hold one nominal model, so the flow reads the same wires at both corners.
   The sign-off run scales them to its corners.
+
+Routed repair against sign-off's extraction
+===========================================
+
+Run ``make gds abstract LEVEL=glm_lane`` at commit ``1a1cda6``, on the RTL with the lane's reset gate
+(commit ``dd3c404``). The picture above is of this run.
+
+On the first layout of that RTL the flow read +0.141 ns of setup slack, and sign-off's slack and
+electrical checks read -0.174 ns and four drivers over the 300 fF limit. The worst path starts at
+``u_sequencer.wr_valid``, a size-1 flop that drives four gates 480 um away. On the try below its net read
+230 fF in the flow and 257 fF with a 1.62 ns slew in sign-off, which reads the slow corner's capacitance
+at 1.12 times the extraction rules'.
+The routed stages (route and ECO) now repair against that reading: every driver is held under
+0.3 pF / 1.12 while they repair, and setup is aimed 0.4 ns beyond zero. A first try with a 0.15 ns setup
+aim left the lane at -0.164 ns in sign-off with no capacitance fault.
+
+=================================  ============================  ============================
+Figure                             First layout of the RTL       Routed repair with margins
+=================================  ============================  ============================
+worst setup slack, flow            +0.141 ns                     +0.578 ns
+worst hold slack, flow             +0.115 ns                     +0.116 ns
+worst setup slack, sign-off        -0.174 ns (15 ends)           +0.283 ns
+drivers over 300 fF, sign-off      4 (worst 313 fF)              0
+synthesized, placed cells          35,643, not recorded          35,643, 48,869
+cell area over the core            70 %                          70.3 % (sign-off)
+global route                       no overflow                   no overflow; 87 tracks over
+                                                                 the reduced capacity
+router markers, antennas           0, 0                          0, 0
+=================================  ============================  ============================
+
+The lane's layout did not change when the flow's test-port handling moved into one procedure (commit
+``1a1cda6``): the routed DEF and netlist are identical byte for byte.

@@ -88,3 +88,68 @@ DRC markers                        0                      0
 The drop is far under the lane's 0.6 % share, because the block is fed over all 22 of its TopMetal1
 strap pins. The run wrote the lane's figures to ``runs/signoff.csv``. The mutants stay open in
 ``signoff/pending``, and ``pending`` lost the rows that no longer fail.
+
+Third whole run
+===============
+
+Run ``signoff run signoff/glm_lane.toml --out build/signoff/glm_lane`` on the first layout of the RTL with the
+lane's reset gate (commit ``dd3c404``). It was stopped after 45 minutes, before DRC, once its timing had shown
+the fault that the next layout mends (record ``glm_lane_route``, routed repair against sign-off's extraction):
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_strip_buffer.g_memory[2].u_sram.rdata[26]$_DFF_PP0_/Q 313 fF (at most 300)
+   fail setup/func/slow_1p08V_125C: -0.1736 ns (at least 0), u_sequencer.wr_valid$_DFF_PP0_/Q to clockgate$_507/GATE; 15 of 20346 endpoints miss
+
+Every other check that it reached passed, gate simulation (16 of 16) and IR among them.
+
+Fourth whole run
+================
+
+Run ``signoff run signoff/glm_lane.toml --out build/signoff/glm_lane`` on the lane of record ``glm_lane_route``
+(routed repair with margins), commit ``1866e03``. It took 49 minutes. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL glm_lane (not signed off): 27 passed; failed: record; open: mutants; not applicable: frozen,
+   rebuilt, levels, goals, faults
+
+=================================  ===================================================
+Figure                             Value
+=================================  ===================================================
+setup slack                        +0.283 ns (func and mbist, slow corner)
+hold slack                         +0.078 ns (fast corner)
+clock latency, skew                1.87 ns, 0.419 ns
+port skew, clock slew              0.237 ns, 66 ps
+power at the workload              79.6 mW (27.4 mW clock, 18.1 mW SRAM)
+static IR drop                     0.058 % (0.70 mV)
+DRC markers, LVS                   0, clean
+cell area, utilisation             1.059 mm2 of cells and 0.557 mm2 of SRAM, 70.3 %
+synthesized, placed cells          35,643, 48,869
+line and branch coverage           99.7 %, 99.2 %
+mutants                            23 of 30 (76.7 %), control 14 of 20 (70 %)
+=================================  ===================================================
+
+The record check failed on three figures that moved from the recorded ones: power (79.6 against 77.9 mW),
+and the new exception with the 17,594 endpoints that it covers (the rising path from ``rst_n`` through the reset
+gate). The next run writes them with ``--record``. The mutants stay open in ``signoff/pending``. The survivors
+of the main draw, from the run's mutants table:
+
+.. code-block:: text
+
+   glm_strip_buffer.sv:122  u_strip_buffer.candidate_older[2] stuck at 0
+   glm_bist_check.sv:87     'sram_rdata[i] ^ expected[i]' stuck at 0 (a strip buffer's BIST compare)
+   glm_bist_check.sv:87     'group_mismatch[i / 8] | (sram_rdata[i] ^ expected[i])' stuck at 0
+   glm_fit_solve.sv:100     u_fit.u_east_link.clear stuck at 0 in '!clear'
+   glm_sram_2p256x32.sv:27  '~bist_write' stuck at 1 in 'bist_req & ~bist_write' (extra BIST reads)
+   glm_sram_1p256x48.sv:21  a moment bank's clock-gate enable stuck at 1
+   glm_classifier.sv:581    'late_line == 3'd7' inverted, in the logic of strip_flat_th
+
+Both BIST compare mutants show only with a faulty SRAM. A bench that plants stuck cells in the SRAM models was
+tried, but sign-off's design check refuses it, since a bench may not reach inside the design (``bind`` into the
+kit's SRAM model), so it is not part of the bench and its effect on the mutants was not measured. The strip-flatness mutant loads the same
+threshold one line earlier in every strip, and the configuration cannot change within a strip.
+
+The project's own checks on this lane: scan shift passes on all five chains of 1,862 flops, and the current
+density is at most 27.5 % of the allowed 70 % of the limit (a VDD Metal1 cell rail), with every segment of the IR
+run placed.

@@ -31,9 +31,24 @@ levels, mutants, record)
 ``ninebark_glm_ir``, five grid     IR           n/a      n/a     n/a           n/a             n/a    VSS 2.56 to 1.12 %,
 changes (see its record)                                                                                      VDD 2.57 to 0.68 %
 ``ninebark_glm_signoff``, third    sign-off     +1.340   0       +0.107        n/a             0      17.0 mm2 die, 56 %
-(FAIL: gatesim, antenna; OPEN: ir,
-levels)
+(FAIL: gatesim, antenna; OPEN:
+ir, levels)
 ``ninebark_glm_flat``              flat timing  +0.343   0       +0.032        n/a             n/a    all modes and corners
+``glm_lane_signoff``, third, lane  sign-off     -0.174   -0.913  n/a           n/a             n/a    1.62 mm2, 70 %
+reset gate (stopped; FAIL: slack,
+electrical)
+``glm_lane_route``, routed repair  GDS          +0.578   0       +0.116        0               0      1.62 mm2, 70 %
+with margins
+``glm_lane_signoff``, fourth       sign-off     +0.283   0       +0.078        n/a             0      1.62 mm2, 70 %
+(FAIL: record; OPEN: mutants)
+``ninebark_glm_route``, VSS        GDS, ECO     +0.529   0       +0.135        0               0      9.49 mm2, 56 %
+bridges
+``ninebark_glm_signoff``, fourth   sign-off     +0.501   0       +0.126        n/a             0      17.0 mm2 die, 56 %
+(FAIL: antenna row, levels; OPEN:
+ir)
+``ninebark_glm_ir``, 60 um         IR           n/a      n/a     n/a           n/a             n/a    VSS 1.08 %, VDD 0.70 %
+bridges (trial)
+``ninebark_glm_flat``, second      flat timing  +0.253   0       +0.077        n/a             n/a    all modes and corners
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records

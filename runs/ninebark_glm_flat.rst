@@ -23,3 +23,32 @@ mode at the fast corner, is a scan path inside a lane. Top registers reach their
 Before the lane got its own reset release register, the first flat run (on placed layouts with estimated wires)
 read -0.267 ns on the recovery path from the top's reset pipeline into the lane's reset tree, which the lane's view
 does not show. That path now ends at one register inside the lane.
+
+Second run
+==========
+
+Run ``make -f checks.mk flat-timing`` at commit ``5eeb4a4`` on the lane of record ``glm_lane_route`` (routed
+repair with margins) and the top of run ``ninebark_glm_signoff`` (fourth), with the parasitics of the lane's
+fourth and the top's fourth sign-off runs. The script now finds sign-off's parasitics under their corner names
+(``slow_1p08V_125C.spef``); the first try failed all twelve sessions for want of ``slow.spef``. The flat netlist
+carries the lane's one exception in each lane: the rising path from the lane's ``rst_n`` through its reset gate.
+
+.. code-block:: text
+
+   mode   corner  setup flat  setup hier  hold flat  hold hier  TNS flat  THS flat
+   func   slow         0.253       0.239      0.264      0.400     0.000     0.000
+   func   fast         3.284       3.138      0.077      0.126     0.000     0.000
+   shift  slow         2.834       2.834      0.264      0.400     0.000     0.000
+   shift  fast         4.435       4.435      0.077      0.126     0.000     0.000
+   mbist  slow         0.253       0.239      0.264      0.400     0.000     0.000
+   mbist  fast         3.284       3.138      0.077      0.126     0.000     0.000
+
+Every mode and corner meets setup and hold flat. Where the two differ:
+
+- Setup, func and mbist at the slow corner: both worst paths run from lane 2's last scan flop to ``scan_out[14]``
+  (+0.253 flat, +0.239 through the view). The lane's own worst path (+0.283 ns alone) stays above it flat.
+- Hold at the fast corner: +0.077 ns flat against +0.126 ns through the view, on the path from the top's
+  ``g_link_12`` register into ``u_lane1``'s ``nbr_e_data`` register. The view reads this hold 0.11 ns better than
+  the flat netlist does, and the margin of the top's hold repair (0.1 ns) is what keeps it positive.
+- Top registers reach their clock between 0.04 and 0.29 ns before the mean of the lanes' registers at the slow
+  corner; the spread of all pixel-clock register arrivals is 1.16 ns, most of it inside the lanes.

@@ -41,14 +41,35 @@ taps stood at 15%, 45% and 80% of the width, the last one over the lightly loade
      - 0.68%
      - 1.12%
      - ``u_lane3`` (2084, 909)
+   * - a 20 um TopMetal2 bridge from each north VSS tap through a gap in the outermost VDD strap to the first
+       VSS strap over the lanes; north VDD taps 32 um east of the VSS taps; lanes at 79.6 mW each, 338 mW in all
+     - 0.70%
+     - 1.09%
+     - ``u_lane3`` (2084, 909)
+   * - the same bridges 60 um wide (trial with ``--only power,ir``, not kept)
+     - 0.70%
+     - 1.08%
+     - ``u_lane3`` (2084, 909)
 
 VSS stays above its share. Its outermost north strap lies in the 50 um corridor above the lanes, so it touches no
 lane's TopMetal1 and reaches the straps over the lanes only through the top's own TopMetal1 in the west strip, the
 vertical channel and the east arm. VDD's outermost strap overlaps the lanes' edge and feeds them directly. Adding
 the lane's own 0.055%, the worst path from a tap to a lane cell drops 1.18%, inside the requirement's 1.6% at
 workload power, but the share that the plan gives the top is not met, and the item stays open in
-``signoff/pending``. A cut in the outermost VDD strap at each north VSS tap, so that the chip's feed can reach the
-VSS strap over the lanes, was not tried.
+``signoff/pending``.
+
+The bridges from the north VSS taps to the VSS strap over the lanes took VSS only from 1.12% to 1.09% (run
+``ninebark_glm_signoff``, fourth), and bridges three times as wide gained another 0.005%, so the bridges are not
+what limits the drop. The current-density check shows most VSS current entering at the two west taps (the worst
+wire is a lane's TopMetal1 pin beside the lower west tap, at 62.8% of the allowed 70%), so the remaining drop lies
+along the TopMetal2 straps from the west edge to the east end of the south row, about 2 mm away. With the lane's
+own 0.058% the path from tap to lane cell drops 1.15%. Wider or denser TopMetal2 is not possible within the
+layer's density limit, and more taps would depart from the plan's five a rail; neither was tried.
 
 The current density check of the project (``make current-density``) passed on the lane's run: the worst segment
 is a VSS Metal1 rail at 30.1% of the allowed 70% of the limit at 1.25 times the workload's current.
+
+On the runs ``glm_lane_signoff`` (fourth) and ``ninebark_glm_signoff`` (fourth), after the check learned to
+place every segment of the IR runs' current files, it passed at both levels with no segment unplaced: the lane's
+worst is a VDD Metal1 cell rail at 27.5% of the allowed 70%, the top's a lane TopMetal1 pin beside the lower west
+VSS tap at 62.8%, then its 20 um TopMetal2 west VSS strap at 49.5%.

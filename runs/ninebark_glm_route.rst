@@ -14,13 +14,16 @@ Results
 =================================  ============================  ============================
 Figure                             First run                     Last run
 =================================  ============================  ============================
-die                                4,660 x 3,650 um, notch 1,864 x 1,460 um
-channels                           24.96 um (vertical), 24.78 um (horizontal)
-west strip, north corridor         100 um, 50 um
+die                                4,660 x 3,650 um, notch       the same
+                                   1,864 x 1,460 um
+channels                           24.96 um (vertical), 24.78    the same
+                                   um (horizontal)
+west strip, north corridor         100 um, 50 um                 the same
 top cells (placed, decap, fill)    7,627, 11,646, 6,258          8,211, 11,506, 18,172
-scan chains                        848 and 847 (clk_pix), 119 (hclk), 114 (tck)
+scan chains                        848 and 847 (clk_pix), 119    the same
+                                   (hclk), 114 (tck)
 clk_pix top registers              3.30 to 3.60 ns               about the same
-lane clock pins                    1.54 to 1.70 ns
+lane clock pins                    1.54 to 1.70 ns               not recorded
 largest register clock slew        98 ps                         74 ps
 worst setup slack                  +1.153 ns                     +0.998 ns
 total negative slack               0                             0
@@ -41,14 +44,14 @@ BIST fail bits and the clock, reset and test wiring. The channels must stay at 2
 now run in a corridor along the north edge instead. The north margin grew from 20 to 50 um and keeps its
 rows for the repeaters, and three placement regions fix the route of the pipeline stages:
 
-===================  =======================================  ==========================================
-Region               Contents                                 Place
-===================  =======================================  ==========================================
+===================  ==========================================  ==========================================
+Region               Contents                                    Place
+===================  ==========================================  ==========================================
 ``link_arm``         ``u_arm0_*``, ``u_arm1_*``, ``u_fail_arm``  north end of the east arm, beside
-                                                              ``u_lane1``'s link pins
-``link_corridor``    ``u_west0_*``, ``u_fail_west``           west end of the north corridor
-``link_west``        ``u_west1_*``                            west strip, beside ``u_lane2``'s link pins
-===================  =======================================  ==========================================
+                                                                 ``u_lane1``'s link pins
+``link_corridor``    ``u_west0_*``, ``u_fail_west``              west end of the north corridor
+``link_west``        ``u_west1_*``                               west strip, beside ``u_lane2``'s link pins
+===================  ==========================================  ==========================================
 
 The long stage from the arm to the corridor's west end is about 3.6 mm and meets setup with 4.0 to
 4.4 ns to spare:
@@ -131,3 +134,31 @@ What failed or was not checked
 - Hold in the first run (+0.093 ns) was under the 0.1 ns repair margin, but positive at both corners.
 - The stricter antenna deck of the kit was not run on the top's GDS.
 - The decap amount is not derived from a current figure. It fills the gaps near the logic only.
+
+VSS bridges and lane views with gate areas
+==========================================
+
+Run ``make gds LEVEL=ninebark_glm`` at commit ``160bf44``, on the lane of record ``glm_lane_route`` (routed repair
+with margins). The picture above is of this run.
+
+- Grid: a 20 um TopMetal2 bridge joins each north VSS tap to the first VSS strap over the lanes through a gap in
+  the outermost VDD strap, and the north VDD taps stand 32 um east of the VSS taps (record ``ninebark_glm_ir``).
+- Antennas: the lane's abstract gives its 220 input gate areas without a layer, so the router's check counts them
+  on every layer. The 1,333 boundary diodes and the repair after global routing (35 diodes, then 20, then three
+  jumpers) left no violation, and the ECO found none, so it added no buffer.
+- Flow timing: with ``test_mode`` free, the flow had timed the reset pin into each lane's reset pin through the test
+  bypass mux in one 8 ns cycle, a path that exists only in shift mode at 50 ns, and its repair strung about 40
+  buffers along it (-1.54 ns at the ECO). The flow now leaves out that path's setup check at the top.
+- Routed repair keeps drivers under 0.3 pF / 1.12 and aims setup 0.4 ns beyond zero, as in the lane.
+
+=================================  ===================================================
+Figure                             Value
+=================================  ===================================================
+worst setup slack, flow            +0.529 ns (sign-off +0.501 ns)
+worst hold slack, flow             +0.135 ns (sign-off +0.126 ns)
+global route                       no overflow; 2,048 tracks over the reduced capacity on
+                                   1,494 gcell edges, all with free tracks
+router markers                     0
+antenna violations, flow           0
+design area                        9.49 mm2, 56 %
+=================================  ===================================================

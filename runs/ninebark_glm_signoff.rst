@@ -127,3 +127,52 @@ levels
 
 The project's own scan shift check passed on the same layouts: 5 lane chains of 1,862 flops and the top's
 24 chains (846, 845, 119 and 114 flops for its own).
+
+Fourth whole run
+================
+
+Run ``signoff run signoff/ninebark_glm.toml --out build/signoff/ninebark_glm --record`` at commit ``1866e03``
+with the north VSS bridges of the grid (committed in ``160bf44``), on the top of ``make gds LEVEL=ninebark_glm``
+and the lane of record ``glm_lane_route`` (routed repair with margins) with that lane's fourth sign-off run. It
+took 21 minutes. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ninebark_glm (not signed off): 27 passed; failed: antenna, levels; open: ir; not applicable:
+   frozen, rebuilt, faults, record
+
+=================================  =====================  =====================
+Figure                             Third run              Fourth run
+=================================  =====================  =====================
+setup slack                        +1.340 ns              +0.501 ns
+hold slack                         +0.107 ns              +0.126 ns
+clock latency, skew                                       3.05 ns, 0.280 ns
+port skew, clock slew                                     0.198 ns, 60 ps
+power                              331 mW                 338 mW (318 mW lanes)
+static IR drop, VDD and VSS        0.68 %, 1.12 %         0.70 %, 1.09 %, limit 1.0 %
+antenna                            1 net at 215.6         none over its ratio
+gate simulation                    1 start failed         16 of 16
+mutants                                                   27 of 30 (90 %), control 95 %
+DRC markers, LVS                   0, clean               0, clean
+=================================  =====================  =====================
+
+antenna
+   No net is over its ratio any more, so the check failed only on its pending row, which has nothing left to
+   cover; the row is removed. The lane's abstract now gives its pins' gate areas without a layer, and the router's
+   antenna repair sees the long wires into the lane inputs.
+
+levels
+   The lane's fourth run said FAIL, on its record check alone.
+
+ir
+   VSS 1.09 % against 1.0 %, worst in ``u_lane3`` at (2084.04, 908.53) um; see record ``ninebark_glm_ir``.
+
+gatesim
+   The lane's reset gate (commit ``dd3c404``) closed the last item: every test passes from all four starts on
+   both netlists.
+
+The worst setup path is now the end of lane 2's last scan chain to the ``scan_out[14]`` port, which func mode
+times against the 2 ns output budget. It crosses the die on size-1 and size-2 buffers, one of which drives 259 fF
+with a 1.63 ns slew, and meets setup with 0.50 ns to spare. The record of this run went to ``runs/signoff.csv``. The
+project's current-density check passes on this run (62.8 % of the allowed 70 % at worst, none unplaced), and
+its scan shift check passes on all 24 chains.

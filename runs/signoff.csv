@@ -21,16 +21,16 @@ ninebark_glm,bench_gpixel_per_s,1
 ninebark_glm,bench_latency_cycles,1516
 ninebark_glm,bench_peak_from_ns,14316
 ninebark_glm,bench_peak_to_ns,100484
-ninebark_glm,cell_area_um2,179715
+ninebark_glm,cell_area_um2,182657
 ninebark_glm,core_area_um2,1.69099e+07
 ninebark_glm,die_area_um2,1.7009e+07
 ninebark_glm,excepted_endpoints,2052
 ninebark_glm,exceptions,14
-ninebark_glm,hold_slack_ns,0.106538
+ninebark_glm,hold_slack_ns,0.125781
 ninebark_glm,max_delays_ns,8
 ninebark_glm,period_ns,8
-ninebark_glm,power_mw,331.146
-ninebark_glm,setup_slack_ns,1.3402
+ninebark_glm,power_mw,337.938
+ninebark_glm,setup_slack_ns,0.501453
 ninebark_glm,synth_cells,3607
 ninebark_glm,timed_endpoints,19767
-ninebark_glm,wire_length_um,1.39635e+06
+ninebark_glm,wire_length_um,1.37798e+06
