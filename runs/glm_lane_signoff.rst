@@ -153,3 +153,17 @@ threshold one line earlier in every strip, and the configuration cannot change w
 The project's own checks on this lane: scan shift passes on all five chains of 1,862 flops, and the current
 density is at most 27.5 % of the allowed 70 % of the limit (a VDD Metal1 cell rail), with every segment of the IR
 run placed.
+
+Fifth whole run
+===============
+
+Run ``signoff run signoff/glm_lane.toml --out build/signoff/glm_lane --record`` on the same lane as the fourth run.
+It took 45 minutes. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN glm_lane (not signed off): 27 passed; open: mutants; not applicable: frozen, rebuilt, levels,
+   goals, faults, record
+
+Every figure equals the fourth run's, and the run wrote them to ``runs/signoff.csv``. The mutant score is the one
+open item, as ``signoff/pending`` states.

@@ -132,7 +132,7 @@ What failed or was not checked
 ------------------------------
 
 - Hold in the first run (+0.093 ns) was under the 0.1 ns repair margin, but positive at both corners.
-- The stricter antenna deck of the kit was not run on the top's GDS.
+- The stricter antenna deck of the kit was not run on the top's GDS of this run (see the last section).
 - The decap amount is not derived from a current figure. It fills the gaps near the logic only.
 
 VSS bridges and lane views with gate areas
@@ -162,3 +162,8 @@ router markers                     0
 antenna violations, flow           0
 design area                        9.49 mm2, 56 %
 =================================  ===================================================
+
+A stricter copy of the kit's antenna deck, as the sign-off command's notes on closing give it (section
+ihp-sg13g2), was run on this GDS (``klayout -b -r`` on a run-time copy outside the repository, 43 minutes on one
+core) and reported no marker. That run has not been seen to fail on a damaged layout, and it is not part of the
+project's checks.

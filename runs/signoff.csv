@@ -4,18 +4,18 @@ glm_lane,bench_gpixel_per_s,1
 glm_lane,bench_latency_cycles,1516
 glm_lane,bench_peak_from_ns,14316
 glm_lane,bench_peak_to_ns,100484
-glm_lane,cell_area_um2,1.05196e+06
+glm_lane,cell_area_um2,1.05876e+06
 glm_lane,core_area_um2,2.29947e+06
 glm_lane,die_area_um2,2.32635e+06
-glm_lane,excepted_endpoints,0
-glm_lane,exceptions,6
-glm_lane,hold_slack_ns,0.095423
+glm_lane,excepted_endpoints,17594
+glm_lane,exceptions,7
+glm_lane,hold_slack_ns,0.078368
 glm_lane,period_ns,8
-glm_lane,power_mw,77.8526
-glm_lane,setup_slack_ns,0.342737
-glm_lane,synth_cells,35613
+glm_lane,power_mw,79.583
+glm_lane,setup_slack_ns,0.282813
+glm_lane,synth_cells,35643
 glm_lane,timed_endpoints,88020
-glm_lane,wire_length_um,3.29186e+06
+glm_lane,wire_length_um,3.25428e+06
 ninebark_glm,bench_bist_cycles,5242
 ninebark_glm,bench_gpixel_per_s,1
 ninebark_glm,bench_latency_cycles,1516
