@@ -49,6 +49,10 @@ ir)
 ``ninebark_glm_ir``, 60 um         IR           n/a      n/a     n/a           n/a             n/a    VSS 1.08 %, VDD 0.70 %
 bridges (trial)
 ``ninebark_glm_flat``, second      flat timing  +0.253   0       +0.077        n/a             n/a    all modes and corners
+``glm_lane_signoff``, fifth        sign-off     +0.283   0       +0.078        n/a             0      1.62 mm2, 70 %
+(OPEN: mutants)
+``ninebark_glm_signoff``, fifth    sign-off     +0.501   0       +0.126        n/a             0      17.0 mm2 die, 56 %
+(OPEN: ir, levels)
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records

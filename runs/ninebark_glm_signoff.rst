@@ -176,3 +176,23 @@ times against the 2 ns output budget. It crosses the die on size-1 and size-2 bu
 with a 1.63 ns slew, and meets setup with 0.50 ns to spare. The record of this run went to ``runs/signoff.csv``. The
 project's current-density check passes on this run (62.8 % of the allowed 70 % at worst, none unplaced), and
 its scan shift check passes on all 24 chains.
+
+Fifth whole run
+===============
+
+Run ``signoff run signoff/ninebark_glm.toml --out build/signoff/ninebark_glm --record`` on the same top as the
+fourth run, after the lane's fifth run (OPEN), with the antenna and current-density rows gone from
+``signoff/pending``. It took 25 minutes. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ninebark_glm (not signed off): 28 passed; open: ir, levels; not applicable: frozen, rebuilt,
+   faults, record
+
+Every figure equals the fourth run's, so ``runs/signoff.csv`` did not change. Both open items are listed: the VSS
+drop of 1.09 % against 1.0 %, and the lane's open mutant score, which ``levels`` carries up.
+
+.. code-block:: text
+
+   fail drop/VSS: 1.0895 % (at most 1), 13.1 mV at g_stripe3.u_lane3 (2084.04, 908.534)
+   fail glm_lane: build/signoff/glm_lane/report.json says OPEN [open: listed at the block's level]
