@@ -9,10 +9,19 @@ read_db $build/final.odb
 set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $sdc
-source $::platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $::platform_dir/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
+
+# Parasitics
+# The cuts take the kit's resistances, and the timer reads the extraction back from SPEF. Timed straight from
+# extract_parasitics -for_timing, the fast view gave the lane's hold checks 0.07 ns less clock insertion than
+# sign-off's extraction, so the top's hold into the lane was too optimistic.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+write_spef $build/abstract_$corner.spef
+read_spef $build/abstract_$corner.spef
 
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
 if {$corner eq "slow"} {
