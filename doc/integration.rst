@@ -29,6 +29,12 @@ Views
    * - constraints
      - ``ninebark_glm_func.sdc``, ``ninebark_glm_shift.sdc``, ``ninebark_glm_mbist.sdc``
 
+The timing views hold no derates, and the chip puts its own 5% of on-chip variation on their arcs. Their setup and
+hold checks at the pins therefore leave out the variation of the clock tree inside the block. The views are timed
+from the layout tool's extraction, which gives the clock nets about 9% more capacitance than sign-off's, and on the
+lane's views the two cancel to within 0.01 ns: across the lanes' edges the top's hierarchical timing reads setup
+within 0.002 ns and hold within 0.009 ns of flat timing, the hold on the optimistic side.
+
 Outline and pins
 ----------------
 

@@ -52,3 +52,58 @@ Every mode and corner meets setup and hold flat. Where the two differ:
   the flat netlist does, and the margin of the top's hold repair (0.1 ns) is what keeps it positive.
 - Top registers reach their clock between 0.04 and 0.29 ns before the mean of the lanes' registers at the slow
   corner; the spread of all pixel-clock register arrivals is 1.16 ns, most of it inside the lanes.
+
+Timing views against flat timing
+================================
+
+The second run's hold into ``u_lane1`` read better through the lane's view than flat. On the path from
+``g_link_12.u_arm0_westward.out_data[15]`` to the lane pin ``nbr_e_in_data[15]`` at the fast corner, the view's
+hold check was 0.534 ns where the flat netlist needs 0.640 ns (capture clock 0.795 ns from the lane pin with the
+late derate, input buffer 0.059 ns, register hold -0.096 ns). The fast view was written again with one change at a
+time, on the fifth runs' routed lane, and the same path timed through it with the fifth runs' top and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane view
+     - Hold check at the pin
+     - Hold slack through the view
+   * - as written for the fifth runs (``extract_parasitics -for_timing``)
+     - 0.534 ns
+     - +0.186 ns
+   * - with the lane's derates
+     - 0.569 ns
+     - +0.148 ns
+   * - with the derates, timed from sign-off's own SPEF of the lane
+     - 0.642 ns
+     - +0.075 ns
+   * - with the derates, the flow's extraction written to SPEF and read back
+     - 0.674 ns
+     - +0.043 ns
+   * - flat netlist
+     - 0.640 ns
+     - +0.077 ns
+
+Timed straight from ``extract_parasitics -for_timing``, the view's clock tree ran 0.07 ns faster than the same
+extraction written to SPEF and read back, which is the main cause. The views also hold no derates, so their checks
+leave out the variation of the tree inside the lane (0.035 ns here). The flow's extraction read back from SPEF gives
+clock nets about 9% more capacitance than sign-off's, which makes up for the missing derate.
+
+Views with derates were tried and dropped. The top must then not derate the views' arcs again, and a derate of 1 on
+the lane's Liberty cell fails sign-off's sdc check ("glm_lane -early, glm_lane -late: under 5%"). The abstract step
+now reads its extraction back from SPEF and keeps the views without derates. The top was built again on these
+views and its parasitics extracted by ``signoff run signoff/ninebark_glm.toml --only parasitics,slack,sdc``
+(``build/signoff/top_views_par``), and the flat timing run on that top and the fifth lane gives:
+
+.. code-block:: text
+
+   mode   corner  setup flat  setup hier  hold flat  hold hier  TNS flat  THS flat
+   func   slow         0.282       0.406      0.264      0.377     0.000     0.000
+   func   fast         3.098       3.129      0.078      0.116     0.000     0.000
+
+Across the lane's edge the two agree: hold into ``u_lane1`` ``nbr_e_data[8]`` is +0.184 ns flat and +0.193 ns
+through the view, and setup from lane 2's scan out to ``scan_out[13]`` +0.404 ns flat and +0.406 ns through the
+view. The worst flat setup, +0.282 ns, is inside a lane, and the worst flat hold, +0.078 ns, is too. Paths from a
+top port into a lane still differ by up to 0.2 ns (``scan_in[13]``, +0.626 ns flat, +0.821 ns hierarchical),
+because the port budgets count from the mean clock arrival of the registers that the session sees, and the lanes'
+registers are only seen flat.

@@ -1,17 +1,15 @@
 # Lane boundary: drivers, loads, budgets and derates, shared by every mode
 
 # Electrical environment and on-chip variation
-# The timing views are written without the driving cells, since the parent drives the view's pins itself. They
-# keep the derates, so that the view's setup and hold checks carry the on-chip variation of the clock
-# tree inside. A parent that derates the view's arcs again counts it twice on clock-to-output, which is
-# pessimistic. The abstract step sets ::timing_view for that.
+# The timing views are written with neither the slow library's driving cells nor derates, because the
+# parent puts its own drivers and derates on the view's arcs. The abstract step sets ::timing_view for that.
 if {![info exists ::timing_view]} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
 }
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -1,25 +1,14 @@
 # Top boundary: drivers, loads, derates and port budgets, shared by every mode
 
 # Electrical environment and on-chip variation
-# The timing views are written without the driving cells, since the chip drives the view's pins itself. They
-# keep the derates, so that the view's setup and hold checks carry the on-chip variation of the clock
-# tree inside. A parent that derates the view's arcs again counts it twice on clock-to-output, which is
-# pessimistic. The abstract step sets ::timing_view for that.
+# The hand-off timing views are written with neither the slow library's driving cells nor derates, because
+# the chip puts its own on the view's arcs. The abstract step sets ::timing_view for that.
 if {![info exists ::timing_view]} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-}
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-
-# Lane views
-# The lane's timing views carry the lane's own derates, so their arcs are not derated again here. Timed flat,
-# the lane has no view and this matches nothing.
-set lane_views [get_lib_cells -quiet */glm_lane]
-if {[llength $lane_views] > 0} {
-    set_timing_derate -early 1.0 -cell_delay $lane_views
-    set_timing_derate -late 1.0 -cell_delay $lane_views
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
 }
 set_load 0.020 [all_outputs]
 
