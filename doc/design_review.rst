@@ -160,3 +160,74 @@ Second review
      - serious
      - A commit bit: a ``tuser`` copies the shadow set only when ``CTRL.COMMIT`` is set, and clears it.
      - ``commit``: pass
+
+Mutant survivors
+----------------
+
+These rows come from the lane's mutant runs rather than from a review of the plan. Each is a change of the RTL that
+no port sequence brings to an output, so it survives every test of the bench. None needs a fix, and the RTL stays
+as frozen. The run record ``glm_lane_mutants`` gives the reasoning and the tests that were tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MS-1
+     - A moment bank's clock-gate enable held high gives the bank every clock edge, which changes no output because
+       the bank's select still follows the request.
+     - none
+     - None. The gate only saves power.
+     - run ``glm_lane_mutants``, survivor 18
+   * - MS-2
+     - The line buffer's port B reading on BIST write cycles, or its collar testing addresses 256 to 511 instead of 0
+       to 255, leaves every BIST compare and the test's length as they were.
+     - none
+     - None. The extra reads return the word just read, and both address halves map onto the same 256 words.
+     - run ``glm_lane_mutants``, survivors 17 and 106
+   * - MS-3
+     - The fit solver's stage 4 keeps its valid bit through the lane clear, which stage 5 masks, and the clear
+       outlasts it.
+     - none
+     - None. The term only makes the stage clean one cycle earlier.
+     - run ``glm_lane_mutants``, survivor 10
+   * - MS-4
+     - The strip's flatness threshold taken at the late pixel of line 6 instead of line 7 is the same value, since
+       both read the same frame's set.
+     - none
+     - None.
+     - run ``glm_lane_mutants``, survivor 22
+   * - MS-5
+     - The corrector's held frame-start bit flipping in every cycle reads back unchanged at the strip's first beat,
+       which always comes 32 cycles after it is loaded.
+     - none
+     - None.
+     - run ``glm_lane_mutants``, survivor 91
+   * - MS-6
+     - The lane's input valid held high changes no decision, because the input stage never marks a beat without
+       valid and every empty cycle inside a frame carries the abort.
+     - none
+     - None.
+     - run ``glm_lane_mutants``, survivor 93
+   * - MS-7
+     - The fit table's entry for group 0, region 0 also loading outside write cycles whenever the result tag is 0
+       ends every strip's fits with the correct gain.
+     - none
+     - None.
+     - run ``glm_lane_mutants``, survivor 95
+   * - MS-8
+     - The strip buffer's three-deep read route without a reset is emptied by the four or more clock edges that the
+       lane always spends in reset.
+     - none
+     - None.
+     - run ``glm_lane_mutants``, survivor 97
+   * - MS-9
+     - A different prefetch order in the corrector's first window fill, or a first-line flush write that waits for
+       any read-modify-write in flight, changes only the order of memory accesses, inside windows with slack.
+     - none
+     - None.
+     - run ``glm_lane_mutants``, survivors 0 and 98
