@@ -65,4 +65,6 @@ Records
 - ``glm_lane_signoff.rst``, ``ninebark_glm_signoff.rst``: the whole sign-off runs of both levels.
 - ``ninebark_glm_ir.rst``: the grid changes of the top against its share of the static drop.
 - ``ninebark_glm_flat.rst``: flat timing of the top with the lanes' parasitics.
+- ``glm_lane_mutants.rst``: the lane's mutant survivors, the port tests tried against them and why none is
+  caught.
 - ``signoff.csv``: the figures that the sign-off runs recorded.

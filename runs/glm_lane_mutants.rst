@@ -1,0 +1,157 @@
+Lane mutants against tests through the ports
+============================================
+
+The lane's sign-off is open on its mutant score alone: 23 of the 30 mutants of the main draw are caught, against
+the 26 that sign-off asks for, while the control draw passes with 14 of 20. The lane is tested only through the
+top's ports, so we took each of the 13 survivors back to the RTL, looked for a port sequence that brings its change
+to an output, and tried three groups of tests built for them.
+
+How the attempts were run
+-------------------------
+
+We built the bench against the mutated lane of the sign-off run (its mutants folder, where a plusarg switches one
+mutant on) and ran each attempt with no mutant switched on and then with each survivor. The first two attempts ran
+together as one bench run of 293 us.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 15 15
+
+   * - Attempt
+     - Stimulus
+     - No mutant
+     - Survivors caught
+   * - 1
+     - A frame, then a BIST run cut by ``rst_pix_n`` 300 cycles in (element 0), a frame, a run cut 2,900 cycles in
+       (element 3), a frame, and a whole run, with ``BIST_FAIL``, ``BIST_CTRL``, ``STATUS`` and the TAP's BIST
+       register read after each
+     - pass
+     - none of 13
+   * - 2
+     - Six one-strip frames back to back on the flatness panels, each committed with a new ``FLAT_TH``, then
+       two-strip frames cut at beats 0 to 2 of line 8 and frames cut within their first eight beats, each followed
+       at once by the next frame
+     - pass
+     - none of 13
+   * - 3
+     - Twelve one-strip frames with gaps of 0 to 3, 120 to 129 and 460 to 510 cycles, which move the next strip's
+       arrival across the corrector's prefetch window, then two-strip frames cut at every 17th beat of line 8
+     - pass
+     - none of 0, 10, 22, 91, 93, 95, 98
+
+Since no attempt caught a mutant, none of them was added to the bench. The first two would have added about
+4 seconds to a bench whose runs already take 30.3 of their 40 seconds. The first attempt also showed that
+the reference model kept the DONE change of a test that a pixel reset had ended. That fix was left out with the
+test that needed it.
+
+Sign-off run ``signoff run signoff/glm_lane.toml --only bench,coverage,mutants -j 4 --out
+build/signoff/mutants_1`` on the unchanged bench repeats the sign-off run's draw and verdicts:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 851 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  bench        11 of 11 items passed, 269 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (lane sign-off, fifth run)
+     - After (``mutants_1``)
+     - Bar
+   * - all
+     - 23 of 30 (76.7%)
+     - 23 of 30 (76.7%)
+     - 26 of 30
+   * - control
+     - 14 of 20 (70%)
+     - 14 of 20 (70%)
+     - 14 of 20
+
+Survivors
+---------
+
+Two survivors change an output only with a faulty SRAM. The other eleven change nothing that reaches an output
+under any port sequence that we could find, because the change is masked by a fixed schedule, by a signal that is
+never seen alone, or by logic that only saves power. Those eleven stand as findings in the design review's table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - No.
+     - Mutant
+     - Where its change goes, and why no port sequence shows it
+   * - 2, 26
+     - BIST compare of strip-buffer memory 2 stuck at pass
+     - The change reaches the memory's bit of ``BIST_FAIL`` only when a BIST read returns data that
+       differs from the March pattern. Every path by which the two could part was checked. Each test starts with
+       w0 on every address. The functional ports are muxed away while ``A_BIST_EN`` is high, and beats are
+       discarded for the whole test. A second start while busy is refused. ``rst_pix_n`` ends a test and clears the
+       fail bits, and the next test writes every word again before it reads. Data left by functional traffic is
+       overwritten by that first element. With fault-free memory models every read therefore matches. A bench that
+       plants a stuck cell must reach inside the SRAM model, which the sign-off's design check refuses.
+   * - 0
+     - strip buffer, ``candidate_older[2]`` stuck at 0
+     - The change reaches only the order in which the corrector prefetch fetches the words of its 16-word window,
+       and only while word 2 is still unfetched in the window's first three positions. That happens only in the
+       first fill after a strip becomes due, which starts 477 cycles before its first word is delivered, so the
+       word lands long before it is used. The corrector data are the same.
+   * - 10
+     - fit solver, ``clear`` stuck at 0 in stage 4's valid
+     - Stage 4 may keep a valid bit while the lane is cleared for a BIST run, but stage 5 takes it only with
+       ``!clear``, and the clear lasts about 5,200 cycles, long enough for stage 4 to take a zero again. A test
+       cannot start while fits are in flight anyway, since it waits for 2,048 quiet cycles.
+   * - 17
+     - line buffer, ``~bist_write`` stuck at 1
+     - Port B also reads on every BIST write cycle. In the read and write pairs of the March it reads the word that
+       the read before it just returned, and in the first element no compare is made. The last element reads every
+       word, so the read register ends a test as it would have. The classifier reads the port afresh before it uses
+       it.
+   * - 18
+     - moment bank 1, clock-gate enable stuck at 1
+     - The bank gets every clock edge, but its ``A_MEN`` still follows the request, so the extra edges neither read
+       nor write. Only power changes.
+   * - 22
+     - classifier, ``late_line == 3'd7`` inverted for ``strip_flat_th``
+     - The flatness threshold is taken at the late pixel of line 6 instead of line 7. Both read the same entry of the
+       same frame, and a frame start writes its set only into an entry that no frame with a completed strip holds,
+       so the value is the same. The fit engine takes it in the cycle that ``strip_labelled`` rises.
+   * - 91
+     - corrector, ``next_sof`` inverted
+     - The held bit flips in every cycle after ``corr_start`` loads it. The strip's first beat comes a fixed 32
+       cycles later, after 31 flips, and so reads the loaded value. Output ``tuser`` is unchanged.
+   * - 93
+     - lane input register, ``in_valid`` stuck at 1
+     - The input stage sends a frame start, line end and frame end only with a valid beat, and inside a frame every
+       cycle without a beat carries the abort. The sequencer ignores valid outside a frame, so its decisions do not
+       change.
+   * - 95
+     - fit table, ``gain_write`` inverted for group 0, region 0
+     - The gain of group 0, region 0 is also loaded whenever the solver's result tag is 0 outside a write cycle.
+       Tag 0 stands only during that entry's own fit, whose last load is its correct gain, and after a reset or a
+       BIST run before the next strip's fits write it.
+   * - 97
+     - strip buffer, ``route`` never reset
+     - The pixel reset reaches the lane through three pipeline stages and its own release register, so the lane sees
+       at least four clock edges in reset. The route pipeline is three deep and its inputs are held at zero in
+       reset, so it is empty at release.
+   * - 98
+     - moment unit, ``tag_addr == addr`` stuck at 1 in the first-line flush write
+     - A first-line flush write waits while any read-modify-write is in flight, not only one to its own entry. The
+       write is delayed by a few cycles inside a group window that has slack, so every entry gets the same
+       sum and the fits do not change.
+   * - 106
+     - line buffer BIST collar, ``in_range`` inverted
+     - The collar runs the March on controller addresses 256 to 511, which map onto the same 256 words in the same
+       order. The test is still complete, and its result and length are unchanged.
+
+What remains open
+-----------------
+
+The score stays at 23 of 30 after three attempts, under the bar of 26. No port sequence can lift it with
+fault-free SRAM models, because the eleven survivors above change no output and the two BIST compare mutants need
+a memory fault. The ``glm_lane:mutants`` row of ``signoff/pending`` keeps the figure and points here. We did not
+check the survivors with a formal proof, so the equivalence of 0, 91, 97 and 98 rests on the fixed schedules and
+reset lengths given above. The top's mutants were not run again, because the bench did not change.
