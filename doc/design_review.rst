@@ -220,8 +220,8 @@ as frozen. The run record ``glm_lane_mutants`` gives the reasoning and the tests
      - None.
      - run ``glm_lane_mutants``, survivor 95
    * - MS-8
-     - The strip buffer's three-deep read route without a reset is emptied by the four or more clock edges that the
-       lane always spends in reset.
+     - The strip buffer's three-deep read route without a reset is emptied by the three or more clock edges that
+       the lane always spends in reset.
      - none
      - None.
      - run ``glm_lane_mutants``, survivor 97

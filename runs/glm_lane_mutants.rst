@@ -134,9 +134,9 @@ never seen alone, or by logic that only saves power. Those eleven stand as findi
        BIST run before the next strip's fits write it.
    * - 97
      - strip buffer, ``route`` never reset
-     - The pixel reset reaches the lane through three pipeline stages and its own release register, so the lane sees
-       at least four clock edges in reset. The route pipeline is three deep and its inputs are held at zero in
-       reset, so it is empty at release.
+     - The pixel reset is released to the lane through two or three pipeline stages and then the lane's own release
+       register, so the lane's logic sees at least three clock edges in reset. The route pipeline is three deep and
+       its inputs are held at zero in reset, so it is empty at release.
    * - 98
      - moment unit, ``tag_addr == addr`` stuck at 1 in the first-line flush write
      - A first-line flush write waits while any read-modify-write is in flight, not only one to its own entry. The
