@@ -130,8 +130,8 @@ never seen alone, or by logic that only saves power. Those eleven stand as findi
    * - 95
      - fit table, ``gain_write`` inverted for group 0, region 0
      - The gain of group 0, region 0 is also loaded whenever the solver's result tag is 0 outside a write cycle.
-       Tag 0 stands only during that entry's own fit, whose last load is its correct gain, and after a reset or a
-       BIST run before the next strip's fits write it.
+       Tag 0 stands only during that entry's own fit, whose last load is its correct gain, and after a reset,
+       before the next strip's fits write it.
    * - 97
      - strip buffer, ``route`` never reset
      - The pixel reset is released to the lane through two or three pipeline stages and then the lane's own release
