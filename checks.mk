@@ -15,7 +15,7 @@ CHECK_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/
     $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/verilog/$(memory).v)
 
-.PHONY: checks scan-shift reset-x flat-timing current-density
+.PHONY: checks scan-shift reset-x flat-timing current-density cell-breakdown
 
 checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=glm_lane
@@ -60,5 +60,9 @@ current-density:
 	    --cell-lefs $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	        $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/lef/$(memory).lef) \
 	        $(wildcard $(BUILD_ROOT)/glm_lane/glm_lane.lef)
+
+# Placed cells of the routed LEVEL by the flow step that added them
+cell-breakdown:
+	python3 scripts/cell_breakdown.py $(BUILD_ROOT)/$(LEVEL)/final.def
 
 include tests/checks.mk
