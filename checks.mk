@@ -1,4 +1,4 @@
-# The project's own checks beside sign-off: scan shift, reset, flat timing and current density
+# The project's own checks beside sign-off: scan shift, reset, flat timing, clock tree and current density
 
 include tools/checks.mk
 
@@ -15,12 +15,14 @@ CHECK_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/
     $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/verilog/$(memory).v)
 
-.PHONY: checks scan-shift reset-x flat-timing current-density
+.PHONY: checks scan-shift reset-x flat-timing clock-tree current-density
 
 checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=glm_lane
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=ninebark_glm
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x flat-timing
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=glm_lane
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=ninebark_glm
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) current-density LEVEL=glm_lane
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) current-density LEVEL=ninebark_glm
 
@@ -50,6 +52,25 @@ LANE_PARASITICS ?=
 flat-timing:
 	python3 scripts/flat_timing.py --build $(BUILD_ROOT) --out $(CHECKS)/flat_timing \
 	    --top-parasitics '$(TOP_PARASITICS)' --lane-parasitics '$(LANE_PARASITICS)' --session '$(CHECK_TIMING)'
+
+# Clock arrival at every register and SRAM clock pin of the routed LEVEL at both corners, on sign-off's
+# extraction. The top reads the lane's timing view.
+CLOCK_PARASITICS ?= $(BUILD_ROOT)/signoff/$(LEVEL)/parasitics
+CLOCK_NETLIST ?= $(BUILD_ROOT)/$(LEVEL)/final.v
+CLOCK_MAX_SKEW ?= 0.3
+CLOCK_OUT ?= $(CHECKS)/$(LEVEL)/clock_tree
+clock_tree_session = NETLIST=$(CLOCK_NETLIST) SPEF=$(CLOCK_PARASITICS)/$(2).spef CORNER=$(1) \
+    BLOCK_LIB=$(if $(filter ninebark_glm,$(LEVEL)),$(BUILD_ROOT)/glm_lane/glm_lane_$(1).lib) \
+    MAX_SKEW=$(CLOCK_MAX_SKEW) CHECK_OUT=$(CLOCK_OUT) \
+    $(CHECK_LAYOUT) -log $(CLOCK_OUT)/$(1).log scripts/clock_tree.tcl > /dev/null; \
+    status=$$?; grep -h "^clock tree:" $(CLOCK_OUT)/$(1).log || echo "clock tree: FAIL, $(1) session ended early"
+
+clock-tree:
+	@mkdir -p $(CLOCK_OUT)
+	@failed=0; \
+	$(call clock_tree_session,slow,slow_1p08V_125C); [ $$status -eq 0 ] || failed=1; \
+	$(call clock_tree_session,fast,fast_1p32V_m40C); [ $$status -eq 0 ] || failed=1; \
+	exit $$failed
 
 # Current density of the supply nets from the sign-off IR run of LEVEL
 IR_RUN ?= $(BUILD_ROOT)/signoff/$(LEVEL)/ir

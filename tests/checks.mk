@@ -2,7 +2,7 @@
 
 TEST_RUNS := $(CHECKS)/tests
 NEGATIVE_TESTS := check-scan-shift-fails check-scan-enable-fails check-reset-x-fails check-flat-timing-fails \
-    check-current-density-fails check-current-density-missing-fails check-current-density-unplaced-fails \
+    check-clock-tree-fails check-current-density-fails check-current-density-missing-fails check-current-density-unplaced-fails \
     check-current-density-layout-fails
 
 .PHONY: negative-tests check-current-density-case $(NEGATIVE_TESTS)
@@ -49,6 +49,11 @@ check-flat-timing-fails:
 	@$(call expect_failure,python3 scripts/flat_timing.py --build $(BUILD_ROOT) --out $(TEST_RUNS)/flat_timing \
 	    --lane-parasitics $(TEST_RUNS)/no_parasitics --modes func --corners slow \
 	    --session '$(CHECK_TIMING)',$(TEST_RUNS)/flat_timing.log,did not finish)
+
+# The lane's clock tree held to a skew bound of 0.1 ns, which no tree of this lane meets
+check-clock-tree-fails:
+	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=glm_lane \
+	    CLOCK_MAX_SKEW=0.1 CLOCK_OUT=$(TEST_RUNS)/clock_tree,$(TEST_RUNS)/clock_tree.log,FAIL glm_lane slow)
 
 # Current density of a small hand-made grid, as written and damaged in four ways
 CURRENT_CASE := tests/cases/current_density
