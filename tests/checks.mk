@@ -2,8 +2,8 @@
 
 TEST_RUNS := $(CHECKS)/tests
 NEGATIVE_TESTS := check-scan-shift-fails check-scan-enable-fails check-reset-x-fails check-flat-timing-fails \
-    check-clock-tree-fails check-current-density-fails check-current-density-missing-fails check-current-density-unplaced-fails \
-    check-current-density-layout-fails
+    check-clock-tree-fails check-clock-tree-leaf-fails check-current-density-fails check-current-density-missing-fails \
+    check-current-density-unplaced-fails check-current-density-layout-fails
 
 .PHONY: negative-tests check-current-density-case $(NEGATIVE_TESTS)
 
@@ -54,6 +54,16 @@ check-flat-timing-fails:
 check-clock-tree-fails:
 	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=glm_lane \
 	    CLOCK_MAX_SKEW=0.1 CLOCK_OUT=$(TEST_RUNS)/clock_tree,$(TEST_RUNS)/clock_tree.log,FAIL glm_lane slow)
+
+# The lane's routed netlist with one leaf of the tree made a delay cell, on the same parasitics
+$(TEST_RUNS)/detuned_leaf.v: FORCE
+	@mkdir -p $(dir $@)
+	@awk '!done && /^ sg13g2_buf_[0-9]+ clkbuf_leaf_/ { sub(/sg13g2_buf_[0-9]+/, "sg13g2_dlygate4sd3_1"); done = 1 } { print }' \
+	    $(BUILD_ROOT)/glm_lane/final.v > $@
+
+check-clock-tree-leaf-fails: $(TEST_RUNS)/detuned_leaf.v
+	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=glm_lane \
+	    CLOCK_NETLIST=$< CLOCK_OUT=$(TEST_RUNS)/detuned_leaf,$(TEST_RUNS)/detuned_leaf.log,FAIL glm_lane slow)
 
 # Current density of a small hand-made grid, as written and damaged in four ways
 CURRENT_CASE := tests/cases/current_density
