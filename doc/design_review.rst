@@ -100,7 +100,7 @@ First review
      - minor
      - The capture flop sits beside the pins on the SRAM's own gated clock branch.
      - sign-off run ``glm_lane_signoff``, fourth, with its slow-corner parasitics: each 512x32 read meets setup
-       with at least +0.73 ns
+       with at least +0.73 ns; +0.55 ns on the tree of run ``glm_lane_clock``
    * - DR-15
      - The link from stripe 1 to stripe 2 is about 3.8 mm.
      - minor
@@ -160,3 +160,27 @@ Second review
      - serious
      - A commit bit: a ``tuser`` copies the shadow set only when ``CTRL.COMMIT`` is set, and clears it.
      - ``commit``: pass
+
+Clock tree of the lane
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT-1
+     - The lane's tree has 4,066 buffers for 9,310 registers, where leaves of 8 need about 1,300, and 0.42 ns of
+       skew against the plan's 0.3 ns. Its leaves span at most 60 um, so a gate of five registers over 82 um gets
+       a root and two leaves, and the fit table's gates, whose registers spread over 500 um, get a leaf for every
+       one or two registers.
+     - minor
+     - Leaves span up to 250 um, each gate's first buffer is sized to its load, and the builder aims at 0.2 ns
+       of skew to leave room for routing. The SRAM clocks get no advance of their own, which the read paths do not
+       need, and a later SRAM clock would only add hold buffers.
+     - run ``glm_lane_clock``: 2,160 buffers, skew 0.293 ns slow and 0.158 ns fast by the clock tree check,
+       0.292 ns in sign-off's clocks check, setup +0.471 ns and hold +0.079 ns

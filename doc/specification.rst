@@ -55,6 +55,15 @@ The three clocks are asynchronous to each other, and there are no divided or gen
 timed: ``func``, ``shift`` (every clock at 50 ns with ``scan_en`` high) and ``mbist`` (functional clocking with the
 BIST controller driving the SRAMs' BIST ports at 8 ns).
 
+In the lane, synthesis gates the clock of almost every register group, which gives about 1,050 integrated clock
+gates, most with four or five registers. The lane's tree balances the registers behind the gates against the 1,200
+ungated ones. Each gate drives one leaf buffer where its registers lie within 250 um, and more where they spread
+further (the fit table's gates spread over 500 to 800 um). No leaf drives more than 8 sinks, the Liberty fanout limit,
+which binds clock nets too. The skew between registers is bounded by 0.3 ns at each corner. The SRAM clocks arrive
+with the earliest registers, so each 512x32 read keeps at least 0.55 ns of setup at the slow corner into its capture
+register. A later SRAM clock would only lower the SRAMs' input hold slack, which their hold time of up to 0.36 ns at
+the fast corner already pads with delay cells.
+
 Each reset is asserted asynchronously and released by the chip in step with its own clock, as AHB-Lite and IEEE
 1149.1 expect. It drives its domain's flops directly, and its release is timed as recovery and removal against an
 input delay. A synchronizer would drop the first transfer after the release, which both bus standards allow the

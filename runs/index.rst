@@ -53,6 +53,9 @@ bridges (trial)
 (OPEN: mutants)
 ``ninebark_glm_signoff``, fifth    sign-off     +0.501   0       +0.126        n/a             0      17.0 mm2 die, 56 %
 (OPEN: ir, levels)
+``glm_lane_clock``, leaf span      GDS, timing  +0.471   0       +0.079        0               0      1.54 mm2, 67 %
+250 um (sign-off slack and                                                                          (flow)
+clocks checks only)
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records
@@ -63,6 +66,7 @@ Records
 - ``ninebark_glm_route.rst``: the north corridor of the long link, the wider west strip, the top's tree,
   antenna diodes, decap and the antenna ECO.
 - ``glm_lane_signoff.rst``, ``ninebark_glm_signoff.rst``: the whole sign-off runs of both levels.
+- ``glm_lane_clock.rst``: the lane's clock tree, its buffers, skew and hold buffers, and the SRAM clock advance.
 - ``ninebark_glm_ir.rst``: the grid changes of the top against its share of the static drop.
 - ``ninebark_glm_flat.rst``: flat timing of the top with the lanes' parasitics.
 - ``signoff.csv``: the figures that the sign-off runs recorded.

@@ -1,0 +1,168 @@
+Lane clock tree
+===============
+
+Run ``make gds abstract LEVEL=glm_lane THREADS=8`` from the placement of record ``glm_lane_route`` (routed repair
+with margins), with the new tree settings of ``flow/glm_lane/clock.tcl``, then
+``signoff run signoff/glm_lane.toml --only parasitics,slack,electrical,clocks -j 4 --out build/signoff/cts_1`` and
+``make -f checks.mk clock-tree`` on that run's parasitics. The figures before the change come from the same checks on
+the layout of the fifth lane sign-off run and its parasitics.
+
+Cause
+-----
+
+The old tree had 4,066 buffers for 9,310 flip-flops and 16 SRAM clock pins, where leaves of at most 8 sinks need
+about 1,300. Synthesis infers 1,051 clock gates, and the tree builder makes a tree of its own under every gate. Most
+gates are small: 679 have five registers and 207 have four, spread over 50 to 80 um. The builder's leaves were
+limited to a span of 60 um, so a gate whose five registers spread over 82 um got two leaves, and every gate's tree
+got an ``sg13g2_buf_16`` root because ``-root_buf`` names one. A hundred gates of the fit table, the solver and the
+neighbour links have 9 to 256 registers spread over 500 to 800 um, and there the 60 um span left one or two
+registers a leaf: the four ``u_corr_row`` gates of 256 registers had 130 buffers each. The clock gates themselves
+sit within 10 to 25 um of the mean of their registers, so their placement was not the cause, and the slew aim was
+not either (a try at 120 ps gave 2,369 buffers against 2,421 at the default).
+
+The census of the old tree, by what the buffers drive:
+
+================================  =======  =======================  =======================
+Branch                            Gates    Buffers before           Buffers after
+================================  =======  =======================  =======================
+ungated tree (1,207 registers,    1        628                      427
+1,051 gates)
+gates of 2 to 6 registers         951      1,462                    999
+gates of 9 to 16 registers        67       886                      307
+gates of 17 to 64 registers       18       225                      99
+gates of 65 to 256 registers      15       865                      328
+all                                        4,066 (902 ``buf_16``,   2,160 (60 ``buf_16``,
+                                           3,164 ``buf_8``)         703 ``buf_8``, 1,397
+                                                                    ``buf_4``)
+================================  =======  =======================  =======================
+
+By level below each gate, the old tree had 1,178 buffers at the gate (its root), 674 one level down, 1,149 two
+levels down and 437 three levels down. The new one has 1,015, 450 and 268, and no third level. The ungated tree kept
+its ten levels, with 427 buffers in place of 628.
+
+Fix
+---
+
+The leaves may now span 250 um, so that one leaf serves a small gate, and the spread gates fill their leaves up to
+the fanout limit of 8. No root cell is named, so each gate's first buffer is sized to its load, and
+``sg13g2_buf_4`` joins the buffer list. The builder passes its own skew bound by the reserve that it keeps for
+routing (it built 0.353 ns against 0.3 ns before), so it now aims at 0.2 ns, which it met at 0.223 ns with 0.054 ns
+set aside for routing. The floorplan, placement and every other stage are unchanged.
+
+Tries on the placed lane, clock stage only (the builder's own estimates):
+
+==========================================  ========  ==================  =======
+Settings                                    Buffers   Latency (ns)        Skew
+==========================================  ========  ==================  =======
+old: span 60 um, ``buf_16`` root             4,066     1.529 to 1.882      0.353
+span 150 um, ``buf_16`` root                 2,421     1.478 to 1.873      0.395
+span 150 um, sized roots, ``buf_4`` added    2,459     1.320 to 1.649      0.329
+as above with a 120 ps slew aim              2,369     1.471 to 1.819      0.348
+span 250 um, sized roots                     2,153     1.231 to 1.575      0.345
+span 250 um, sized roots, skew aim 0.2 ns    2,160     1.452 to 1.674      0.223
+==========================================  ========  ==================  =======
+
+Results
+-------
+
+Skew and insertion delay are the project's clock tree check (``scripts/clock_tree.tcl``), taken over the 9,310
+registers on sign-off's extraction without derates. The SRAM clock pins are reported beside them. Setup, hold, skew
+and slew of sign-off are from its slack and clocks checks.
+
+====================================  ===========================  ===========================
+Figure                                Before (fifth sign-off run)  After (``cts_1``)
+====================================  ===========================  ===========================
+clock buffers                         4,066                        2,160
+hold buffers                          2,119                        1,814
+insertion delay, slow corner          1.686 to 2.105 ns            1.567 to 1.859 ns
+skew, slow corner                     0.420 ns                     0.293 ns
+insertion delay, fast corner          0.753 to 1.024 ns            0.712 to 0.870 ns
+skew, fast corner                     0.272 ns                     0.158 ns
+sign-off clock skew, latency          0.419 ns, 1.868 ns           0.292 ns, 1.681 ns
+sign-off port skew, clock slew        0.237 ns, 66 ps              0.177 ns, 66 ps
+setup slack, slow corner              +0.283 ns                    +0.471 ns
+hold slack, fast corner               +0.078 ns                    +0.079 ns
+electrical (slew, cap, fanout)        pass                         pass (28 of 28)
+design area, utilization (flow)       1.616 mm2, 70 %              1.538 mm2, 67 %
+die                                   1,309.44 by 1,776.60 um      unchanged
+router markers, antennas              0, 0                         0, 0
+clock power at the workload           27.4 mW of 79.6 mW           see below
+====================================  ===========================  ===========================
+
+.. code-block:: text
+
+   clock tree: PASS glm_lane slow, insertion 1.567 to 1.859 ns, skew 0.293 ns (bound 0.300)
+   clock tree: PASS glm_lane fast, insertion 0.712 to 0.870 ns, skew 0.158 ns (bound 0.300)
+
+Before the change the same check read:
+
+.. code-block:: text
+
+   clock tree: FAIL glm_lane slow, insertion 1.686 to 2.105 ns, skew 0.420 ns (bound 0.300)
+   clock tree: PASS glm_lane fast, insertion 0.753 to 1.024 ns, skew 0.272 ns (bound 0.300)
+
+In the fifth sign-off run's power report the tree took 27.4 mW of the lane's 79.6 mW: 9.8 mW in the 902
+``buf_16``, 13.1 mW in the 3,164 ``buf_8`` and 4.4 mW in the clock gates, 34 % of the lane. The flip-flops took
+another 25.1 mW, most of it at their clock pins.
+
+The check must fail on a bad tree. With the first leaf buffer of the new netlist made a delay cell
+(``make -f checks.mk check-clock-tree-leaf-fails``), and with the bound set to 0.1 ns
+(``check-clock-tree-fails``), it failed as expected:
+
+.. code-block:: text
+
+   clock tree: FAIL glm_lane slow, insertion 1.567 to 2.318 ns, skew 0.751 ns (bound 0.300)
+   clock tree: FAIL glm_lane slow, insertion 1.567 to 1.859 ns, skew 0.293 ns (bound 0.100)
+
+SRAM clock advance and hold buffers
+-----------------------------------
+
+The old tree clocked the SRAMs 0.15 ns ahead of the earliest register and 0.3 to 0.4 ns ahead of their capture
+registers. Nothing in the scripts asked for it. Before acting on it we counted where the hold buffers go, by the
+pins that each chain of hold cells ends on:
+
+==============================  ==========  ==========
+Hold buffers ending on          Before      After
+==============================  ==========  ==========
+scan inputs of flip-flops       967         523
+data inputs of flip-flops       368         451
+both                            162         217
+SRAM inputs                     527         544
+other                           95          79
+all                             2,119       1,814
+==============================  ==========  ==========
+
+A quarter of them sit on SRAM pins, and half sat on scan inputs, where the skew between neighbours on a chain
+decides. The smaller skew took 444 of those away, while 138 more went to data inputs. The SRAM pins need their own
+hold time at the fast corner (0.34 to 0.36 ns for the 512x32) beyond a clock-to-output of about 0.15 ns, so they are
+padded whatever the tree does. A later SRAM clock can only lower their hold slack, since the launching registers do
+not move with it.
+
+The new tree gives the SRAMs less advance by itself: their clocks now arrive 1.51 to 1.63 ns at the slow corner,
+within 0.06 ns of the earliest register. The 512x32 reads into their capture registers lost margin accordingly,
+and the SRAM pins kept about the same number of hold buffers (544 against 527). Each SRAM's worst read and input hold
+paths, timed on sign-off's parasitics with 5 % derates:
+
+======================================  ==============  ==============
+Path                                    Before          After
+======================================  ==============  ==============
+512x32 read, worst of four, slow        +0.725 ns       +0.546 ns
+512x32 read, best of four, slow         +0.855 ns       +0.700 ns
+SRAM input hold, worst, fast            +0.105 ns       +0.100 ns
+SRAM input hold, worst, slow            +0.264 ns       +0.298 ns
+======================================  ==============  ==============
+
+So a smaller advance does not remove hold buffers here, and we made no further change to it. The reads keep
++0.55 ns at the slow corner, over the 0.25 ns setup uncertainty already taken.
+
+What failed or was not checked
+------------------------------
+
+- Power of the new layout needs the workload on the final netlist. It was started with
+  ``signoff run ... --only power -j 4 --out build/signoff/cts_2_power``.
+- No whole sign-off run was made on the new layout: DRC, LVS, gate simulation, equivalence and the record check
+  still have to run.
+- The slow-corner skew, 0.293 ns, is only 7 ps inside the plan's bound.
+- The top was not rebuilt on the new lane views, and the clock tree check was not run at the top.
+- The ungated tree still has ten levels and 427 buffers, and the gates of the fit table still spread their
+  registers over 500 to 800 um. Neither was changed.
