@@ -101,66 +101,79 @@ proc clock_group {pin_name} {
     }
 }
 
-# Arrivals of the rising edge, early and late
-set head "(clk_pix ^) r "
+# Arrivals of the rising edge of each sink's clock, early and late
 set rows {}
 dict for {name kind} $sinks {
     with_output_to_variable text [list report_arrival -digits 5 [get_pins $name]]
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    # An inverted clock pin sees the rising edge as its falling transition.
+    if {![regexp {\((\S+) \^\) r\s+(\S+):(\S+)\s+f\s+(\S+):(\S+)} $text -> clock early late fall_early fall_late]} {
         fail "no clock arrival at $name"
     }
+    if {![string is double -strict $early]} {
+        set early $fall_early
+        set late $fall_late
+    }
+    if {![string is double -strict $early] || ![string is double -strict $late]} { fail "no clock arrival at $name" }
+    # A block counts with its view's longest insertion delay. Its own skew is checked at its level, and the
+    # view's shortest path need not end at a register.
     if {$kind eq "block"} {
         set slew [get_property [get_pins $name] slew_max]
-        set early [expr {$early + [view_insertion $::env(BLOCK_LIB) min $slew]}]
+        set early [expr {$early + [view_insertion $::env(BLOCK_LIB) max $slew]}]
         set late [expr {$late + [view_insertion $::env(BLOCK_LIB) max $slew]}]
     }
-    lappend rows [list $name $kind [clock_group $name] $early $late]
+    lappend rows [list $name $kind [clock_group $name] $early $late $clock]
 }
-
-# Insertion delay and skew
-# The SRAM clocks are advanced on purpose for their read paths, so the skew is taken over the registers and
-# blocks alone, and the SRAMs' advance is reported beside it.
-set timed [lmap row $rows { if {[lindex $row 1] ne "sram"} { set row } else continue }]
-set sorted [lsort -real -index 4 $timed]
-set first [lindex $sorted 0]
-set last [lindex $sorted end]
-set skew [expr {[lindex $last 4] - [lindex $first 4]}]
 
 set report [open $out/clock_tree_$corner.txt w]
 puts $report "level $level, corner $corner, [dict size $sinks] clock pins"
-puts $report [format "insertion delay %.3f to %.3f ns, skew %.3f ns, bound %.3f ns" \
-    [lindex $first 4] [lindex $last 4] $skew $max_skew]
-puts $report "earliest [lindex $first 0] ([lindex $first 1])"
-puts $report "latest [lindex $last 0] ([lindex $last 1])"
-puts $report ""
+set failed 0
+foreach clock [lsort -unique [lmap row $rows { lindex $row 5 }]] {
+    set clocked [lmap row $rows { if {[lindex $row 5] eq $clock} { set row } else continue }]
 
-# By kind of sink
-foreach kind {register sram block} {
-    set found [lmap row $rows { if {[lindex $row 1] eq $kind} { lindex $row 4 } else continue }]
-    if {[llength $found] == 0} continue
-    puts $report [format "%-8s %5d pins, arrival %.3f to %.3f ns" $kind [llength $found] \
-        [tcl::mathfunc::min {*}$found] [tcl::mathfunc::max {*}$found]]
-}
-foreach row $rows {
-    if {[lindex $row 1] ne "sram"} continue
-    puts $report [format "sram %s %.3f ns, %.3f ns ahead of the earliest register" [lindex $row 0] [lindex $row 4] \
-        [expr {[lindex $first 4] - [lindex $row 4]}]]
-}
-puts $report ""
+    # Insertion delay and skew
+    # The SRAM clocks are advanced on purpose for their read paths, so the skew is taken over the registers and
+    # blocks alone, and the SRAMs' advance is reported beside it.
+    set timed [lmap row $clocked { if {[lindex $row 1] ne "sram"} { set row } else continue }]
+    if {[llength $timed] == 0} continue
+    set first [lindex [lsort -real -index 3 $timed] 0]
+    set last [lindex [lsort -real -index 4 $timed] end]
+    set skew [expr {[lindex $last 4] - [lindex $first 3]}]
+    set verdict [expr {$skew <= $max_skew ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} { set failed 1 }
+    set line [format "%s %s %s %s, insertion %.3f to %.3f ns, skew %.3f ns (bound %.3f)" \
+        $verdict $level $corner $clock [lindex $first 3] [lindex $last 4] $skew $max_skew]
+    puts "clock tree: $line"
 
-# By clock gate, latest groups first
-set groups {}
-foreach row $rows { dict lappend groups [lindex $row 2] [lindex $row 4] }
-set summary {}
-dict for {group arrivals} $groups {
-    lappend summary [list $group [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
-puts $report "clock gate groups: [dict size $groups] (root: the ungated clock)"
-puts $report [format "%-8s %-8s %-8s %s" min max pins group]
-foreach entry [lsort -real -decreasing -index 3 $summary] {
-    lassign $entry group count low high
-    puts $report [format "%-8.3f %-8.3f %-8d %s" $low $high $count $group]
+    puts $report ""
+    puts $report "clock $clock: $line"
+    puts $report "earliest [lindex $first 0] ([lindex $first 1])"
+    puts $report "latest [lindex $last 0] ([lindex $last 1])"
+    foreach kind {register sram block} {
+        set found [lmap row $clocked { if {[lindex $row 1] eq $kind} { lindex $row 4 } else continue }]
+        if {[llength $found] == 0} continue
+        puts $report [format "%-8s %5d pins, arrival %.3f to %.3f ns" $kind [llength $found] \
+            [tcl::mathfunc::min {*}$found] [tcl::mathfunc::max {*}$found]]
+    }
+    foreach row $clocked {
+        if {[lindex $row 1] ne "sram"} continue
+        puts $report [format "sram %s %.3f ns, %.3f ns ahead of the earliest register" [lindex $row 0] \
+            [lindex $row 4] [expr {[lindex $first 3] - [lindex $row 4]}]]
+    }
+
+    # By clock gate, latest groups first
+    set groups {}
+    foreach row $clocked { dict lappend groups [lindex $row 2] [lindex $row 4] }
+    set summary {}
+    dict for {group arrivals} $groups {
+        lappend summary [list $group [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+            [tcl::mathfunc::max {*}$arrivals]]
+    }
+    puts $report "clock gate groups: [dict size $groups] (root: the ungated clock)"
+    puts $report [format "%-8s %-8s %-8s %s" min max pins group]
+    foreach entry [lsort -real -decreasing -index 3 $summary] {
+        lassign $entry group count low high
+        puts $report [format "%-8.3f %-8.3f %-8d %s" $low $high $count $group]
+    }
 }
 close $report
 
@@ -169,7 +182,4 @@ set table [open $out/clock_tree_${corner}_pins.txt w]
 foreach row $rows { puts $table [join $row \t] }
 close $table
 
-set verdict [expr {$skew <= $max_skew ? "PASS" : "FAIL"}]
-puts [format "clock tree: %s %s %s, insertion %.3f to %.3f ns, skew %.3f ns (bound %.3f)" \
-    $verdict $level $corner [lindex $first 4] [lindex $last 4] $skew $max_skew]
-if {$verdict eq "FAIL"} { exit 1 }
+if {$failed} { exit 1 }
