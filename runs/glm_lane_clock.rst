@@ -66,8 +66,10 @@ Results
 -------
 
 Skew and insertion delay are the project's clock tree check (``scripts/clock_tree.tcl``), taken over the 9,310
-registers on sign-off's extraction without derates. The SRAM clock pins are reported beside them. Setup, hold, skew
-and slew of sign-off are from its slack and clocks checks.
+registers on sign-off's extraction without derates, in ``build/checks/glm_lane/clock_tree_cts_1`` (after, on
+``build/signoff/cts_1/parasitics``) and ``clock_tree_before`` (on the fifth sign-off run's parasitics). The SRAM
+clock pins are reported beside them. Setup, hold, skew and slew of sign-off are from its slack and clocks checks in
+``build/signoff/cts_1``.
 
 ====================================  ===========================  ===========================
 Figure                                Before (fifth sign-off run)  After (``cts_1``)
@@ -91,15 +93,15 @@ clock power at the workload           27.4 mW of 79.6 mW           see below
 
 .. code-block:: text
 
-   clock tree: PASS glm_lane slow, insertion 1.567 to 1.859 ns, skew 0.293 ns (bound 0.300)
-   clock tree: PASS glm_lane fast, insertion 0.712 to 0.870 ns, skew 0.158 ns (bound 0.300)
+   clock tree: PASS glm_lane slow clk_pix, insertion 1.567 to 1.859 ns, skew 0.293 ns (bound 0.300)
+   clock tree: PASS glm_lane fast clk_pix, insertion 0.712 to 0.870 ns, skew 0.158 ns (bound 0.300)
 
 Before the change the same check read:
 
 .. code-block:: text
 
-   clock tree: FAIL glm_lane slow, insertion 1.686 to 2.105 ns, skew 0.420 ns (bound 0.300)
-   clock tree: PASS glm_lane fast, insertion 0.753 to 1.024 ns, skew 0.272 ns (bound 0.300)
+   clock tree: FAIL glm_lane slow clk_pix, insertion 1.686 to 2.105 ns, skew 0.420 ns (bound 0.300)
+   clock tree: PASS glm_lane fast clk_pix, insertion 0.753 to 1.024 ns, skew 0.272 ns (bound 0.300)
 
 In the fifth sign-off run's power report the tree took 27.4 mW of the lane's 79.6 mW: 9.8 mW in the 902
 ``buf_16``, 13.1 mW in the 3,164 ``buf_8`` and 4.4 mW in the clock gates, 34 % of the lane. The flip-flops took
@@ -111,8 +113,8 @@ The check must fail on a bad tree. With the first leaf buffer of the new netlist
 
 .. code-block:: text
 
-   clock tree: FAIL glm_lane slow, insertion 1.567 to 2.318 ns, skew 0.751 ns (bound 0.300)
-   clock tree: FAIL glm_lane slow, insertion 1.567 to 1.859 ns, skew 0.293 ns (bound 0.100)
+   clock tree: FAIL glm_lane slow clk_pix, insertion 1.567 to 2.318 ns, skew 0.751 ns (bound 0.300)
+   clock tree: FAIL glm_lane slow clk_pix, insertion 1.567 to 1.859 ns, skew 0.293 ns (bound 0.100)
 
 SRAM clock advance and hold buffers
 -----------------------------------
@@ -163,6 +165,10 @@ What failed or was not checked
 - No whole sign-off run was made on the new layout: DRC, LVS, gate simulation, equivalence and the record check
   still have to run.
 - The slow-corner skew, 0.293 ns, is only 7 ps inside the plan's bound.
-- The top was not rebuilt on the new lane views, and the clock tree check was not run at the top.
+- The top was not rebuilt on the new lane views. The clock tree check was tried at the top only on the layout
+  and views of the fifth sign-off runs, where it counts each lane by its view's longest insertion delay. It failed
+  there on ``clk_pix`` with 0.482 ns at the slow corner (3.002 ns at a register of the input stage, 3.485 ns
+  through ``u_lane2``) and 0.449 ns at the fast corner, while ``hclk`` and ``tck`` passed with 0.030 and 0.155 ns.
+  Those top parasitics also missed 607 nets of that netlist.
 - The ungated tree still has ten levels and 427 buffers, and the gates of the fit table still spread their
   registers over 500 to 800 um. Neither was changed.
