@@ -18,14 +18,14 @@ got an ``sg13g2_buf_16`` root because ``-root_buf`` names one. A hundred gates o
 neighbour links have 9 to 256 registers spread over 500 to 800 um, and there the 60 um span left one or two
 registers a leaf: the four ``u_corr_row`` gates of 256 registers had 130 buffers each. The clock gates themselves
 sit within 10 to 25 um of the mean of their registers, so their placement was not the cause, and the slew aim was
-not either (a try at 120 ps gave 2,369 buffers against 2,421 at the default).
+not either (a try at 120 ps gave 2,369 buffers against 2,459 at the default).
 
 The census of the old tree, by what the buffers drive:
 
 ================================  =======  =======================  =======================
 Branch                            Gates    Buffers before           Buffers after
 ================================  =======  =======================  =======================
-ungated tree (1,207 registers,    1        628                      427
+ungated tree (1,207 registers,             628                      427
 1,051 gates)
 gates of 2 to 6 registers         951      1,462                    999
 gates of 9 to 16 registers        67       886                      307

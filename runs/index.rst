@@ -54,7 +54,7 @@ bridges (trial)
 ``ninebark_glm_signoff``, fifth    sign-off     +0.501   0       +0.126        n/a             0      17.0 mm2 die, 56 %
 (OPEN: ir, levels)
 ``glm_lane_clock``, leaf span      GDS, timing  +0.471   0       +0.079        0               0      1.54 mm2, 67 %
-250 um (sign-off slack and                                                                          (flow)
+250 um (sign-off slack and                                                                            (flow)
 clocks checks only)
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
