@@ -88,7 +88,9 @@ electrical (slew, cap, fanout)        pass                         pass (28 of 2
 design area, utilization (flow)       1.616 mm2, 70 %              1.538 mm2, 67 %
 die                                   1,309.44 by 1,776.60 um      unchanged
 router markers, antennas              0, 0                         0, 0
-clock power at the workload           27.4 mW of 79.6 mW           see below
+lane power at the workload            79.6 mW                      67.3 mW (``cts_2_power``)
+clock tree power (buffers and gates)  27.4 mW, 34 %                15.3 mW, 23 %
+clock buffers, clock gates            22.9 mW, 4.4 mW              11.9 mW, 3.3 mW
 ====================================  ===========================  ===========================
 
 .. code-block:: text
@@ -105,7 +107,10 @@ Before the change the same check read:
 
 In the fifth sign-off run's power report the tree took 27.4 mW of the lane's 79.6 mW: 9.8 mW in the 902
 ``buf_16``, 13.1 mW in the 3,164 ``buf_8`` and 4.4 mW in the clock gates, 34 % of the lane. The flip-flops took
-another 25.1 mW, most of it at their clock pins.
+another 25.1 mW, most of it at their clock pins. On the new layout
+(``signoff run ... --only power -j 4 --out build/signoff/cts_2_power``, the same workload window) the buffers take
+1.7 mW in ``buf_16``, 4.5 mW in ``buf_8`` and 5.8 mW in ``buf_4``, the gates 3.3 mW, and the flip-flops 25.0 mW.
+The lane then draws 67.3 mW, 12.3 mW less.
 
 The check must fail on a bad tree. With the first leaf buffer of the new netlist made a delay cell
 (``make -f checks.mk check-clock-tree-leaf-fails``), and with the bound set to 0.1 ns
@@ -160,10 +165,9 @@ So a smaller advance does not remove hold buffers here, and we made no further c
 What failed or was not checked
 ------------------------------
 
-- Power of the new layout needs the workload on the final netlist. It was started with
-  ``signoff run ... --only power -j 4 --out build/signoff/cts_2_power``.
-- No whole sign-off run was made on the new layout: DRC, LVS, gate simulation, equivalence and the record check
-  still have to run.
+- No whole sign-off run was made on the new layout: DRC, LVS, gate simulation, equivalence, the IR drop and the
+  project's current-density check still have to run. The record check will fail on the moved figures (power,
+  skew, latency) until a run with ``--record`` writes them.
 - The slow-corner skew, 0.293 ns, is only 7 ps inside the plan's bound.
 - The top was not rebuilt on the new lane views. The clock tree check was tried at the top only on the layout
   and views of the fifth sign-off runs, where it counts each lane by its view's longest insertion delay. It failed
