@@ -53,12 +53,10 @@ foreach inst [get_cells -quiet -filter "ref_name =~ RM_*"] {
         if {[string match *CLK [get_property $pin lib_pin_name]]} { dict set sinks [get_full_name $pin] sram }
     }
 }
-set block_pins {}
 if {$::env(BLOCK_LIB) ne ""} {
     foreach inst [get_cells -quiet -filter "ref_name == glm_lane"] {
         set pin [get_pins [get_full_name $inst]/clk_pix]
         dict set sinks [get_full_name $pin] block
-        lappend block_pins [get_full_name $pin]
     }
 }
 if {[dict size $sinks] == 0} { fail "no clock sink in $level" }
