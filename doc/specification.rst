@@ -57,8 +57,8 @@ BIST controller driving the SRAMs' BIST ports at 8 ns).
 
 In the lane, synthesis gates the clock of almost every register group, which gives about 1,050 integrated clock
 gates, most with four or five registers. The lane's tree balances the registers behind the gates against the 1,200
-ungated ones. Each gate drives one leaf buffer where its registers lie within 250 um, and more where they spread
-further (the fit table's gates spread over 500 to 800 um). No leaf drives more than 8 sinks, the Liberty fanout limit,
+ungated ones. A leaf may span 250 um, so most gates drive a single leaf buffer, and those whose registers spread
+further get more (the fit table's gates spread over 500 to 800 um). No leaf drives more than 8 sinks, the Liberty fanout limit,
 which binds clock nets too. The skew between registers is bounded by 0.3 ns at each corner. The SRAM clocks arrive
 with the earliest registers, so each 512x32 read keeps at least 0.55 ns of setup at the slow corner into its capture
 register. A later SRAM clock would only lower the SRAMs' input hold slack, which their hold time of up to 0.36 ns at
