@@ -24,9 +24,15 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 10000.
 
 # West strip straps
 # The west taps feed one TopMetal2 strap each, so a wide TopMetal1 pair in the west strip spreads their
-# current over every strap of the south and north rows before it heads east to the lanes.
-set strip_x [expr {($west_x - 65.0) / 2 - [um [$core_box xMin]]}]
-add_pdn_stripe -grid core -layer TopMetal1 -width 30.0 -spacing 5.0 -pitch 10000.0 -offset [snap $strip_x 0.01]
+# current over every strap of the south and north rows before it heads east to the lanes. The pair fills
+# the gap between the core grid's straps at 4 um spacing, VSS first, next to its taps, which stand 8 um
+# west of the VDD taps. pdngen leaves out a strap that overlaps another or comes closer than this.
+set strip_width 18.0
+set strip_west [expr {15.0 + 8.0 + 2.0 + 4.0}]
+add_pdn_stripe -grid core -layer TopMetal1 -nets VSS -width $strip_width -pitch 10000.0 \
+    -offset [expr {$strip_west + $strip_width / 2}]
+add_pdn_stripe -grid core -layer TopMetal1 -nets VDD -width $strip_width -pitch 10000.0 \
+    -offset [expr {$strip_west + $strip_width * 1.5 + 4.0}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
