@@ -3,6 +3,19 @@
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
+# Long top nets
+# The cells' own limit of 2.5 ns let size-1 and size-2 buffers drive wires across the die at over 1.6 ns.
+# With the tree built and every cell in place, those wires are buffered to a tenth of the clock period.
+# The new buffers lengthen the reset paths across the die, so setup repair follows at once. Set at
+# placement instead, the target also reshaped the placement, which missed setup by 0.6 ns and overflowed
+# the west strip.
+set_max_transition 0.8 [current_design]
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
 # Lane boundary diodes
 # Long wires across the lane's edge are the ones most likely to break an antenna rule, so one diode goes
 # beside every lane input pin and beside every gate that a lane output drives, ahead of the router's own
