@@ -160,3 +160,27 @@ Second review
      - serious
      - A commit bit: a ``tuser`` copies the shadow set only when ``CTRL.COMMIT`` is set, and clears it.
      - ``commit``: pass
+
+Later changes
+-------------
+
+Changes made after the plan was fixed are listed here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The top's worst VSS drop is 1.09% against its share of 1.0%, while VDD reads 0.70% with the same taps and
+       load. The wide TopMetal1 pair of the west strip has only its VDD half, because the VSS half overlapped a
+       VDD strap of the core grid and was never placed. The two west VSS taps, which carry two thirds of the
+       current, reach the lanes through 4 um straps.
+     - serious
+     - Both halves are placed one net at a time between the core grid's straps, 18 um each, VSS on the side of
+       its taps. VDD rises to 0.90% because its taps now stand 20 um from its half.
+     - ``ninebark_glm_ir``, west-strip pair: VSS 0.83%, VDD 0.90%; 0.95% from tap to lane cell

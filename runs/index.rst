@@ -53,6 +53,10 @@ bridges (trial)
 (OPEN: mutants)
 ``ninebark_glm_signoff``, fifth    sign-off     +0.501   0       +0.126        n/a             0      17.0 mm2 die, 56 %
 (OPEN: ir, levels)
+``ninebark_glm_ir``, west-strip    IR           n/a      n/a     n/a           n/a             n/a    VSS 1.09 to 0.83 %,
+pair                                                                                                  VDD 0.70 to 0.90 %
+``ninebark_glm_route``, long nets  GDS, ECO     +0.432   0       +0.128        0               0      9.50 mm2, 56 %
+at 0.8 ns
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records

@@ -73,3 +73,132 @@ On the runs ``glm_lane_signoff`` (fourth) and ``ninebark_glm_signoff`` (fourth),
 place every segment of the IR runs' current files, it passed at both levels with no segment unplaced: the lane's
 worst is a VDD Metal1 cell rail at 27.5% of the allowed 70%, the top's a lane TopMetal1 pin beside the lower west
 VSS tap at 62.8%, then its 20 um TopMetal2 west VSS strap at 49.5%.
+
+VSS half of the west-strip pair
+===============================
+
+VSS read 1.09% and VDD 0.70% with the same taps, strap widths and load, so we broke the worst drop of each rail
+into its parts before changing the grid again. The IR run's current files give the current in every resistor of
+the grid, and OpenROAD's ``write_pg_spice`` on the same layout, with the layer resistances of the IR run, gives
+each resistor's value. The voltage of a node is then the smallest sum of current times resistance over any path
+from a tap, which gave 13.071 mV for the worst VSS node against the run's 13.1 mV. From the worst node we followed
+the resistor that carries the most current towards a tap, back to the tap, and added up its drops by part. Where
+currents split, another path gives another split, but the parts always add up to the worst drop. This analysis
+was a one-off and is not part of the repository.
+
+The table is for the worst node of each rail, in ``u_lane3``. The lane's TopMetal1 straps are pins in the top's
+model, and the top's analysis uses them as wires between its TopMetal2 straps. The lane's own 0.058% below them
+comes from the lane's run. The vertical channel pair lay on neither worst path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the worst path
+     - VSS before
+     - VDD before
+     - VSS after
+     - VDD after
+   * - tap and north bridge (TopMetal2 within 60 um of the tap)
+     - 0.215%
+     - 0.017%
+     - 0.032%
+     - 0.178%
+   * - TopMetal2 straps
+     - 0.103%
+     - 0.158%
+     - 0.148%
+     - 0.144%
+   * - TopMetal2 to TopMetal1 vias at the lane pins
+     - 0.020%
+     - 0.013%
+     - 0.016%
+     - 0.013%
+   * - TopMetal1 in the channels
+     - 0
+     - 0
+     - 0
+     - 0
+   * - west strip and east arm TopMetal1 with their vias
+     - 0.408%
+     - 0.299%
+     - 0.213%
+     - 0.182%
+   * - lane TopMetal1 straps in the top's model
+     - 0.344%
+     - 0.195%
+     - 0.417%
+     - 0.378%
+   * - cell rails and via stacks of the top
+     - 0
+     - 0.021%
+     - 0.004%
+     - 0
+   * - top in all (sign-off's figure)
+     - 1.090%
+     - 0.703%
+     - 0.830%
+     - 0.895%
+   * - lane's own grid (lane run)
+     - 0.058%
+     - 0.058%
+     - 0.058%
+     - 0.058%
+   * - tap to lane cell
+     - 1.148%
+     - 0.761%
+     - 0.888%
+     - 0.953%
+
+VSS lost to VDD at its west taps, which carry 186 of the 282 mA. The 30 um TopMetal1 strap in the west strip
+existed only on VDD. The grid script drew the pair at one offset, VSS first, and the VSS half (2.4 to 32.4 um)
+overlapped the core grid's VDD strap at 25.8 um, so pdngen left it out without an error. The west VSS taps then
+reached the strip only through the core grid's 4 um straps. All 88.7 mA of the lower west tap ran 40 um along
+its TopMetal2 strap (2.6 mV), went down through the vias into a 4 um strap (1.8 mV) and along it
+(3.1 mV) before it reached the straps over ``u_lane2``.
+
+The fix draws the pair one net at a time in the 48 um between the core grid's straps at 29.8 and 77.8 um, each
+18 um wide at 4 um from its neighbours. pdngen leaves out a strap that overlaps another or stands 2 um from it,
+so the pair cannot widen the core straps. VSS goes west, next to its taps, which stand 8 um west of the VDD
+taps. VDD's tap leg now costs it 0.18%, which is why VDD rose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - VDD
+     - VSS
+     - Worst place
+     - Out folder
+   * - none, the fifth sign-off's layout again
+     - 0.70%
+     - 1.0895%
+     - ``u_lane3`` (2084, 909)
+     - ``build/signoff/ir_0``
+   * - VSS and VDD halves of the west-strip pair, 18 um each, VSS west
+     - 0.895%
+     - 0.831%
+     - ``u_lane3`` (2092, 908) and (2084, 909)
+     - ``build/signoff/ir_1``
+   * - the same grid after the long-net buffering of the route stage
+     - 0.896%
+     - 0.831%
+     - ``u_lane3``
+     - ``build/signoff/ir_2``
+
+The last run read, at 338.4 mW::
+
+    fail pending/*: nothing fails under the pending row ninebark_glm:ir: remove the row
+    0.89567 % (at most 1), 10.7 mV at g_stripe3.u_lane3 (2092.04, 908.46)
+    0.83092 % (at most 1), 9.97 mV at g_stripe3.u_lane3 (2084.04, 908.534)
+
+Both rails now meet the top's share of 1.0%, and the row is gone from ``signoff/pending``. From tap to lane cell
+the worst rail (VDD) drops 0.95%, against the requirement's 1.6% at workload power, or 1.19% against 2% at
+1.25 times that power. The west taps now carry 204 mA on VSS and 208 mA on VDD.
+
+Timing on the new grid (``--only slack,electrical``, ``build/signoff/slack_0``) met setup by +0.804 ns and hold
+by +0.119 ns. The other candidates (the line-up of the top's VSS straps with the TopMetal1 of ``u_lane3``, the
+channel pair and the via arrays at the lane pins) cost little on either path and were not changed.
+
+Not checked: DRC of the new GDS, including TopMetal1 density around the strip (the widest 200 um window there
+holds about 34% against the 70% limit, by hand), the project's current-density check on these runs, and the whole
+sign-off run. The figures rest on the lane's abstract and the lane's own run for its power.

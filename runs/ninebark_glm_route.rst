@@ -167,3 +167,64 @@ A stricter copy of the kit's antenna deck, as the sign-off command's notes on cl
 ihp-sg13g2), was run on this GDS (``klayout -b -r`` on a run-time copy outside the repository, 43 minutes on one
 core) and reported no marker. That run has not been seen to fail on a damaged layout, and it is not part of the
 project's checks.
+
+Long top nets buffered for slew
+===============================
+
+Run ``make gds LEVEL=ninebark_glm`` at commit ``1182f58``, on the grid with both halves of the west-strip pair
+(record ``ninebark_glm_ir``). The top's worst functional path, from the end of lane 2's last scan chain to
+``scan_out[14]``, crossed the die on size-1 and size-2 buffers, one of them driving 259 fF at 1.63 ns. The cells'
+own limit of 2.5 ns allows that, so no repair touched these wires. Sign-off on the grid change alone read::
+
+    slew/func/slow_1p08V_125C 0 pins over; worst g_link_12.u_west1_eastward.out_data[16]$_DFF_PN0_/D 1.807 ns (at most 2.507)
+    capacitance/func/slow_1p08V_125C 0 pins over; worst max_cap4025/X 281.8 fF (at most 300)
+
+The route stage now sets a transition target of 0.8 ns, a tenth of the clock period, on the whole top, and runs
+the electrical repair on the placed and clocked design before global routing. It found 36 nets over the target,
+resized 623 cells and added 506 buffers. Those buffers lengthened the reset paths from ``rst_pix_n`` across the
+die, which then read -2.32 ns of recovery on the placement's wire estimate, so setup repair runs right after it.
+It reached -0.83 ns on that estimate. On the extracted wires the same paths read +0.12 ns, and the routed repair
+took them to +0.41 ns. The routed repair does not hold the slew target, and the routed wires come out at up to
+0.95 ns.
+
+A first try set a target of 0.75 ns at placement, through the script that every stage runs after reading the
+constraints. The timing-driven placement then grew its repair from 15% to 23% of the cell area, setup missed by
+0.60 ns after placement and 1.05 ns after the tree, and global routing failed with 304 nets against 263 tracks across the west strip. It was
+not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, func, slow corner)
+     - Before (``build/signoff/slack_0``)
+     - After (``build/signoff/slack_1``)
+   * - worst slew on a top net
+     - 1.807 ns
+     - 0.948 ns
+   * - largest load on a top driver
+     - 281.8 fF
+     - 104.6 fF
+   * - setup, worst of every mode and corner
+     - +0.804 ns
+     - +0.155 ns (recovery from ``rst_pix_n``)
+   * - setup, register paths
+     - +0.804 ns
+     - +1.646 ns
+   * - recovery from ``rst_pix_n``
+     - +1.449 ns
+     - +0.155 ns
+   * - hold, fast corner
+     - +0.119 ns
+     - +0.122 ns
+   * - flow after the ECO
+     - +0.515 ns setup, +0.126 ns hold
+     - +0.432 ns setup, +0.128 ns hold, no router marker or antenna violation
+   * - design area
+     - 9.49 mm2, 56%
+     - 9.50 mm2, 56%
+
+Both sign-off runs were ``--only slack,electrical``. The worst slew still comes out 0.15 ns over the target
+after routing, since the routed repair works only on setup, hold and capacitance. The recovery path from
+``rst_pix_n`` keeps 0.155 ns, much less than before. The IR run on this layout (``build/signoff/ir_2``) read the
+same drops as before the buffering. DRC, LVS, antennas at sign-off, gate simulation and flat timing were not
+run on it.
