@@ -183,4 +183,5 @@ Changes made after the plan was fixed are listed here in the same form.
      - serious
      - Both halves are placed one net at a time between the core grid's straps, 18 um each, VSS on the side of
        its taps. VDD rises to 0.90% because its taps now stand 20 um from its half.
-     - ``ninebark_glm_ir``, west-strip pair: VSS 0.83%, VDD 0.90%; 0.95% from tap to lane cell
+     - ``ninebark_glm_ir``, west-strip pair: VSS 0.83%, VDD 0.90%; 0.95% from tap to lane cell. The
+       current-density check now fails beside the third north VDD tap (open).

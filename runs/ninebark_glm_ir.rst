@@ -199,6 +199,22 @@ Timing on the new grid (``--only slack,electrical``, ``build/signoff/slack_0``) 
 by +0.119 ns. The other candidates (the line-up of the top's VSS straps with the TopMetal1 of ``u_lane3``, the
 channel pair and the via arrays at the lane pins) cost little on either path and were not changed.
 
+The project's current-density check (``make -f checks.mk current-density`` with each run's current files and
+layout) fails on the new grid, on Metal1 cell pins in the rows beside the third north VDD tap::
+
+    ir_0  VDD   93.7% of the allowed 70% (within), Metal1 0.26 um wide (cell pins) at (2877.46, 3602.68): 0.6558 mA/um
+    ir_1  VDD  133.4% of the allowed 70% (over), Metal1 0.26 um wide (cell pins) at (2891.20, 3609.54): 0.9341 mA/um
+    ir_2  VDD  110.2% of the allowed 70% (over), Metal1 0.20 um wide (cell pins) at (2842.00, 3632.21): 0.7713 mA/um
+
+That tap stands just east of the gap cut in the outermost VDD strap for the VSS bridge, so part of its current
+crosses the gap on the Metal1 rails of the corridor rows. With VDD's west feed weaker, the tap now carries 26 mA
+instead of 21 mA, and the spot was already at 94% before. Every other segment is within the limit. The worst
+TopMetal1 is the ``u_lane2`` VDD pin beside the lower west tap at 73% of the allowed 70% (63% before), and the
+worst VSS segment is at 48%. We did not fix this in time. Candidates are a VSS bridge that passes under the VDD
+strap on TopMetal1 instead of a gap, so that the VDD strap stays whole, or the VDD half next to its taps and the
+VSS half farther east, which would give VDD its old feed back and cost VSS its tap leg. The item stands in
+``signoff/pending``.
+
 Not checked: DRC of the new GDS, including TopMetal1 density around the strip (the widest 200 um window there
-holds about 34% against the 70% limit, by hand), the project's current-density check on these runs, and the whole
-sign-off run. The figures rest on the lane's abstract and the lane's own run for its power.
+holds about 34% against the 70% limit, by hand), and the whole sign-off run. The figures rest on the lane's
+abstract and the lane's own run for its power.
