@@ -173,8 +173,9 @@ Long top nets buffered for slew
 
 Run ``make gds LEVEL=ninebark_glm`` at commit ``1182f58``, on the grid with both halves of the west-strip pair
 (record ``ninebark_glm_ir``). Wires across the die, such as those of the stripe 1 to 2 link and the scan
-outputs, were driven by small buffers at well over a nanosecond of slew. The cells' own limit of 2.5 ns allows
-that, so no repair touched these wires. Sign-off on the grid change alone read::
+outputs, were driven by small buffers at well over a nanosecond of slew. The worst was a size-1 buffer
+(``max_cap4025``, ``sg13g2_buf_1``) that drove 281.8 fF into a west-strip link stage at 1.807 ns. The cells' own
+limit of 2.5 ns allows that, so no repair touched these wires. Sign-off on the grid change alone read::
 
     slew/func/slow_1p08V_125C 0 pins over; worst g_link_12.u_west1_eastward.out_data[16]$_DFF_PN0_/D 1.807 ns (at most 2.507)
     capacitance/func/slow_1p08V_125C 0 pins over; worst max_cap4025/X 281.8 fF (at most 300)
