@@ -215,6 +215,7 @@ strap on TopMetal1 instead of a gap, so that the VDD strap stays whole, or the V
 VSS half farther east, which would give VDD its old feed back and cost VSS its tap leg. The item stands in
 ``signoff/pending``.
 
-Not checked: DRC of the new GDS, including TopMetal1 density around the strip (the widest 200 um window there
-holds about 34% against the 70% limit, by hand), and the whole sign-off run. The figures rest on the lane's
+Sign-off's DRC passed on the GDS of the last layout (``--only drc``, ``build/signoff/drc_1``), with the note
+that density was not checked. By hand, the widest 200 um window of TopMetal1 around the strip holds about 34%
+against the 70% limit. The whole sign-off run was not made. The figures rest on the lane's
 abstract and the lane's own run for its power.
