@@ -232,8 +232,10 @@ as frozen. The run record ``glm_lane_mutants`` gives the reasoning and the tests
      - None.
      - run ``glm_lane_mutants``, survivors 0 and 98
 
-Clock tree of the lane
-----------------------
+Later changes
+-------------
+
+Changes made after the plan was fixed are listed here in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +257,13 @@ Clock tree of the lane
        need, and a later SRAM clock would only add hold buffers.
      - run ``glm_lane_clock``: 2,160 buffers, skew 0.293 ns slow and 0.158 ns fast by the clock tree check,
        0.292 ns in sign-off's clocks check, setup +0.471 ns and hold +0.079 ns
+   * - G-1
+     - The top's worst VSS drop is 1.09% against its share of 1.0%, while VDD reads 0.70% with the same taps and
+       load. The wide TopMetal1 pair of the west strip has only its VDD half, because the VSS half overlapped a
+       VDD strap of the core grid and was never placed. The two west VSS taps, which carry two thirds of the
+       current, reach the lanes through 4 um straps.
+     - serious
+     - Both halves are placed one net at a time between the core grid's straps, 18 um each, VSS on the side of
+       its taps. VDD rises to 0.90% because its taps now stand 20 um from its half.
+     - ``ninebark_glm_ir``, west-strip pair: VSS 0.83%, VDD 0.90%; 0.95% from tap to lane cell. The
+       current-density check now fails beside the third north VDD tap (open).

@@ -56,6 +56,10 @@ bridges (trial)
 ``glm_lane_clock``, leaf span      GDS, timing  +0.471   0       +0.079        0               0      1.54 mm2, 67 %
 250 um (sign-off slack and                                                                            (flow)
 clocks checks only)
+``ninebark_glm_ir``, west-strip    IR           n/a      n/a     n/a           n/a             n/a    VSS 1.09 to 0.83 %,
+pair                                                                                                  VDD 0.70 to 0.90 %
+``ninebark_glm_route``, long nets  GDS, ECO     +0.432   0       +0.128        0               0      9.50 mm2, 56 %
+at 0.8 ns
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records
