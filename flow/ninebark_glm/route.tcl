@@ -10,6 +10,29 @@ set diode [[ord::get_db] findMaster sg13g2_antennanp]
 # placement instead, the target also reshaped the placement, which missed setup by 0.6 ns and overflowed
 # the west strip.
 set_max_transition 0.8 [current_design]
+
+# Pixel reset tree
+# The pixel reset reaches 1,695 registers over the whole die. Placement repair strings its buffers into
+# chains up to 38 deep, whose recovery paths missed by 0.49 ns, so its repair buffers are taken out and the
+# tree is built again here with the long nets.
+set tree {}
+set nets [list [[$block findBTerm rst_pix_n] getNet]]
+while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            if {[regexp {^(rebuffer|load_slew|max_length|fanout)\d+$} [$inst getName]]} { lappend tree [$inst getName] }
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
+            }
+        }
+    }
+    set nets $next
+}
+puts "reset tree: [llength $tree] repair buffers removed"
+if {[llength $tree] > 0} { remove_buffers {*}$tree }
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
