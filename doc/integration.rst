@@ -59,12 +59,36 @@ Power
 -----
 
 The block is fed on TopMetal2 at five taps per rail from the chip's ring: three on the north edge and two on the
-west edge. Each tap is a pin on the outermost strap of its rail. The north VSS taps stand over the west strip, the
-vertical channel and the west end of the east arm (centred at x 56.6, 1431.3 and 2852.6 um, 20 um wide). At each of them
-a 20 um TopMetal2 bridge runs south through a gap in the outermost VDD strap to the first VSS strap over the lanes.
-Each north VDD tap stands 32 um east of its VSS tap, just past the gap, and the west taps face the middle of each
-row of lanes. The chip's feed to a north VSS tap must therefore come from the north and not cross the VDD strap. The grid is sized for a static drop of at most 1.6% at the power of the sustained dense workload (2% at
-1.25 times that power), shared as 1.0% in the top and 0.6% in each lane.
+west edge. Each tap is a pin on the outermost strap of its rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - VDD centre (um)
+     - VSS centre (um)
+   * - north 0, over the west strip
+     - (88.6, 3593.6)
+     - (56.6, 3627.6)
+   * - north 1, over the vertical channel
+     - (1463.3, 3593.6)
+     - (1431.3, 3627.6)
+   * - north 2, at the west end of the east arm
+     - (2904.6, 3593.6)
+     - (2872.6, 3627.6)
+   * - west 0, facing the south row
+     - (35.8, 893.6)
+     - (27.8, 927.6)
+   * - west 1, facing the north row
+     - (35.8, 2633.6)
+     - (27.8, 2667.6)
+
+Every tap is 20 um long along its strap. At each north VSS tap a 20 um TopMetal2 bridge runs south through a gap in
+the outermost VDD strap to the first VSS strap over the lanes. Each north VDD tap stands 32 um east of its VSS
+tap, just past the gap. The chip's feed to a north VSS tap must
+therefore come from the north and not cross the VDD strap. The grid is sized for a static drop of at most 1.6% at
+the power of the sustained dense workload (2% at 1.25 times that power), shared as 1.0% in the top and 0.6% in
+each lane.
 
 Test
 ----

@@ -48,8 +48,8 @@ reason = "scan flops are swapped in and stitched after placement"
 workload = "test=workload"
 from_ns = 14316
 to_ns = 100484
-sources.VDD = [["TopMetal2", 88.60, 3593.56], ["TopMetal2", 1463.30, 3593.56], ["TopMetal2", 2884.60, 3593.56], ["TopMetal2", 35.80, 893.56], ["TopMetal2", 35.80, 2633.56]]
-sources.VSS = [["TopMetal2", 56.60, 3627.56], ["TopMetal2", 1431.30, 3627.56], ["TopMetal2", 2852.60, 3627.56], ["TopMetal2", 27.80, 927.56], ["TopMetal2", 27.80, 2667.56]]
+sources.VDD = [["TopMetal2", 88.60, 3593.56], ["TopMetal2", 1463.30, 3593.56], ["TopMetal2", 2904.64, 3593.56], ["TopMetal2", 35.80, 893.56], ["TopMetal2", 35.80, 2633.56]]
+sources.VSS = [["TopMetal2", 56.60, 3627.56], ["TopMetal2", 1431.30, 3627.56], ["TopMetal2", 2872.64, 3627.56], ["TopMetal2", 27.80, 927.56], ["TopMetal2", 27.80, 2667.56]]
 
 # The register slave treats every transfer alike, whatever its burst type or protection, and tells an
 # active transfer from htrans[1] alone, since sequential and non-sequential transfers are answered alike.

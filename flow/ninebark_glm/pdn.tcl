@@ -81,10 +81,10 @@ set vdd_y2 [$north_vdd yMax]
 set tap_length [dbu 20.0]
 set bridge_width [dbu 20.0]
 set bridge_gap [dbu 6.0]
-set tap_shares {0.01 0.305 0.61}
+set tap_shares {0.01 0.305 0.6143}
 set tm2 [[ord::get_db_tech] findLayer TopMetal2]
 foreach share $tap_shares {
-    set x1 [expr {[$die xMin] + round($share * [$die dx])}]
+    set x1 [expr {[$die xMin] + 10 * round($share * [$die dx] / 10.0)}]
     set x2 [expr {$x1 + $bridge_width}]
     set gap_x1 [expr {$x1 - $bridge_gap}]
     set gap_x2 [expr {$x2 + $bridge_gap}]
@@ -109,6 +109,28 @@ foreach share $tap_shares {
     odb::dbSBox_create $swire $tm2 $x1 [$inner_vss yMin] $x2 [$north_vss yMax] STRIPE
 }
 
+# VDD jumper under the third bridge
+# The third tap feeds the lanes to the west and the east arm, so much of its current crosses the gap in the
+# outermost VDD strap. Without a path of its own there, it crossed on the Metal1 rails of the corridor rows
+# under the gap, at 107% to 119% of their allowed density. A TopMetal1 plate as tall as the strap runs from
+# the VDD strap of the core pair west of the gap to a via stack just east of it. The bridge is placed between
+# two core pairs, so that the plate crosses no strap of the other net.
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set swire [lindex [$vdd getSWires] 0]
+set west_via ""
+foreach box [$swire getWires] {
+    if {![$box isVia] || [$box xMax] > $gap_x1 || [$box yMin] != $vdd_y1} continue
+    if {$west_via eq "" || [$box xMax] > [$west_via xMax]} { set west_via $box }
+}
+if {$west_via eq ""} { error "pdn: no VDD via west of the third bridge" }
+set via [$west_via getBlockVia]
+if {$via eq "NULL"} { error "pdn: the VDD via west of the third bridge is not a block via" }
+set via_width [$west_via dx]
+set east_x1 [expr {$gap_x2 + [dbu 1.0]}]
+odb::dbSBox_create $swire $tm1 [$west_via xMin] $vdd_y1 [expr {$east_x1 + $via_width}] $vdd_y2 STRIPE
+odb::dbSBox_create $swire $via [expr {$east_x1 + $via_width / 2}] [expr {($vdd_y1 + $vdd_y2) / 2}] STRIPE
+puts "pdn: VDD jumper from [um [$west_via xMin]] to [um [expr {$east_x1 + $via_width}]] um under the third bridge"
+
 # Supply taps
 # Five per rail on TopMetal2, three on the north edge and two on the west, where the chip's ring feeds the
 # unit. Each tap is a pin on the outermost strap of its rail, the north VDD taps just east of the gaps.
@@ -125,7 +147,7 @@ set north_spans [list [list $vdd_y1 $vdd_y2] [list [$north_vss yMin] [$north_vss
 foreach net [list $vdd $vss] span $north_spans offset [list [expr {$bridge_width + 2 * $bridge_gap}] 0] {
     set name [$net getName]
     foreach share $tap_shares index {0 1 2} {
-        set x [expr {[$die xMin] + round($share * [$die dx]) + $offset}]
+        set x [expr {[$die xMin] + 10 * round($share * [$die dx] / 10.0) + $offset}]
         add_tap $net ${name}_north_$index TopMetal2 $x [lindex $span 0] [expr {$x + $tap_length}] [lindex $span 1]
     }
     # One west tap faces each row of lanes.
