@@ -266,4 +266,20 @@ Changes made after the plan was fixed are listed here in the same form.
      - Both halves are placed one net at a time between the core grid's straps, 18 um each, VSS on the side of
        its taps. VDD rises to 0.90% because its taps now stand 20 um from its half.
      - ``ninebark_glm_ir``, west-strip pair: VSS 0.83%, VDD 0.90%; 0.95% from tap to lane cell. The
-       current-density check now fails beside the third north VDD tap (open).
+       current-density check then failed beside the third north VDD tap, see G-2.
+   * - G-2
+     - The outermost VDD strap is cut for the third north VSS bridge, and the third VDD tap feeds both sides of
+       the cut. The current that crosses it runs on the Metal1 rails of the corridor rows under the gap, at up to
+       119% of their allowed current density.
+     - serious
+     - The bridge stands between two pairs of the core's TopMetal1 straps, and a TopMetal1 VDD plate as tall as
+       the strap carries the current across the gap. The third north taps move 20 um east.
+     - ``ninebark_glm_ir``, current density: worst 66.8% of the allowed 70%; VDD 0.756%, VSS 0.705%
+   * - RT-1
+     - The pixel reset drives the asynchronous reset of 1,695 top registers over the whole die. Setup repair
+       at placement strings its buffers into chains up to 38 deep, and recovery from ``rst_pix_n`` into the
+       west-strip link registers missed by 0.49 ns.
+     - serious
+     - The route stage takes the tree's 426 repair buffers out and builds it again with the long-net repair
+       at the 0.8 ns transition target, before setup repair.
+     - ``ninebark_glm_route``, pixel reset tree: setup +1.244 ns and hold +0.110 ns in sign-off

@@ -21,19 +21,62 @@ Levels, clocks and modes
    * - Level
      - Module
      - Instances
-     - Planned size
+     - Size as placed
    * - lane, hardened
      - ``glm_lane``
      - ``u_lane0`` to ``u_lane3``, stripe index = number
-     - 25,000 cells, 7 SRAMs
+     - 46,800 cells, 7 SRAMs
    * - top
      - ``ninebark_glm``
      -
-     - 22,000 cells besides the lanes
+     - 8,641 cells besides the lanes
 
 ``LANES`` on ``ninebark_glm`` sets the number of stripes (planned 4, accepted 2 to 4). The swath is 256 × ``LANES``
 columns and the throughput scales with it. The lane has no parameters, because every copy is the same hardened
 block. The lane's edge ties ``edge_west`` and ``edge_east`` tell it that its stripe is at a swath edge.
+
+Size
+~~~~
+
+The first plan estimated 25,000 cells a lane and 22,000 at the top, about 122,000 in all. As built, the unit
+places 195,973 cells and 28 SRAMs. The lane count stays at four, because 1.0 Gpixel/s at 125 MHz needs eight
+pixels a cycle and each lane takes two. The table counts placed cells of the routed levels by the step of the flow
+that added them (``make -f checks.mk cell-breakdown``, on the layouts of the sign-off runs named in the README).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Lane
+     - Top
+   * - synthesized logic, scan flops swapped in
+     - 35,601
+     - 3,964
+   * - setup repair
+     - 6,442
+     - 1,619
+   * - clock tree
+     - 2,160
+     - 511
+   * - hold repair
+     - 1,814
+     - 218
+   * - port and electrical repair buffers
+     - 809
+     - 963
+   * - antenna diodes
+     - 7
+     - 1,366
+   * - placed
+     - 46,833
+     - 8,641
+
+The lane's logic is 42% above the estimate, mostly in the fit engine and the moment unit, whose arithmetic and
+registers came out larger than planned. About a quarter of the lane's placed cells are buffers that layout adds:
+setup repair, the clock tree under about 1,050 clock gates, and hold buffers. Of the hold buffers, 544 sit on the
+SRAMs' inputs, which need up to 0.36 ns of hold at the fast corner, and 523 on scan inputs, where neighbours on a
+chain see the tree's skew. The top's own logic is far below the estimate of 22,000. Its antenna diodes guard the
+long wires into the lanes' inputs.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +101,8 @@ BIST controller driving the SRAMs' BIST ports at 8 ns).
 In the lane, synthesis gates the clock of almost every register group, which gives about 1,050 integrated clock
 gates, most with four or five registers. The lane's tree balances the registers behind the gates against the 1,200
 ungated ones. A leaf may span 250 um, so most gates drive a single leaf buffer, and those whose registers spread
-further get more (the fit table's gates spread over 500 to 800 um). No leaf drives more than 8 sinks, the Liberty fanout limit,
-which binds clock nets too. The skew between registers is bounded by 0.3 ns at each corner. The SRAM clocks arrive
+further get more (the fit table's gates spread over 500 to 800 um). No leaf drives more than 8 sinks, the Liberty
+fanout limit, which binds clock nets too. The skew between registers is bounded by 0.3 ns at each corner. The SRAM clocks arrive
 with the earliest registers, so each 512x32 read keeps at least 0.55 ns of setup at the slow corner into its capture
 register. A later SRAM clock would only lower the SRAMs' input hold slack, which their hold time of up to 0.36 ns at
 the fast corner already pads with delay cells.

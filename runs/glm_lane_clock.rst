@@ -176,3 +176,25 @@ What failed or was not checked
   Those top parasitics also missed 607 nets of that netlist.
 - The ungated tree still has ten levels and 427 buffers, and the gates of the fit table still spread their
   registers over 500 to 800 um. Neither was changed.
+
+Whole runs and the top
+----------------------
+
+The lane's sixth whole sign-off run (record ``glm_lane_signoff``) confirms the new tree: 0.292 ns of skew and
+1.681 ns of mean insertion in its clocks check, setup +0.471 ns, hold +0.079 ns, 67.3 mW, DRC and LVS clean. The
+top was built again on the new lane's views (record ``ninebark_glm_route``, pixel reset tree) and its clock tree
+check run with the parasitics of ``build/signoff/top_ir_final6``, the layout of the top's sixth sign-off run::
+
+    clock tree: FAIL ninebark_glm slow clk_pix, insertion 2.967 to 3.286 ns, skew 0.319 ns (bound 0.300)
+    clock tree: PASS ninebark_glm slow hclk, insertion 0.652 to 0.674 ns, skew 0.022 ns (bound 0.300)
+    clock tree: PASS ninebark_glm slow tck, insertion 0.647 to 0.672 ns, skew 0.025 ns (bound 0.300)
+    clock tree: PASS ninebark_glm fast clk_pix, insertion 1.361 to 1.648 ns, skew 0.287 ns (bound 0.300)
+    clock tree: PASS ninebark_glm fast hclk, insertion 0.280 to 0.289 ns, skew 0.009 ns (bound 0.300)
+    clock tree: PASS ninebark_glm fast tck, insertion 0.276 to 0.288 ns, skew 0.012 ns (bound 0.300)
+
+With each lane counted at its view's longest insertion, the pixel clock's spread over the whole unit is 0.319 ns
+at the slow corner, against 0.482 ns before the lane's new tree. Most of it is the lanes' own 0.29 ns. A top tree
+aimed at 0.2 ns instead of 0.3 (in a throwaway checkout) gave 0.317 ns slow and 0.323 ns fast and lowered the top's
+setup from +1.244 to +0.680 ns, so it was not kept. The miss stands in ``signoff/pending`` as ``clock-tree``. Flat
+timing of the same layouts puts the mean of the top's registers between 0.127 ns before and 0.102 ns after the mean
+of each lane's at the slow corner.

@@ -167,3 +167,50 @@ It took 45 minutes. Verdict:
 
 Every figure equals the fourth run's, and the run wrote them to ``runs/signoff.csv``. The mutant score is the one
 open item, as ``signoff/pending`` states.
+
+Sixth whole run
+===============
+
+Run ``signoff run signoff/glm_lane.toml --record -j 8`` on the lane of record ``glm_lane_clock`` (leaves of up to
+250 um, 2,160 clock buffers), with the timing views read back from SPEF (record ``ninebark_glm_flat``), at commit
+``0c586e0`` for the lane's layout. It took 62 minutes beside other runs. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN glm_lane (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels,
+   faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth run
+     - Sixth run
+   * - setup, worst of every mode (slow)
+     - +0.283 ns
+     - +0.471 ns
+   * - hold, worst of every mode (fast)
+     - +0.078 ns
+     - +0.079 ns
+   * - clock skew, mean insertion (slow)
+     - 0.419 ns, 1.868 ns
+     - 0.292 ns, 1.681 ns
+   * - power on the workload, clock share
+     - 79.6 mW, 27.4 mW
+     - 67.3 mW, 15.3 mW
+   * - static drop, worst rail
+     - 0.058 %
+     - 0.047 % (VSS)
+   * - cell area, wire length
+     - 1.059 mm2, 3.25 m
+     - 0.982 mm2, 3.24 m
+   * - die area (goal at most 2,330,000 um2)
+     - 2,326,350 um2
+     - 2,326,350 um2, goal met
+   * - mutants
+     - 23 of 30, control 14 of 20
+     - 23 of 30, control 14 of 20
+
+DRC, LVS, antennas, equivalence, gate simulation (16 of 16) and every timing check pass. The mutant score is the
+one open item, with the reasons for each survivor in record ``glm_lane_mutants``, and the run wrote its figures to
+``runs/signoff.csv``.

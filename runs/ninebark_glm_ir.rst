@@ -219,3 +219,56 @@ Sign-off's DRC passed on the GDS of the last layout (``--only drc``, ``build/sig
 that density was not checked. By hand, the widest 200 um window of TopMetal1 around the strip holds about 34%
 against the 70% limit. The whole sign-off run was not made. The figures rest on the lane's
 abstract and the lane's own run for its power.
+
+Current density beside the third north tap
+==========================================
+
+The west-strip pair left the project's current-density check failing on Metal1 cell pins in the corridor rows
+under the third north bridge. The outermost VDD strap is cut there for the VSS bridge, and the third VDD tap feeds
+both sides of the cut, so part of its current crossed the gap on the rows' Metal1 rails. Each change was judged
+with ``signoff run signoff/ninebark_glm.toml --only power,ir,slack,electrical`` on the routed top and
+``make -f checks.mk current-density`` on that run, all on the lane of record ``glm_lane_clock`` (67.3 mW a lane,
+289.4 mW in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout (run folder)
+     - Worst segment, share of the allowed 70%
+     - VDD drop
+     - VSS drop
+   * - west-strip pair, bridge at x 2842.6 um, VDD tap east of the gap (``top_ir_final``)
+     - 106.9%, Metal1 rail in the gap at (2864.5, 3594.6)
+     - 0.760%
+     - 0.705%
+   * - VDD tap west of the gap (``top_ir_final2``)
+     - 112.2%, Metal1 rail at (2799.5, 3602.6)
+     - 0.762%
+     - 0.705%
+   * - one more TopMetal1 pair under that tap (``top_ir_final3``)
+     - 100.1%, Metal1 rail at (2831.3, 3617.1)
+     - 0.758%
+     - 0.703%
+   * - bridge moved between two core pairs, to x 2862.64 um, tap east (``top_ir_final4``)
+     - 117.4%, Metal1 rail in the gap
+     - not read
+     - not read
+   * - the same, tap west (``top_ir_final5``)
+     - 119.5%, Metal1 rail in the gap
+     - not read
+     - not read
+   * - bridge between the pairs, tap east, TopMetal1 VDD plate across the gap (``top_ir_final6``, kept)
+     - 66.8%, Metal1 rail at (2840.9, 3632.9)
+     - 0.756%
+     - 0.705%
+
+Moving the tap or adding straps only moved the hot rail, since the current still had to cross the cut. The kept
+layout gives it a path of its own: a TopMetal1 plate as tall as the strap, from the VDD strap of the core pair
+west of the gap to a via stack just east of it. The bridge now stands between two core pairs, so the plate crosses
+no VSS strap, and the third north taps moved 20 um east (VSS centre x 2872.6 um, VDD 2904.6 um). The third
+layout's extra pair changed the placement and the top then missed recovery from ``rst_pix_n`` by 0.217 ns in
+sign-off, so it was dropped. In the kept layout setup is +1.244 ns and hold +0.110 ns.
+
+From tap to lane cell the worst rail now drops 0.756% + 0.047% = 0.80%, against the requirement's 1.6% at
+workload power (1.0% against 2% at 1.25 times that power). The worst current density of the top is 66.8% of the
+allowed 70%, on a Metal1 rail west of the plate, and of the lane 30.8%.

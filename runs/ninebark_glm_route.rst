@@ -229,3 +229,42 @@ after routing, since the routed repair works only on setup, hold and capacitance
 ``rst_pix_n`` keeps 0.155 ns, much less than before. The IR run on this layout (``build/signoff/ir_2``) read the
 same drops as before the buffering, and sign-off's DRC passed on its GDS (``build/signoff/drc_1``, density not
 checked). LVS, antennas at sign-off, gate simulation and flat timing were not run on it.
+
+Pixel reset tree built again
+============================
+
+Run ``make gds LEVEL=ninebark_glm`` at commit ``0e27b4b``, on the lane of record ``glm_lane_clock`` (the tree
+with 250 um leaves) and its timing views read back from SPEF (record ``ninebark_glm_flat``). On those views the
+same top flow missed setup at every stage: -0.113 ns after placement, -0.384 ns after the tree and -0.492 ns
+after the ECO, all on recovery from ``rst_pix_n`` into the west-strip link registers::
+
+    input external delay 2.000 ... 50 buffers of about 0.11 ns ... g_link_12.u_west0_westward.out_data[22]/RESET_B
+    -0.492   slack (VIOLATED)
+
+The pixel reset drives the asynchronous reset of 1,695 top registers over the whole die. After placement its
+tree held 427 buffers in up to 38 levels (341 in 24 levels on the previous lane views), most of them
+``rebuffer`` cells that setup repair had strung along the tree. Those chains do not come apart in later repair.
+The route stage now takes the 426 repair buffers of that tree out before the long-net repair, which builds it
+again at the 0.8 ns transition target, and setup repair follows as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (tree from placement)
+     - After (tree built again)
+   * - flow after the ECO, setup and hold
+     - -0.492 ns, +0.111 ns
+     - +1.312 ns, +0.110 ns
+   * - sign-off setup and hold (``build/signoff/top_final_slack``)
+     - not run
+     - +1.244 ns, +0.110 ns
+   * - worst slew on a top net
+     - not run
+     - 1.486 ns (``rebuffer4634``, ``sg13g2_inv_1``, 1.1 mm)
+
+Two variants were tried in throwaway checkouts. Without the long-net repair the ECO read +0.438 ns. A second
+electrical repair after the route stage's setup repair, meant to pull the worst slew back under the target,
+missed setup by 0.81 ns after the ECO and raised the worst slew to 1.69 ns, so it was not kept. The slew target
+still does not hold after routing, and the worst top net comes out at 1.49 ns, under the 1.81 ns of the
+fifth sign-off run but over the 0.8 ns aimed at.
