@@ -68,9 +68,9 @@ module glm_lane (
 
   // Reset release
   // The top's reset pipeline ends here, so the lane's whole reset tree hangs on one register of its
-  // own and is timed inside the lane. The pin also asserts the tree through an AND gate, so that the
-  // tree is low for as long as the pin is, whatever the register holds. The gate never releases the
-  // tree, because the register is low whenever the pin rises, so its rising path is a false path in the
+  // own and is timed inside the lane. The pin also asserts the tree through an AND gate. The gate never
+  // releases the tree, because the register is low whenever the pin rises (checked below, except at time
+  // zero, where a simulator settles its initial values), so its rising path is a false path in the
   // constraints, which name its kept output net. In test mode the pin drives the tree directly.
   logic reset_release;
   logic lane_reset_n;
@@ -89,7 +89,7 @@ module glm_lane (
 
   assign lane_reset_n = test_mode ? rst_n : gated_reset_n;
 
-  assert property (@(posedge rst_n) !reset_release)
+  assert property (@(posedge rst_n) $time == 0 || !reset_release)
     else $error("lane reset released by its pin");
 
   // Distribution port register, passed on to the next lane unchanged
