@@ -214,3 +214,23 @@ Run ``signoff run signoff/glm_lane.toml --record -j 8`` on the lane of record ``
 DRC, LVS, antennas, equivalence, gate simulation (16 of 16) and every timing check pass. The mutant score is the
 one open item, with the reasons for each survivor in record ``glm_lane_mutants``, and the run wrote its figures to
 ``runs/signoff.csv``.
+
+Seventh whole run
+=================
+
+Run ``signoff run signoff/glm_lane.toml --record -j 7`` at commit ``3cb1cbc``, whose lane RTL differs from the
+sixth run's only in the reset assertion, which now skips time zero (record ``ninebark_glm_signoff``, sixth run).
+The lane's layout is byte for byte the sixth run's. It took 73 minutes beside the continuous-integration run.
+Verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN glm_lane (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels,
+   faults, record
+
+Every figure equals the sixth run's: setup +0.471 ns, hold +0.079 ns, 67.27 mW, gate simulation 16 of 16 and the
+same mutant draw with the same 13 survivors (23 of 30, control 14 of 20).
+
+The release bars (``signoff run signoff/glm_lane.toml --release``, ``build/signoff/glm_lane_release``) were run
+on the sixth run's state and give ``SIGNOFF FAIL glm_lane (not signed off): 29 passed; failed: mutants``, since a
+release allows no open item. Every other check passes there, record included.

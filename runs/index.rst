@@ -60,6 +60,21 @@ clocks checks only)
 pair                                                                                                  VDD 0.70 to 0.90 %
 ``ninebark_glm_route``, long nets  GDS, ECO     +0.432   0       +0.128        0               0      9.50 mm2, 56 %
 at 0.8 ns
+``ninebark_glm_flat``, timing     flat timing  +0.282   0       +0.078        n/a             n/a    views within 0.01 ns
+views read back from SPEF                                                                             of flat at the edge
+``glm_lane_signoff``, sixth        sign-off     +0.471   0       +0.079        n/a             0      2.33 mm2 die
+(OPEN: mutants)
+``glm_lane_signoff``, release      sign-off     +0.471   0       +0.079        n/a             0      2.33 mm2 die
+bars (FAIL: mutants)
+``ninebark_glm_route``, pixel      GDS, ECO     +1.312   0       +0.110        0               0      9.50 mm2, 56 %
+reset tree built again
+``ninebark_glm_ir``, third bridge  IR           +1.244   0       +0.110        n/a             n/a    VDD 0.756 %, VSS
+with VDD plate                                                                                        0.705 %, density 66.8 %
+``ninebark_glm_signoff``, sixth    sign-off     n/a      n/a     n/a           n/a             n/a    gatesim 8 of 16
+(stopped: gatesim at 0 ns)
+``glm_lane_signoff``, seventh      sign-off     +0.471   0       +0.079        n/a             0      2.33 mm2 die
+(OPEN: mutants)
+``ninebark_glm_signoff``, seventh  sign-off     TOP7
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records

@@ -107,3 +107,26 @@ view. The worst flat setup, +0.282 ns, is inside a lane, and the worst flat hold
 top port into a lane still differ by up to 0.2 ns (``scan_in[13]``, +0.626 ns flat, +0.821 ns hierarchical),
 because the port budgets count from the mean clock arrival of the registers that the session sees, and the lanes'
 registers are only seen flat.
+
+Final layouts
+=============
+
+Run ``make -f checks.mk flat-timing`` on the lane of the sixth lane sign-off run and the top of commit
+``cedbc24`` (third north bridge with its VDD plate), with the lane's parasitics from ``glm_lane_signoff`` (sixth)
+and the top's from ``build/signoff/top_ir_final6`` (the same top layout):
+
+.. code-block:: text
+
+   mode   corner  setup flat  setup hier  hold flat  hold hier  TNS flat  THS flat
+   func   slow         0.471       1.267      0.298      0.345     0.000     0.000
+   func   fast         3.307       3.236      0.079      0.107     0.000     0.000
+   shift  slow         2.726       2.726      0.298      0.345     0.000     0.000
+   shift  fast         4.455       4.455      0.079      0.107     0.000     0.000
+   mbist  slow         0.471       1.267      0.298      0.345     0.000     0.000
+   mbist  fast         3.307       3.236      0.079      0.107     0.000     0.000
+
+Every mode and corner meets setup and hold flat. The worst flat setup (+0.471 ns) and hold (+0.079 ns) are inside
+the lanes and equal the lane's own sign-off. Across the lanes' edges the views now read on the safe side: hold
+into ``u_lane1`` ``nbr_e_in_data[5]`` is +0.184 ns through the view, while the least flat hold from the top into a
+lane is +0.262 ns. The mean clock arrival of the top's registers lies between 0.127 ns before and 0.102 ns after
+that of each lane at the slow corner.

@@ -196,3 +196,61 @@ drop of 1.09 % against 1.0 %, and the lane's open mutant score, which ``levels``
 
    fail drop/VSS: 1.0895 % (at most 1), 13.1 mV at g_stripe3.u_lane3 (2084.04, 908.534)
    fail glm_lane: build/signoff/glm_lane/report.json says OPEN [open: listed at the block's level]
+
+Sixth whole run (stopped)
+=========================
+
+Run ``signoff run signoff/ninebark_glm.toml --record`` at commit ``cedbc24``: the lane of record ``glm_lane_clock``
+with views read back from SPEF, the pixel reset tree built again and the third north bridge with its VDD plate.
+Gate simulation of the routed top failed every test at 0 ns:
+
+.. code-block:: text
+
+   fail final/test=workload: fails from seed1, seed2: %Error: glm_lane.sv:93: Assertion failed in
+   glm_tb.dut.u_u_lane1: lane reset released by its pin
+
+The lane's reset assertion fired at 0 ns, before the bench drives any reset, so the rising edge it saw is the
+simulator settling its random initial values. In this netlist ``u_lane1``'s reset pin is driven through two hold
+buffers behind the test mux, and the RTL run and the fifth run's netlist happened not to show such an edge. The assertion now skips time zero (commit ``3cb1cbc``, no logic change, the lane's layout rebuilt byte for
+byte). ``signoff run signoff/ninebark_glm.toml --only gatesim`` on the same top then passed 16 of 16
+(``build/signoff/top_gatesim_fix``). The run was stopped once the lane's RTL changed, and the lane was signed off
+again before the top.
+
+Seventh whole run
+=================
+
+Run ``signoff run signoff/ninebark_glm.toml --record`` at commit ``3cb1cbc``, after the lane's seventh run. A
+first try started while the lane's run still held its folder, and the checks that read the lane's report (drc,
+lvs, power, ir and levels) stopped with "there is no file build/signoff/glm_lane/report.json"; every other check
+passed there. The run was then made again on its own. Verdict:
+
+.. code-block:: text
+
+   TOP7VERDICT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth run
+     - Seventh run
+   * - setup, worst of every mode (slow)
+     - +0.501 ns
+     - +1.244 ns
+   * - hold, worst of every mode (fast)
+     - +0.126 ns
+     - +0.110 ns
+   * - static drop, VDD and VSS, at the workload's power
+     - 0.70 % and 1.09 % at 338 mW
+     - 0.756 % and 0.705 % at 289.4 mW
+   * - die area (goal at most 17,010,000 um2)
+     - 17,009,000 um2
+     - 17,009,000 um2, goal met
+   * - mutants
+     - 27 of 30, control 19 of 20
+     - 27 of 30, control 19 of 20
+
+The project's checks on the same layout: scan shift passes on all 24 chains, the four-state reset simulation
+passes, current density is at most 66.8 % of the allowed 70 % (``build/signoff/top_ir_final6``, the same
+layout), and the clock tree check misses on the pixel clock at the slow corner (0.319 ns against 0.3 ns, listed).
+The top's release bars were not run to the end (see the README).

@@ -4,33 +4,32 @@ glm_lane,bench_gpixel_per_s,1
 glm_lane,bench_latency_cycles,1516
 glm_lane,bench_peak_from_ns,14316
 glm_lane,bench_peak_to_ns,100484
-glm_lane,cell_area_um2,1.05876e+06
+glm_lane,cell_area_um2,981581
 glm_lane,core_area_um2,2.29947e+06
 glm_lane,die_area_um2,2.32635e+06
 glm_lane,excepted_endpoints,17594
 glm_lane,exceptions,7
-glm_lane,hold_slack_ns,0.078368
+glm_lane,hold_slack_ns,0.078884
 glm_lane,period_ns,8
-glm_lane,power_mw,79.583
-glm_lane,setup_slack_ns,0.282813
+glm_lane,power_mw,67.2739
+glm_lane,setup_slack_ns,0.471068
 glm_lane,synth_cells,35643
 glm_lane,timed_endpoints,88020
-glm_lane,wire_length_um,3.25428e+06
+glm_lane,wire_length_um,3.24281e+06
 ninebark_glm,bench_bist_cycles,5242
 ninebark_glm,bench_gpixel_per_s,1
 ninebark_glm,bench_latency_cycles,1516
 ninebark_glm,bench_peak_from_ns,14316
 ninebark_glm,bench_peak_to_ns,100484
-ninebark_glm,cell_area_um2,182657
+ninebark_glm,cell_area_um2,193371
 ninebark_glm,core_area_um2,1.69099e+07
 ninebark_glm,die_area_um2,1.7009e+07
 ninebark_glm,excepted_endpoints,2052
 ninebark_glm,exceptions,14
-ninebark_glm,hold_slack_ns,0.125781
+ninebark_glm,hold_slack_ns,0.109608
 ninebark_glm,max_delays_ns,8
 ninebark_glm,period_ns,8
-ninebark_glm,power_mw,337.938
-ninebark_glm,setup_slack_ns,0.501453
+ninebark_glm,setup_slack_ns,1.24395
 ninebark_glm,synth_cells,3607
 ninebark_glm,timed_endpoints,19767
-ninebark_glm,wire_length_um,1.37798e+06
+ninebark_glm,wire_length_um,1.41902e+06
