@@ -74,7 +74,8 @@ with VDD plate                                                                  
 (stopped: gatesim at 0 ns)
 ``glm_lane_signoff``, seventh      sign-off     +0.471   0       +0.079        n/a             0      2.33 mm2 die
 (OPEN: mutants)
-``ninebark_glm_signoff``, seventh  sign-off     TOP7
+``ninebark_glm_signoff``, seventh  sign-off     +1.244   0       +0.110        n/a             0      17.0 mm2 die, goal met
+(OPEN: levels)
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records

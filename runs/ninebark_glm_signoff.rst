@@ -226,7 +226,7 @@ passed there. The run was then made again on its own. Verdict:
 
 .. code-block:: text
 
-   TOP7VERDICT
+   SIGNOFF OPEN ninebark_glm (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
