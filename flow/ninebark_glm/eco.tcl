@@ -1,5 +1,10 @@
 # Top ECO on the routed database
 
+# Clock skew
+# Routed, the pixel clock reaches the input stage and the pipes up to 0.32 ns before the lanes' registers, which
+# the tree builder's placement estimate did not show. The routed tree is evened out on the extracted wires.
+repair_clock_tree -max_skew 0.2
+
 # Timing and router markers
 repair_routed_layout $build $hold_margin
 
