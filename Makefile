@@ -177,14 +177,16 @@ handoff:
 
 # Sign-off from a clean build: every level to GDS, then one whole run a level, the lane first since the
 # top reads its report, and the project's own checks on the result
+# SIGNOFF_FLAGS=--record writes the figures of both runs to the record.
 SIGNOFF_JOBS ?= 14
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD_ROOT)/glm_lane $(BUILD_ROOT)/ninebark_glm
 	@$(MAKE) --no-print-directory gds abstract LEVEL=glm_lane
-	signoff run signoff/glm_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/glm_lane > $(BUILD_ROOT)/signoff_glm_lane.log 2>&1; \
+	signoff run signoff/glm_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/glm_lane > $(BUILD_ROOT)/signoff_glm_lane.log 2>&1; \
 	    tail -1 $(BUILD_ROOT)/signoff_glm_lane.log
 	@$(MAKE) --no-print-directory gds LEVEL=ninebark_glm
-	signoff run signoff/ninebark_glm.toml -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff/ninebark_glm > $(BUILD_ROOT)/signoff_ninebark_glm.log 2>&1; \
+	signoff run signoff/ninebark_glm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/ninebark_glm > $(BUILD_ROOT)/signoff_ninebark_glm.log 2>&1; \
 	    tail -1 $(BUILD_ROOT)/signoff_ninebark_glm.log
 	$(MAKE) --no-print-directory -f checks.mk checks BUILD_ROOT=$(BUILD_ROOT) \
 	    TOP_PARASITICS=$(BUILD_ROOT)/signoff/ninebark_glm/parasitics LANE_PARASITICS=$(BUILD_ROOT)/signoff/glm_lane/parasitics
