@@ -283,3 +283,13 @@ Changes made after the plan was fixed are listed here in the same form.
      - The route stage takes the tree's 426 repair buffers out and builds it again with the long-net repair
        at the 0.8 ns transition target, before setup repair.
      - ``ninebark_glm_route``, pixel reset tree: setup +1.244 ns and hold +0.110 ns in sign-off
+   * - CT-2
+     - The top's pixel clock spreads over 0.319 ns at the slow corner, with each lane counted at its view's
+       longest insertion. The input stage and the pipes come 0.2 ns ahead of lanes 0 to 2, whose branch has one
+       level more than lane 3's, since the tree was balanced on a placement estimate that prices the registers'
+       branches higher than the extraction does.
+     - minor
+     - The ECO stage evens out the routed tree on the extracted wires. It changes only drive strengths, which
+       delays the early branches.
+     - run ``ninebark_glm_clock``: 0.233 ns slow and 0.269 ns fast by the clock tree check, setup +1.302 ns and
+       hold +0.110 ns by sign-off's slack item

@@ -107,6 +107,11 @@ with the earliest registers, so each 512x32 read keeps at least 0.55 ns of setup
 register. A later SRAM clock would only lower the SRAMs' input hold slack, which their hold time of up to 0.36 ns at
 the fast corner already pads with delay cells.
 
+At the top, each lane's clock pin is one sink of the pixel clock's tree, which allows for the insertion delay of
+the lane's timing view. The same 0.3 ns bound holds there over the top's registers and the lanes,
+each lane counted at its clock pin plus its view's longest insertion delay. The tree builder balances on a placement estimate that does not hold
+once routed, so the routed tree is evened out again on the extracted wires.
+
 Each reset is asserted asynchronously and released by the chip in step with its own clock, as AHB-Lite and IEEE
 1149.1 expect. It drives its domain's flops directly, and its release is timed as recovery and removal against an
 input delay. A synchronizer would drop the first transfer after the release, which both bus standards allow the

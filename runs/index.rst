@@ -76,6 +76,9 @@ with VDD plate                                                                  
 (OPEN: mutants)
 ``ninebark_glm_signoff``, seventh  sign-off     +1.244   0       +0.110        n/a             0      17.0 mm2 die, goal met
 (OPEN: levels)
+``ninebark_glm_clock``, routed     GDS, ECO     +1.302   0       +0.110        0               0      pixel clock skew
+tree repair (sign-off slack                                                                           0.233 ns slow,
+item only)                                                                                            0.269 ns fast
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records
@@ -87,6 +90,7 @@ Records
   antenna diodes, decap and the antenna ECO.
 - ``glm_lane_signoff.rst``, ``ninebark_glm_signoff.rst``: the whole sign-off runs of both levels.
 - ``glm_lane_clock.rst``: the lane's clock tree, its buffers, skew and hold buffers, and the SRAM clock advance.
+- ``ninebark_glm_clock.rst``: the top's pixel clock tree evened out after routing.
 - ``ninebark_glm_ir.rst``: the grid changes of the top against its share of the static drop.
 - ``ninebark_glm_flat.rst``: flat timing of the top with the lanes' parasitics.
 - ``glm_lane_mutants.rst``: the lane's mutant survivors, the port tests tried against them and why none is
