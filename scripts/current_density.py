@@ -466,8 +466,8 @@ def read_segments(current_file):
         yield line_number, first, second, amperes
 
 
-def check_net(current_file, shapes, vias, limits, order, scale, share):
-    """Worst load per layer as a share of the limit, the segments placed on each kind of shape, and the unplaced"""
+def check_net(current_file, shapes, vias, limits, order, scale):
+    """Worst load per layer as a fraction of its limit, the segments placed on each kind of shape, and the unplaced"""
     shape_index = defaultdict(list)
     for item in shapes:
         for key in buckets(item[1]):
@@ -505,10 +505,10 @@ def check_net(current_file, shapes, vias, limits, order, scale, share):
                     continue
                 width, kind = min(max((item[2], item[3]) for item in end) for end in ends)
             placed[kind] += 1
-            load = amperes * 1000 / width / (limits[layer][1] * share)
+            load = amperes * 1000 / width / limits[layer][1]
             if load > worst.get(layer, (-1,))[0]:
                 worst[layer] = (load, f"{layer} {width:.2f} um wide ({kind}) at ({x:.2f}, {y:.2f}): "
-                                      f"{amperes * 1000 / width:.4f} mA/um")
+                                      f"{amperes * 1000 / width:.4f} mA/um, limit {limits[layer][1]:g} mA/um")
             continue
 
         # The solver joins a via to the nearest node of each layer, which can lie outside the via's own plates. So
@@ -534,9 +534,10 @@ def check_net(current_file, shapes, vias, limits, order, scale, share):
         cut, _, cuts, name, x, y = vias[number]
         if cut not in limits:
             raise ParseError(f"no DCCURRENTDENSITY for {cut}")
-        load = amperes * 1000 / cuts / (limits[cut][1] * share)
+        load = amperes * 1000 / cuts / limits[cut][1]
         if load > worst.get(cut, (-1,))[0]:
-            worst[cut] = (load, f"{cut} {name} ({cuts} cuts) at ({x:.2f}, {y:.2f}): {amperes * 1000 / cuts:.4f} mA per cut")
+            worst[cut] = (load, f"{cut} {name} ({cuts} cuts) at ({x:.2f}, {y:.2f}): "
+                                f"{amperes * 1000 / cuts:.4f} mA per cut, limit {limits[cut][1]:g} mA")
     return worst, placed, unplaced
 
 
@@ -611,15 +612,15 @@ def main():
             shapes += pins + read_ports(text, net, scale)
 
             worst, placed, unplaced = check_net(run / f"{net}.current.csv", shapes, vias, limits, order,
-                                                args.scale, args.share)
+                                                args.scale)
             rows = sum(placed.values()) + len(unplaced)
             if rows == 0:
                 problems.append(f"{net}: the current file has no segment")
             for layer, (load, where) in sorted(worst.items(), key=lambda item: -item[1][0]):
-                verdict = "over" if load > 1 else "within"
-                print(f"current density: {net} {load * 100:6.1f}% of the allowed {args.share * 100:.0f}% "
-                      f"({verdict}), {where}")
-                if load > 1:
+                verdict = "over" if load > args.share else "within"
+                print(f"current density: {net} {load * 100:5.1f}% of the limit ({verdict} {args.share * 100:.0f}%), "
+                      f"{where}")
+                if load > args.share:
                     verdicts.append(f"{net} {layer}")
             counts = ", ".join(f"{count} on {kind}" for kind, count in sorted(placed.items(), key=lambda item: -item[1]))
             print(f"current density: {net}: {rows} segments at {args.scale} times the run's current, "

@@ -80,7 +80,7 @@ check-current-density-fails:
 	@awk -F, 'NR == 1 { print; next } { $$7 = sprintf("%.4e", 2 * $$7); print }' OFS=, \
 	    $(CURRENT_CASE)/VDD.current.csv > $(TEST_RUNS)/doubled/VDD.current.csv
 	@cp $(CURRENT_CASE)/VDD.voltage.csv $(TEST_RUNS)/doubled/
-	@$(call expect_failure,$(call current_density_case,$(TEST_RUNS)/doubled),$(TEST_RUNS)/doubled.log,(over))
+	@$(call expect_failure,$(call current_density_case,$(TEST_RUNS)/doubled),$(TEST_RUNS)/doubled.log,(over 70%))
 
 # No IR run at all
 check-current-density-missing-fails:
