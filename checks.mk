@@ -1,4 +1,4 @@
-# The project's own checks beside sign-off: scan shift, reset, flat timing, clock tree and current density
+# The project's own checks beside sign-off: scan shift, reset, flat timing, clock tree, static drop and current density
 
 include tools/checks.mk
 
@@ -15,7 +15,7 @@ CHECK_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/
     $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/verilog/$(memory).v)
 
-.PHONY: checks scan-shift reset-x flat-timing clock-tree current-density cell-breakdown
+.PHONY: checks scan-shift reset-x flat-timing clock-tree static-drop current-density ir-report cell-breakdown
 
 checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=glm_lane
@@ -23,8 +23,7 @@ checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x flat-timing
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=glm_lane
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=ninebark_glm
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) current-density LEVEL=glm_lane
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) current-density LEVEL=ninebark_glm
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-report
 
 # Scan shift through every chain of the latest layout of LEVEL; the top takes the lane's netlist along
 scan_netlist = mkdir -p $(CHECKS)/$(1)/scan && LEVEL=$(1) BUILD_ROOT=$(BUILD_ROOT) CHECK_OUT=$(CHECKS)/$(1)/scan \
@@ -81,6 +80,30 @@ current-density:
 	    --cell-lefs $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	        $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/lef/$(memory).lef) \
 	        $(wildcard $(BUILD_ROOT)/glm_lane/glm_lane.lef)
+
+# Static drop of both levels and from tap to lane cell, from the sign-off IR runs, at 1.25 times their power
+LANE_IR_RUN ?= $(BUILD_ROOT)/signoff/glm_lane/ir
+TOP_IR_RUN ?= $(BUILD_ROOT)/signoff/ninebark_glm/ir
+LANE_DEF ?= $(BUILD_ROOT)/glm_lane/final.def
+TOP_DEF ?= $(BUILD_ROOT)/ninebark_glm/final.def
+DROP_NETS ?= VDD VSS
+static-drop:
+	python3 scripts/static_drop.py --lane glm_lane --lane-run $(LANE_IR_RUN) --top ninebark_glm --top-run $(TOP_IR_RUN) \
+	    --top-def $(TOP_DEF) --nets $(DROP_NETS) --scale 1.25 --limit 2
+
+# Static drop and current density of both levels at 1.25 times the workload's power, kept in IR_REPORT
+IR_REPORT ?= $(CHECKS)/ir_report
+ir_report_step = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) > $(IR_REPORT)/$(2).txt 2>&1 \
+    || failed=1; grep -h -E "^(static drop|current density):" $(IR_REPORT)/$(2).txt || tail -5 $(IR_REPORT)/$(2).txt
+
+ir-report:
+	@mkdir -p $(IR_REPORT)
+	@failed=0; \
+	$(call ir_report_step,static-drop,static_drop); \
+	$(call ir_report_step,current-density LEVEL=glm_lane IR_RUN=$(LANE_IR_RUN) IR_DEF=$(LANE_DEF),density_glm_lane); \
+	$(call ir_report_step,current-density LEVEL=ninebark_glm IR_RUN=$(TOP_IR_RUN) IR_DEF=$(TOP_DEF),density_ninebark_glm); \
+	echo "IR report in $(IR_REPORT)"; \
+	exit $$failed
 
 # Placed cells of the routed LEVEL by the flow step that added them
 cell-breakdown:

@@ -3,11 +3,12 @@
 TEST_RUNS := $(CHECKS)/tests
 NEGATIVE_TESTS := check-scan-shift-fails check-scan-enable-fails check-reset-x-fails check-flat-timing-fails \
     check-clock-tree-fails check-clock-tree-leaf-fails check-current-density-fails check-current-density-missing-fails \
-    check-current-density-unplaced-fails check-current-density-layout-fails
+    check-current-density-unplaced-fails check-current-density-layout-fails check-static-drop-over-fails \
+    check-static-drop-number-fails check-static-drop-missing-fails check-static-drop-other-run-fails
 
-.PHONY: negative-tests check-current-density-case $(NEGATIVE_TESTS)
+.PHONY: negative-tests check-current-density-case check-static-drop-case $(NEGATIVE_TESTS)
 
-negative-tests: check-current-density-case $(NEGATIVE_TESTS)
+negative-tests: check-current-density-case check-static-drop-case $(NEGATIVE_TESTS)
 	@echo "$(words $(NEGATIVE_TESTS)) damaged inputs, each failed as expected"
 
 # $(call expect_failure,COMMAND,LOG,MESSAGE): the command must fail, and its output must hold the message
@@ -100,5 +101,46 @@ check-current-density-layout-fails:
 	@cp $(CURRENT_CASE)/VDD.current.csv $(TEST_RUNS)/other_layout/
 	@sed 's/^buffer,/moved_buffer,/' $(CURRENT_CASE)/VDD.voltage.csv > $(TEST_RUNS)/other_layout/VDD.voltage.csv
 	@$(call expect_failure,$(call current_density_case,$(TEST_RUNS)/other_layout),$(TEST_RUNS)/other_layout.log,did not read this layout)
+
+# Static drop of a small hand-made pair of IR runs, as written and damaged in four ways
+DROP_CASE := tests/cases/static_drop
+static_drop_case = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) static-drop \
+    LANE_IR_RUN=$(DROP_CASE)/lane TOP_IR_RUN=$(1) TOP_DEF=$(DROP_CASE)/layout.def DROP_NETS=VDD
+
+# $(call static_drop_fails,CASE,MESSAGE): the damaged top run in TEST_RUNS/CASE must fail with the message
+static_drop_fails = $(call expect_failure,$(call static_drop_case,$(TEST_RUNS)/$(1)),$(TEST_RUNS)/$(1).log,$(2))
+
+check-static-drop-case:
+	$(call static_drop_case,$(DROP_CASE)/top)
+
+# The worst lane at 19 mV, also in the log. The top alone stays within 2% at 1.25 times (1.98%), the sum
+# from tap to lane cell does not (2.03%).
+check-static-drop-over-fails:
+	@mkdir -p $(TEST_RUNS)/drop_over
+	@sed 's/,1\.190930$$/,1.181000/' $(DROP_CASE)/top/VDD.voltage.csv > $(TEST_RUNS)/drop_over/VDD.voltage.csv
+	@sed 's/^Worstcase IR drop: .*/Worstcase IR drop: 1.90e-02 V/' $(DROP_CASE)/top/VDD.log \
+	    > $(TEST_RUNS)/drop_over/VDD.log
+	@$(call static_drop_fails,drop_over,over 2% at 1.25 times: tap to lane cell VDD$$)
+
+# A voltage with a letter O in place of a zero
+check-static-drop-number-fails:
+	@mkdir -p $(TEST_RUNS)/drop_number
+	@cp $(DROP_CASE)/top/VDD.log $(TEST_RUNS)/drop_number/
+	@sed 's/,1\.190930$$/,1.19O930/' $(DROP_CASE)/top/VDD.voltage.csv > $(TEST_RUNS)/drop_number/VDD.voltage.csv
+	@$(call static_drop_fails,drop_number,VDD.voltage.csv:3: not a number)
+
+# The top's log without its voltage file
+check-static-drop-missing-fails:
+	@mkdir -p $(TEST_RUNS)/drop_missing
+	@cp $(DROP_CASE)/top/VDD.log $(TEST_RUNS)/drop_missing/
+	@$(call static_drop_fails,drop_missing,missing .*VDD.voltage.csv)
+
+# A log from another run of the top, whose worst drop the voltage file does not hold
+check-static-drop-other-run-fails:
+	@mkdir -p $(TEST_RUNS)/drop_other_run
+	@cp $(DROP_CASE)/top/VDD.voltage.csv $(TEST_RUNS)/drop_other_run/
+	@sed 's/^Worstcase IR drop: .*/Worstcase IR drop: 1.02e-02 V/' $(DROP_CASE)/top/VDD.log \
+	    > $(TEST_RUNS)/drop_other_run/VDD.log
+	@$(call static_drop_fails,drop_other_run,but 10.200 mV in the log)
 
 FORCE:
