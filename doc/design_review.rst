@@ -274,7 +274,7 @@ Changes made after the plan was fixed are listed here in the same form.
      - serious
      - The bridge stands between two pairs of the core's TopMetal1 straps, and a TopMetal1 VDD plate as tall as
        the strap carries the current across the gap. The third north taps move 20 um east.
-     - ``ninebark_glm_ir``, current density: worst 66.8% of the allowed 70%; VDD 0.756%, VSS 0.705%
+     - ``ninebark_glm_ir``, current density: worst 46.8% of the kit's limit, against 70%; VDD 0.756%, VSS 0.705%
    * - RT-1
      - The pixel reset drives the asynchronous reset of 1,695 top registers over the whole die. Setup repair
        at placement strings its buffers into chains up to 38 deep, and recovery from ``rst_pix_n`` into the

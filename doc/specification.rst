@@ -433,3 +433,10 @@ cell. ``u_lane3``, at the inside corner of the L, is farthest from the taps and 
 density must stay under 70% of the technology's DCCURRENTDENSITY on every power wire and via at 1.25 times the
 workload's power. Peak power is measured on the workload run: all lanes streaming a dense memory-array image whose
 labels change almost every pixel while fits run.
+
+Sign-off's IR check runs at the workload's power. The grid is a static resistive network fed by fixed currents,
+so every current and drop is proportional to the load, and at 1.25 times the power each is exactly 1.25 times the
+run's figure. We therefore scale the IR runs' voltage and current files rather than run again
+(``make -f checks.mk ir-report``). The drop from tap to lane cell is the top's drop at the worst lane's supply
+terminal, or the top's worst drop where that is larger, plus the lane's own worst drop with its pins held at the
+supply. The sum bounds the drop of every lane cell.
