@@ -60,7 +60,7 @@ clocks checks only)
 pair                                                                                                  VDD 0.70 to 0.90 %
 ``ninebark_glm_route``, long nets  GDS, ECO     +0.432   0       +0.128        0               0      9.50 mm2, 56 %
 at 0.8 ns
-``ninebark_glm_flat``, timing     flat timing  +0.282   0       +0.078        n/a             n/a    views within 0.01 ns
+``ninebark_glm_flat``, timing      flat timing  +0.282   0       +0.078        n/a             n/a    views within 0.01 ns
 views read back from SPEF                                                                             of flat at the edge
 ``glm_lane_signoff``, sixth        sign-off     +0.471   0       +0.079        n/a             0      2.33 mm2 die
 (OPEN: mutants)
@@ -76,6 +76,9 @@ with VDD plate                                                                  
 (OPEN: mutants)
 ``ninebark_glm_signoff``, seventh  sign-off     +1.244   0       +0.110        n/a             0      17.0 mm2 die, goal met
 (OPEN: levels)
+``ninebark_glm_ir125``, both       IR at 1.25   n/a      n/a     n/a           n/a             n/a    VDD 0.998 %, VSS
+seventh runs scaled                times                                                              0.940 %, density
+                                                                                                      46.8 % of limit
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records
@@ -88,6 +91,7 @@ Records
 - ``glm_lane_signoff.rst``, ``ninebark_glm_signoff.rst``: the whole sign-off runs of both levels.
 - ``glm_lane_clock.rst``: the lane's clock tree, its buffers, skew and hold buffers, and the SRAM clock advance.
 - ``ninebark_glm_ir.rst``: the grid changes of the top against its share of the static drop.
+- ``ninebark_glm_ir125.rst``: static drop and current density of both levels at 1.25 times the workload's power.
 - ``ninebark_glm_flat.rst``: flat timing of the top with the lanes' parasitics.
 - ``glm_lane_mutants.rst``: the lane's mutant survivors, the port tests tried against them and why none is
   caught.
