@@ -1,4 +1,4 @@
-# The project's own checks beside sign-off: scan shift, reset, flat timing, clock tree and current density
+# The project's own checks beside sign-off: scan shift, reset, memory BIST, flat timing, clock tree and current density
 
 include tools/checks.mk
 
@@ -15,12 +15,12 @@ CHECK_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/
     $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/verilog/$(memory).v)
 
-.PHONY: checks scan-shift reset-x flat-timing clock-tree current-density cell-breakdown
+.PHONY: checks scan-shift reset-x bist-netlist bist-netlist-fault flat-timing clock-tree current-density cell-breakdown
 
 checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=glm_lane
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=ninebark_glm
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x flat-timing
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x bist-netlist flat-timing
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=glm_lane
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=ninebark_glm
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) current-density LEVEL=glm_lane
@@ -44,6 +44,23 @@ scan-shift:
 reset-x:
 	python3 scripts/reset_x.py --design designs/ninebark_glm.json --bench scripts/reset_x.sv $(RESET_X_EXTRA) \
 	    --models $(CHECK_MODELS) --out $(CHECKS)/reset_x --simulate '$(CHECK_SIMULATE)'
+
+# Memory BIST on the routed top with the routed lane in all four instances, started from the bus and from the TAP
+BIST_TOP_NETLIST ?= $(BUILD_ROOT)/ninebark_glm/final.v
+BIST_LANE_NETLIST ?= $(BUILD_ROOT)/glm_lane/final.v
+BIST_BENCH := tb/glm_ahb_pkg.sv tb/glm_model_pkg.sv tb/glm_ahb_master.sv tb/glm_tap_master.sv tb/glm_bist_netlist_tb.sv
+bist_netlist = python3 scripts/bist_netlist.py --top-netlist $(BIST_TOP_NETLIST) --lane-netlist $(BIST_LANE_NETLIST) \
+    --models $(CHECK_MODELS) --bench $(BIST_BENCH) --simulate '$(CHECK_SIMULATE)'
+
+bist-netlist:
+	$(bist_netlist) --out $(CHECKS)/bist_netlist
+
+# The same with one read data bit of SRAM BIST_FAULT (lane/index) held at 0; passes when that SRAM alone fails
+BIST_FAULT ?= 1/3
+BIST_FAULT_BIT ?= 0
+bist-netlist-fault:
+	$(bist_netlist) --fault $(BIST_FAULT) --fault-bit $(BIST_FAULT_BIT) \
+	    --out $(CHECKS)/bist_fault_lane$(subst /,_sram,$(BIST_FAULT))_bit$(BIST_FAULT_BIT)
 
 # Flat timing of the top in every mode at both corners. Routed levels take the extracted parasitics, for
 # example TOP_PARASITICS=build/signoff/ninebark_glm/parasitics, with one CORNER.spef each.

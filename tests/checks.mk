@@ -1,9 +1,9 @@
 # Each of the project's own checks must fail on a damaged input
 
 TEST_RUNS := $(CHECKS)/tests
-NEGATIVE_TESTS := check-scan-shift-fails check-scan-enable-fails check-reset-x-fails check-flat-timing-fails \
-    check-clock-tree-fails check-clock-tree-leaf-fails check-current-density-fails check-current-density-missing-fails \
-    check-current-density-unplaced-fails check-current-density-layout-fails
+NEGATIVE_TESTS := check-scan-shift-fails check-scan-enable-fails check-reset-x-fails check-bist-netlist-fails \
+    check-flat-timing-fails check-clock-tree-fails check-clock-tree-leaf-fails check-current-density-fails \
+    check-current-density-missing-fails check-current-density-unplaced-fails check-current-density-layout-fails
 
 .PHONY: negative-tests check-current-density-case $(NEGATIVE_TESTS)
 
@@ -42,6 +42,11 @@ check-reset-x-fails:
 	@$(call expect_failure,python3 scripts/reset_x.py --design designs/ninebark_glm.json --bench scripts/reset_x.sv \
 	    --extra tests/cases/reset_x_irq_unknown.sv --models $(CHECK_MODELS) --out $(TEST_RUNS)/reset_x \
 	    --simulate '$(CHECK_SIMULATE)',$(TEST_RUNS)/reset_x.log,bus reset: unknown irq)
+
+# Memory BIST on the routed netlists with one read data bit of lane 2's SRAM 3 held at 0
+check-bist-netlist-fails:
+	@$(call expect_failure,$(bist_netlist) --extra tests/cases/bist_netlist_fault.sv \
+	    --out $(TEST_RUNS)/bist_netlist,$(TEST_RUNS)/bist_netlist.log,(bit 17) .*: bus fail. TAP fail)
 
 # Flat timing told to take the lane's parasitics from a folder without them
 check-flat-timing-fails:
