@@ -76,6 +76,8 @@ with VDD plate                                                                  
 (OPEN: mutants)
 ``ninebark_glm_signoff``, seventh  sign-off     +1.244   0       +0.110        n/a             0      17.0 mm2 die, goal met
 (OPEN: levels)
+``ninebark_glm_bist``, routed      BIST         n/a      n/a     n/a           n/a             n/a    28 of 28 SRAMs pass
+top and lanes                      simulation
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records
@@ -89,6 +91,8 @@ Records
 - ``glm_lane_clock.rst``: the lane's clock tree, its buffers, skew and hold buffers, and the SRAM clock advance.
 - ``ninebark_glm_ir.rst``: the grid changes of the top against its share of the static drop.
 - ``ninebark_glm_flat.rst``: flat timing of the top with the lanes' parasitics.
+- ``ninebark_glm_bist.rst``: memory BIST in simulation of the routed top with the routed lane in every instance,
+  and the SRAM faults that it was shown to catch.
 - ``glm_lane_mutants.rst``: the lane's mutant survivors, the port tests tried against them and why none is
   caught.
 - ``signoff.csv``: the figures that the sign-off runs recorded.
