@@ -38,7 +38,8 @@ First review
      - Starts are refused unless the unit is idle and drained, beats are discarded during the test, ``A_BIST_EN``
        changes with the SRAM clocks gated off, and strip state is cleared at the end.
      - ``bist``: pass; BIST passes every SRAM in gate simulation of the routed lane and the routed top (sign-off
-       runs ``glm_lane_signoff`` and ``ninebark_glm_signoff``, fourth: gate simulation 16 of 16 at each level)
+       runs ``glm_lane_signoff`` and ``ninebark_glm_signoff``, fourth: gate simulation 16 of 16 at each level), and
+       in simulation of the routed top with the routed lane in every instance (run ``ninebark_glm_bist``)
    * - DR-4
      - A two-stage reset synchronizer drops an AHB transfer or a frame start in the first cycle after a reset.
      - serious
