@@ -82,6 +82,8 @@ seventh runs scaled                times                                        
 ``ninebark_glm_clock``, routed     GDS, ECO     +1.302   0       +0.110        0               0      pixel clock skew
 tree repair (sign-off slack                                                                           0.233 ns slow,
 item only)                                                                                            0.269 ns fast
+``ninebark_glm_bist``, routed      BIST         n/a      n/a     n/a           n/a             n/a    28 of 28 SRAMs pass
+top and lanes                      simulation
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records
@@ -97,6 +99,8 @@ Records
 - ``ninebark_glm_ir.rst``: the grid changes of the top against its share of the static drop.
 - ``ninebark_glm_ir125.rst``: static drop and current density of both levels at 1.25 times the workload's power.
 - ``ninebark_glm_flat.rst``: flat timing of the top with the lanes' parasitics.
+- ``ninebark_glm_bist.rst``: memory BIST in simulation of the routed top with the routed lane in every instance,
+  and the SRAM faults that it was shown to catch.
 - ``glm_lane_mutants.rst``: the lane's mutant survivors, the port tests tried against them and why none is
   caught.
 - ``signoff.csv``: the figures that the sign-off runs recorded.
