@@ -151,28 +151,51 @@ eco: $(B)/final.odb
 gds: $(B)/final.gds
 abstract: $(B)/abstract.done
 
-# Hand-off views of the unit. SPEF comes from the sign-off runs' own extraction at each corner, because
-# the flow's extraction rules hold one nominal model.
+# Hand-off views of both levels
+# The top's abstract is cut to its notched outline, which the layout tool writes as a rectangle.
+# SPEF comes from sign-off's own extraction at each corner, because the flow's extraction rules hold one
+# nominal model. The parasitics of a whole sign-off run are taken when they are newer than the level's DEF.
+# Otherwise sign-off's parasitics item runs alone into a folder of its own, which takes about five minutes
+# for the lane. That item reads the layouts under build/, as the sign-off configuration names them.
 HANDOFF := $(BUILD_ROOT)/handoff
+LEVELS := glm_lane ninebark_glm
+MODES := func shift mbist
 CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 handoff:
 	@$(MAKE) --no-print-directory gds abstract LEVEL=glm_lane
 	@$(MAKE) --no-print-directory gds abstract LEVEL=ninebark_glm
+	@klayout -zz -r scripts/check_merged_gds.py -rd top=$(BUILD_ROOT)/ninebark_glm/final.gds \
+	    -rd block=$(BUILD_ROOT)/glm_lane/final.gds
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	@cp $(BUILD_ROOT)/ninebark_glm/final.gds $(HANDOFF)/ninebark_glm.gds
-	@cp $(BUILD_ROOT)/ninebark_glm/ninebark_glm.lef $(HANDOFF)/
-	@for corner in slow typ fast; do cp $(BUILD_ROOT)/ninebark_glm/ninebark_glm_$$corner.lib $(HANDOFF)/; done
-	@cp $(BUILD_ROOT)/ninebark_glm/final.v $(HANDOFF)/ninebark_glm.v
-	@cp $(BUILD_ROOT)/glm_lane/final.v $(HANDOFF)/glm_lane.v
-	@for level in glm_lane ninebark_glm; do for corner in $(CORNER_NAMES); do \
-	    spef=$(BUILD_ROOT)/signoff/$$level/parasitics/$$corner.spef; \
-	    test -f $$spef || { echo "handoff: no $$spef, run make signoff first"; exit 1; }; \
-	    cp $$spef $(HANDOFF)/$${level}_$$corner.spef; done; done
-	@for mode in func shift mbist; do \
-	    MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF)) LEVEL=ninebark_glm BUILD_DIR=$(BUILD_ROOT)/ninebark_glm \
-	    $(call layout,handoff,$(BUILD_ROOT)/ninebark_glm) || { tail -20 $(BUILD_ROOT)/ninebark_glm/logs/handoff.log; exit 1; }; \
+	@for level in $(LEVELS); do \
+	    cp $(BUILD_ROOT)/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	    cp $(BUILD_ROOT)/$$level/$$level.lef $(HANDOFF)/; \
+	    for corner in slow typ fast; do cp $(BUILD_ROOT)/$$level/$${level}_$$corner.lib $(HANDOFF)/; done; \
+	    cp $(BUILD_ROOT)/$$level/final.v $(HANDOFF)/$$level.v; \
 	done
+	@python3 flow/lib/outline_lef.py --def $(BUILD_ROOT)/ninebark_glm/final.def --lef $(BUILD_ROOT)/ninebark_glm/ninebark_glm.lef \
+	    --out $(HANDOFF)/ninebark_glm.lef
+	@for level in $(LEVELS); do \
+	    def=$(BUILD_ROOT)/$$level/final.def; \
+	    parasitics=$(BUILD_ROOT)/signoff/$$level/parasitics; \
+	    test $$parasitics/slow_1p08V_125C.spef -nt $$def || parasitics=$(BUILD_ROOT)/signoff/handoff_$$level/parasitics; \
+	    if ! test $$parasitics/slow_1p08V_125C.spef -nt $$def; then \
+	        test "$(realpath $(BUILD_ROOT))" = "$(realpath build)" || \
+	            { echo "handoff: sign-off extracts the layouts in build/, not in $(BUILD_ROOT)"; exit 1; }; \
+	        echo "parasitics $$level"; \
+	        mkdir -p $(BUILD_ROOT)/signoff && log=$(BUILD_ROOT)/signoff/handoff_$$level.log; \
+	        signoff run signoff/$$level.toml --only parasitics -j $(THREADS) --out $(BUILD_ROOT)/signoff/handoff_$$level \
+	            > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	        grep "^PASS  parasitics" $$log || { tail -5 $$log; exit 1; }; \
+	    fi; \
+	    echo "handoff: $$level parasitics from $$parasitics"; \
+	    for corner in $(CORNER_NAMES); do cp $$parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; done; \
+	done
+	@for level in $(LEVELS); do for mode in $(MODES); do \
+	    MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF)) LEVEL=$$level BUILD_DIR=$(BUILD_ROOT)/$$level \
+	    $(call layout,handoff,$(BUILD_ROOT)/$$level) || { tail -20 $(BUILD_ROOT)/$$level/logs/handoff.log; exit 1; }; \
+	done; done
 	@ls $(HANDOFF)
 
 # Sign-off from a clean build: every level to GDS, then one whole run a level, the lane first since the
