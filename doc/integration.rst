@@ -1,65 +1,100 @@
 Ninebark-GLM integration notes
 ==============================
 
-Ninebark-GLM is delivered as one hardened block, ``ninebark_glm``, that contains four hardened lanes. The chip sees
-only the top: its LEF, its Liberty views, its netlist, its GDS and the constraints of its three modes. These notes
-list what the chip has to provide and what it must keep in mind.
+Ninebark-GLM is delivered as one hardened block, ``ninebark_glm``, that contains four copies of the hardened lane
+``glm_lane``. The chip places only the top. The lane's views come along for flat timing and for debugging, since
+the top's netlist instantiates the lane by name.
 
-Views
------
+Hand-off views
+--------------
 
-``make handoff`` builds every view into ``build/handoff/`` after ``make signoff`` has extracted the parasitics:
+``make handoff`` writes the views of both levels into ``build/handoff/``. The layouts are those that the seventh
+whole sign-off runs of both levels judged, at commit ``3cb1cbc`` (records ``glm_lane_signoff`` and
+``ninebark_glm_signoff``).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - layout
-     - ``ninebark_glm.gds``, with the four lanes merged in
-   * - abstract
-     - ``ninebark_glm.lef``
-   * - timing
-     - ``ninebark_glm_slow.lib``, ``ninebark_glm_typ.lib``, ``ninebark_glm_fast.lib``, each written in a session of
-       its own corner
-   * - netlist
-     - ``ninebark_glm.v`` and ``glm_lane.v``
-   * - parasitics
-     - ``ninebark_glm_CORNER.spef`` and ``glm_lane_CORNER.spef`` for the slow, typical and fast corners
-   * - constraints
-     - ``ninebark_glm_func.sdc``, ``ninebark_glm_shift.sdc``, ``ninebark_glm_mbist.sdc``
+   * - File
+     - Contents
+     - Made by
+   * - ``ninebark_glm.gds``
+     - the top with the four lanes merged in, cell for cell
+     - the flow's GDS stage of the top, then a check that the lane cell in it equals the lane's own GDS in every
+       cell, instance count and shape count
+   * - ``glm_lane.gds``
+     - the lane
+     - the flow's GDS stage of the lane
+   * - ``ninebark_glm.lef``, ``glm_lane.lef``
+     - abstracts with pins, supply taps and obstructions
+     - the flow's abstract stage. The top's obstructions are then cut to its notched outline, which is also given
+       on the OVERLAP layer.
+   * - ``ninebark_glm_slow.lib``, ``_typ.lib``, ``_fast.lib``, and the same for ``glm_lane``
+     - timing views at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and −40 C
+     - the flow's abstract stage, one corner per session (see below)
+   * - ``ninebark_glm.v``, ``glm_lane.v``
+     - the routed netlists, with scan stitched
+     - the flow's ECO stage
+   * - ``ninebark_glm_CORNER.spef``, ``glm_lane_CORNER.spef``
+     - parasitics at the slow, typical and fast corners
+     - sign-off's extraction of the whole runs above. When a level's layout is newer than its last whole run,
+       ``make handoff`` runs sign-off's parasitics check alone (``signoff run ... --only parasitics``) into
+       ``build/signoff/handoff_LEVEL`` and takes its SPEF instead.
+   * - ``ninebark_glm_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``, and the same for ``glm_lane``
+     - the constraints of each mode, written out whole with the port budgets resolved against the routed clock tree
+     - one session a mode on the routed level
 
-The timing views hold no derates, and the chip puts its own 5% of on-chip variation on their arcs. Their setup and
-hold checks at the pins therefore leave out the variation of the clock tree inside the block. The views are timed
-from the layout tool's extraction, which gives the clock nets about 9% more capacitance than sign-off's, and on the
-lane's views the two cancel to within 0.01 ns: across the lanes' edges the top's hierarchical timing reads setup
-within 0.002 ns and hold within 0.009 ns of flat timing, the hold on the optimistic side.
+For the views listed here, ``make handoff`` took the SPEF of both levels from the seventh whole runs. Run alone on
+the same layouts (``build/signoff/handoff_glm_lane`` and ``handoff_ninebark_glm``), the parasitics check gave the
+same SPEF of both levels byte for byte, apart from the date line.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle with its southeast corner notched for the chip's sensor receiver. The block has no
-metal, cells or blockage in the notch, so the receiver can be placed there and route to the pixel pins. The pixel
-input pins lie on the edge above the notch, facing the receiver. The result pins are on the west edge, toward the
-packer. AHB-Lite, TAP and test pins are on the north edge.
+The die is 4,660 um by 3,650 um with its southeast corner notched for the chip's sensor receiver. The notch is
+1,864 um wide and 1,460 um high, so its west edge stands at x = 2,796 um and its north edge at y = 1,460 um. The GDS
+has no shape in the notch, and its outline is drawn on the DIEAREA layer (189/4) as the L-shaped polygon. The abstract
+blocks only the L, so the receiver can be placed in the notch and wired up to the edge above it. The block keeps its
+cells 4.8 um inside every edge, and the lane array stands 52 um west of the notch.
 
-Clocks and resets
------------------
+Signal pins are 1.0 um by 0.2 um on the die edge, on Metal3 at a 0.84 um pitch on the east and west edges, and on
+Metal2 at a 0.96 um pitch on the north edge. Coordinates are pin centres from the block's origin at its southwest
+corner.
 
-``clk_pix`` (125 MHz), ``hclk`` (50 MHz) and ``tck`` (10 MHz) are asynchronous to each other. The block has no
-clock dividers, muxes or generated clocks. Each reset must be asserted asynchronously and released synchronously to
-its own clock by the chip's reset controller. The block has no reset synchronizers, because they would drop the
-first transfer after a release, which AHB-Lite and IEEE 1149.1 allow. The release is timed as recovery and removal
-against the input delays in the constraints.
+.. list-table::
+   :header-rows: 1
 
-The pixel input budget is 2.8 ns of the 8 ns period, because the source abuts the block. The result output budget is
-4.0 ns, because the packer is across the die. AHB-Lite inputs and outputs have 9 ns of the 20 ns period.
+   * - Pins
+     - Edge and layer
+     - Span (um)
+   * - pixel stream, with ``clk_pix`` and ``rst_pix_n`` among them (133 pins)
+     - east edge above the notch, Metal3
+     - y 2,499.0 to 2,609.9
+   * - results (83 pins)
+     - west edge, Metal3
+     - y 2,552.8 to 2,621.6
+   * - AHB-Lite with ``hclk``, ``hresetn`` and ``irq`` (96 pins)
+     - north edge, Metal2
+     - x 2,833.9 to 2,925.1
+   * - TAP (5 pins)
+     - north edge, Metal2
+     - x 2,926.1 to 2,929.9
+   * - ``scan_in`` and ``scan_out`` bits 20 to 23
+     - north edge, Metal2
+     - x 2,940.5 to 2,947.2
+   * - scan bits of lanes 0 and 2
+     - north edge, Metal2
+     - x 6.7 to 25.0
+   * - ``scan_en``, ``test_mode`` and the scan bits of lanes 1 and 3
+     - north edge, Metal2
+     - x 1,411.2 to 1,431.4
 
 Power
 -----
 
-The block is fed on TopMetal2 at five taps per rail from the chip's ring: three on the north edge and two on the
-west edge. Each tap is a pin on the outermost strap of its rail.
+The block is fed on TopMetal2 at five taps per rail from the chip's ring, three on the north edge and two on the
+west edge. Each tap is a 20 um square pin on the outermost strap of its rail, named after its edge
+(``VDD_north_0`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -83,21 +118,173 @@ west edge. Each tap is a pin on the outermost strap of its rail.
      - (35.8, 2633.6)
      - (27.8, 2667.6)
 
-Every tap is 20 um long along its strap. At each north VSS tap a 20 um TopMetal2 bridge runs south through a gap in
-the outermost VDD strap to the first VSS strap over the lanes. Each north VDD tap stands 32 um east of its VSS
-tap, just past the gap. The chip's feed to a north VSS tap must
-therefore come from the north and not cross the VDD strap. The grid is sized for a static drop of at most 1.6% at
-the power of the sustained dense workload (2% at 1.25 times that power), shared as 1.0% in the top and 0.6% in
-each lane.
+At each north VSS tap a 20 um TopMetal2 bridge runs south through a gap in the outermost VDD strap to the first VSS
+strap over the lanes. Each north VDD tap stands 32 um east of its VSS tap, just past the gap. The chip's feed to a
+north VSS tap must therefore come from the north and not cross the VDD strap.
+
+The static drop is held to 2% per rail at 1.25 times the power of the sustained dense workload, which is 1.6% at
+that power. The plan shares it as 1.0% for the top and 0.6% for each lane, since the two drops add along the path
+from a tap to a lane cell. Sign-off takes the five taps of each rail as ideal sources at the supply, so the chip's
+ring must hold the taps at the supply. Whatever the ring itself drops up to a tap is outside the figures below and
+adds to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at the workload's power
+     - Value
+     - Run
+   * - power of the unit at 1.2 V
+     - 289.4 mW, so about 0.24 A in each rail (0.30 A at 1.25 times)
+     - ``ninebark_glm_signoff``, seventh
+   * - drop in the top
+     - VDD 0.756%, VSS 0.705% (9.1 mV on VDD)
+     - ``ninebark_glm_signoff``, seventh
+   * - drop in the lane
+     - 0.047% at 67.3 mW a lane
+     - ``glm_lane_signoff``, seventh
+   * - worst path from a tap to a lane cell
+     - 0.80%, against 1.6%
+     - record ``ninebark_glm_ir``
+   * - worst current density at 1.25 times the power
+     - 66.8% of the allowed current, which is 70% of the technology limit, on a Metal1 rail beside the third
+       north taps
+     - record ``ninebark_glm_ir`` (``build/signoff/top_ir_final6``)
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty, setup and hold
+     - Insertion delay at the top, slow, typical and fast
+   * - ``clk_pix``
+     - 8 ns
+     - 0.25 ns, 0.05 ns
+     - 3.06, 1.99 and 1.40 ns
+   * - ``hclk``
+     - 20 ns
+     - 0.25 ns, 0.05 ns
+     - 0.66, 0.42 and 0.29 ns
+   * - ``tck``
+     - 100 ns
+     - 0.25 ns, 0.05 ns
+     - 0.66, 0.42 and 0.28 ns
+
+The three clocks are asynchronous to each other, and the block has no clock dividers, muxes or generated clocks.
+Every crossing is a two-stage synchronizer or a handshake whose data is held until it is acknowledged, and the
+constraints bound each crossing path to 8 ns with no hold check. The insertion delays are sign-off's mean arrival
+at the top's registers in the seventh run. The pixel clock's skew over the whole unit, lanes included, is 0.319 ns at
+the slow corner, 0.019 ns over the plan's 0.3 ns, which the project's clock tree check reports as an open item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - as above
+     - 0, 0
+   * - ``shift``
+     - all three at 50 ns (20 MHz) from the tester
+     - 1, 1
+   * - ``mbist``
+     - as above, with the BIST controller driving the SRAMs' BIST ports at 8 ns
+     - 0, 0
+
+Port budgets and timing views
+-----------------------------
+
+The budgets are counted from the mean clock arrival at the registers of the block, which the hand-off SDC gives as
+a reference pin on each delay. Inputs are driven by ``sg13g2_buf_4`` and outputs see 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, max and min
+   * - ``s_axis_pix_*``
+     - ``clk_pix``
+     - input 2.8 ns and 0 ns, since the source abuts
+   * - ``m_axis_res_*``
+     - ``clk_pix``
+     - output 4.0 ns and 0 ns, since the packer is across the die
+   * - ``rst_pix_n``
+     - ``clk_pix``
+     - input 2.0 ns and 0 ns
+   * - ``ahb_*``, ``hresetn``, ``irq``
+     - ``hclk``
+     - 9.0 ns and 0 ns
+   * - ``tms``, ``tdi``, ``trst_n``, ``tdo``
+     - ``tck``
+     - 20.0 ns and 0 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` bits 0 to 21
+     - ``clk_pix``
+     - 2.0 ns and 0 ns
+   * - ``scan_in[22]``, ``scan_out[22]``
+     - ``hclk``
+     - 2.0 ns and 0 ns
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - ``tck``
+     - 2.0 ns and 0 ns
+
+Each Liberty view is written in a session that has loaded only its own corner, because with several corners loaded
+the fast view took the slow clock-to-output. The session extracts the routed level, writes the SPEF and reads it
+back, since timing straight from the extraction gave the lane's tree 0.07 ns less insertion than the same wires
+read back. The views hold no derates and no driving cells, so the chip puts its own drivers and 5% of on-chip
+variation on their arcs. Timed flat on the final layouts, the top's hold into a lane is +0.262 ns at worst, while
+the lane's view gives +0.184 ns on the same edge, so the view is on the safe side (record ``ninebark_glm_flat``,
+final layouts). The top's own views were written in the same way and were not compared with a flat run of the chip.
+
+Resets
+------
+
+``rst_pix_n``, ``hresetn`` and ``trst_n`` must each be asserted asynchronously and released in step with their
+own clocks by the chip's reset controller. The block has no reset synchronizers, because they would drop the first
+transfer after a release, which AHB-Lite and IEEE 1149.1 allow. The release is timed as recovery and removal
+against the input budgets above. Each reset may be applied alone. What it clears, and what happens to a transfer
+that it cuts, is given in the interface document, section "Resets".
 
 Test
 ----
 
-Scan uses 24 chains, one clock domain each: bits 5k+4 to 5k of ``scan_in`` and ``scan_out`` are the five chains of
-lane k, bits 20 and 21 are the top's ``clk_pix`` chains, bit 22 is ``hclk`` and bit 23 is ``tck``. Shift runs at
-20 MHz with ``scan_en`` high. ``test_mode`` is high during manufacturing test and forces every clock gate open
-together with ``scan_en``.
+Scan uses 24 chains, one clock domain each. The project's scan shift check passed every chain on the layouts above.
 
-Memory BIST runs from the AHB-Lite register ``BIST_CTRL`` or from the TAP's ``BIST`` instruction, as the interface
-document describes. The IDCODE's manufacturer field is 0, which the chip team must replace with its own JEDEC code
-before tape-out (one constant in ``rtl/top/glm_tap.sv``).
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Clock
+     - Flops per chain
+   * - 5k to 5k + 4, the five chains of lane k
+     - ``clk_pix``
+     - 1,862
+   * - 20 and 21
+     - ``clk_pix``
+     - 846 and 845
+   * - 22
+     - ``hclk``
+     - 119
+   * - 23
+     - ``tck``
+     - 114
+
+Shift runs at 20 MHz with ``scan_en`` high. ``test_mode`` is high during manufacturing test and forces every clock
+gate open together with ``scan_en``. Both must be held low in functional use.
+
+Memory BIST runs March C- on all 28 SRAMs in parallel. It is started by writing 1 to bit 0 of ``BIST_CTRL``
+(0x034), or by the TAP's ``BIST`` instruction (0b1000) with bit 0 set in Update-DR. A start is accepted only when no
+test runs, no frame is in progress and no beat has been accepted for 2,048 cycles, and is otherwise refused with
+REFUSED set. The test takes 5,242 cycles of ``clk_pix`` in the testbench, about 42 us. Its end sets DONE in
+``BIST_CTRL`` and ``STATUS.BIST_DONE``, which raises ``irq`` when ``IRQ_EN`` bit 2 is set. FAIL is then the OR of
+``BIST_FAIL`` (0x038), which has one bit per SRAM, bit 7k + i for SRAM i of lane k. Over the TAP, Capture-DR of the
+same instruction returns {BIST_FAIL, REFUSED, FAIL, DONE, BUSY} with BUSY in bit 0. Input beats are discarded while
+the test runs, and the next frame must start with ``tuser``.
+
+The IDCODE's manufacturer field is 0. The chip team must replace it with its own JEDEC code before tape-out, which
+is one constant in the TAP's RTL.
