@@ -126,7 +126,8 @@ The static drop is held to 2% per rail at 1.25 times the power of the sustained 
 that power. The plan shares it as 1.0% for the top and 0.6% for each lane, since the two drops add along the path
 from a tap to a lane cell. Sign-off takes the five taps of each rail as ideal sources at the supply, so the chip's
 ring must hold the taps at the supply. Whatever the ring itself drops up to a tap is outside the figures below and
-adds to them.
+adds to them. Most of the current enters at the west taps: on an earlier layout of the same grid, at 338 mW, they
+carried 204 mA of VSS and 208 mA of VDD out of about 282 mA a rail (record ``ninebark_glm_ir``, west-strip pair).
 
 .. list-table::
    :header-rows: 1

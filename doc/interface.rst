@@ -4,7 +4,7 @@ Ninebark-GLM interface
 Ninebark-GLM takes a stream of reference and test pixel pairs, corrects the reference by a gain and offset fitted
 per region, and returns for every pixel the residual against the test pixel and a defect flag. This document gives
 what is seen at the ports and registers of ``ninebark_glm``. The arithmetic that produces labels, fits and residuals
-is in the specification, section "Arithmetic". Numbers below are for ``LANES`` = 4; with fewer lanes the missing
+is in the specification, section "Arithmetic". Numbers below are for ``LANES`` = 4. With fewer lanes the missing
 stripes' input bits are ignored and their output bits are zero.
 
 Ports
@@ -126,9 +126,9 @@ Stream errors
 
 Any of these ends the frame in progress with a stream error:
 
-* ``tvalid`` low in a cycle inside a frame (a gap);
-* ``tlast`` on a beat other than beat 127, or ``tlast`` low on beat 127 (a short or long line);
-* ``tuser`` on any beat of a frame after beat 0 of line 0 (a frame start inside a frame).
+* ``tvalid`` low in a cycle inside a frame (a gap)
+* ``tlast`` on a beat other than beat 127, or ``tlast`` low on beat 127 (a short or long line)
+* ``tuser`` on any beat of a frame after beat 0 of line 0 (a frame start inside a frame)
 
 An error increments ``ERR_COUNT`` and sets ``STATUS.STREAM_ERR``. The strip in progress, that is the strip of the
 beat at which the error is seen, is aborted at once and none of its results are output. Strips of the frame that had
@@ -162,12 +162,11 @@ occupies ``m_axis_res_tdata[10p+9:10p]``:
 
 The 1,024 beats of a strip leave in 1,024 consecutive cycles, and the strips of a frame follow each other without a
 gap. ``tlast`` is high on beat 127 of every line and ``tuser`` on beat 0 of the first line of strip 0. Both are low
-whenever ``tvalid`` is low. A frame whose
-strip 0 was aborted produces no output, and so has no ``tuser`` beat.
+whenever ``tvalid`` is low. A frame whose strip 0 was aborted produces no output, and so has no ``tuser`` beat.
 
 Every pixel leaves the same number of cycles after its input beat was accepted. That latency is fixed by the
-implementation at about 1,530 cycles, and must not exceed 1,800. The testbench measures it. ``m_axis_res_tvalid`` is low at every other time, during memory BIST and
-while ``rst_pix_n`` is asserted.
+implementation, must not exceed 1,800 cycles, and is measured by the testbench, which reads 1,516 cycles.
+``m_axis_res_tvalid`` is low at every other time, during memory BIST and while ``rst_pix_n`` is asserted.
 
 Register bus
 ------------

@@ -102,9 +102,9 @@ In the lane, synthesis gates the clock of almost every register group, which giv
 gates, most with four or five registers. The lane's tree balances the registers behind the gates against the 1,200
 ungated ones. A leaf may span 250 um, so most gates drive a single leaf buffer, and those whose registers spread
 further get more (the fit table's gates spread over 500 to 800 um). No leaf drives more than 8 sinks, the Liberty
-fanout limit, which binds clock nets too. The skew between registers is bounded by 0.3 ns at each corner. The SRAM clocks arrive
-with the earliest registers, so each 512x32 read keeps at least 0.55 ns of setup at the slow corner into its capture
-register. A later SRAM clock would only lower the SRAMs' input hold slack, which their hold time of up to 0.36 ns at
+fanout limit, which binds clock nets too. The skew between registers is bounded by 0.3 ns at each corner. The SRAM
+clocks arrive with the earliest registers, so each 512x32 read keeps at least 0.55 ns of setup at the slow corner
+into its capture register. A later SRAM clock would only lower the SRAMs' input hold slack, which their hold time of up to 0.36 ns at
 the fast corner already pads with delay cells.
 
 Each reset is asserted asynchronously and released by the chip in step with its own clock, as AHB-Lite and IEEE
@@ -114,7 +114,7 @@ initiator to send. In the pixel domain the top passes the release to each lane t
 shorter than the data path, so no lane is still in reset when an accepted beat reaches it. Inside the lane the
 release comes from one register, and the lane's reset pin is ANDed with it, so the lane's reset tree falls with the
 pin even while that register still holds a one. The gate never releases the tree, since the register is cleared
-while the pin is low, which an assertion in the RTL checks at each rising edge of the pin; its rising path is
+while the pin is low, which an assertion in the RTL checks at each rising edge of the pin. Its rising path is
 therefore a false path in the lane's constraints.
 
 Arithmetic
@@ -308,9 +308,8 @@ both pixels of each pair.
      - about 1,511
 
 The latency from the input pins to the output pins is the same for every pixel, 1,516 cycles against the limit of
-1,800. At most three frames are live
-at once in a lane, because 8-line frames can follow each other every 1,024 cycles and a strip's results leave about
-1,530 cycles after its first beat.
+1,800. At most three frames are live at once in a lane, because 8-line frames can follow each other every 1,024
+cycles and a strip's results leave 1,516 cycles after its first beat.
 
 Configuration in the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,7 +30,7 @@ Second run
 Run ``make -f checks.mk flat-timing`` at commit ``5eeb4a4`` on the lane of record ``glm_lane_route`` (routed
 repair with margins) and the top of run ``ninebark_glm_signoff`` (fourth), with the parasitics of the lane's
 fourth and the top's fourth sign-off runs. The script now finds sign-off's parasitics under their corner names
-(``slow_1p08V_125C.spef``); the first try failed all twelve sessions for want of ``slow.spef``. The flat netlist
+(``slow_1p08V_125C.spef``). The first try failed all twelve sessions for want of ``slow.spef``. The flat netlist
 carries the lane's one exception in each lane: the rising path from the lane's ``rst_n`` through its reset gate.
 
 .. code-block:: text
@@ -51,7 +51,7 @@ Every mode and corner meets setup and hold flat. Where the two differ:
   ``g_link_12`` register into ``u_lane1``'s ``nbr_e_data`` register. The view reads this hold 0.11 ns better than
   the flat netlist does, and the margin of the top's hold repair (0.1 ns) is what keeps it positive.
 - Top registers reach their clock between 0.04 and 0.29 ns before the mean of the lanes' registers at the slow
-  corner; the spread of all pixel-clock register arrivals is 1.16 ns, most of it inside the lanes.
+  corner. The spread of all pixel-clock register arrivals is 1.16 ns, most of it inside the lanes.
 
 Timing views against flat timing
 ================================

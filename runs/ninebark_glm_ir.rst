@@ -64,9 +64,9 @@ what limits the drop. The current-density check shows most VSS current entering 
 wire is a lane's TopMetal1 pin beside the lower west tap, at 62.8% of the allowed 70%), so the remaining drop lies
 along the TopMetal2 straps from the west edge to the east end of the south row, about 2 mm away. With the lane's
 own 0.058% the path from tap to lane cell drops 1.15%. Wider or denser TopMetal2 is not possible within the
-layer's density limit, and more taps would depart from the plan's five a rail; neither was tried.
+layer's density limit, and more taps would depart from the plan's five a rail. Neither was tried.
 
-The current density check of the project (``make current-density``) passed on the lane's run: the worst segment
+The current density check of the project (``make -f checks.mk current-density``) passed on the lane's run: the worst segment
 is a VSS Metal1 rail at 30.1% of the allowed 70% of the limit at 1.25 times the workload's current.
 
 On the runs ``glm_lane_signoff`` (fourth) and ``ninebark_glm_signoff`` (fourth), after the check learned to

@@ -96,9 +96,8 @@ What failed or was not checked
 
 - The horizontal channel is short of routing tracks. It carries the 50 wires of the stripe 1 to 2 link,
   the 14 BIST fail bits of ``u_lane2`` and the lanes' clock, reset and test wiring, against about 70 to
-  95 tracks in 25 um. The global routing trial finds the remaining congestion there. Routing will tell
-  whether the router closes it; otherwise the link needs another way (the north margin, widened), which
-  is a change of the plan.
+  95 tracks in 25 um. The global routing trial finds the remaining congestion there. If the router cannot
+  close it, the link needs another way (the north margin, widened), which is a change of the plan.
 - A first clock tree on this placement gave clk_pix a latency of 4.0 to 5.3 ns, a slew of 3.3 ns at one
   register and -1.259 ns of setup slack. The tree from the east edge to the lanes and the west strip is
   the next work.

@@ -221,7 +221,7 @@ Seventh whole run
 
 Run ``signoff run signoff/ninebark_glm.toml --record`` at commit ``3cb1cbc``, after the lane's seventh run. A
 first try started while the lane's run still held its folder, and the checks that read the lane's report (drc,
-lvs, power, ir and levels) stopped with "there is no file build/signoff/glm_lane/report.json"; every other check
+lvs, power, ir and levels) stopped with "there is no file build/signoff/glm_lane/report.json". Every other check
 passed there. The run was then made again on its own. Verdict:
 
 .. code-block:: text
