@@ -198,8 +198,8 @@ handoff:
 	done; done
 	@ls $(HANDOFF)
 
-# Sign-off from a clean build: every level to GDS, then one whole run a level, the lane first since the
-# top reads its report, and the project's own checks on the result
+# Sign-off from a clean build
+# The lane's whole run comes first, because the top's run reads its report.
 signoff:
 	rm -rf $(BUILD_ROOT)/glm_lane $(BUILD_ROOT)/ninebark_glm
 	@$(MAKE) --no-print-directory gds abstract LEVEL=glm_lane

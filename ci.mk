@@ -1,5 +1,4 @@
-# Continuous integration: function checks, the flow at full size through routing, the layout and timing checks
-# of sign-off on the routed levels, early sign-off, the floorplan check and equivalence
+# Continuous integration
 
 CI_OUT := $(BUILD_ROOT)/ci
 
@@ -7,18 +6,19 @@ CI_OUT := $(BUILD_ROOT)/ci
 
 ci: ci-function ci-flow ci-layout ci-early ci-floorplan ci-equivalence
 
-# Bench, coverage and mutants on the RTL; the lane is tested where it stands in the top's bench
+# Bench, coverage and mutants on the RTL
+# The lane is tested where it stands in the top's bench.
 ci-function:
 	signoff run signoff/ninebark_glm.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ninebark_glm-function
 	signoff run signoff/glm_lane.toml --only lock,design,bench,mutants --out $(CI_OUT)/glm_lane-function
 
-# Both levels at full size to GDS; the top reads the routed lane's views
+# Both levels at full size to GDS
 ci-flow:
 	$(MAKE) --no-print-directory gds abstract LEVEL=glm_lane
 	$(MAKE) --no-print-directory gds LEVEL=ninebark_glm
 
-# Legal placement, supplies, routing without opens or router markers, and slack in every mode and corner;
-# an item that signoff/pending lists leaves the verdict open instead of failing
+# Layout and timing of the routed levels
+# An item that signoff/pending lists leaves the verdict open instead of failing.
 ci-layout: ci-flow
 	signoff run signoff/glm_lane.toml --only placement,macros,grid,routing,slack --out $(CI_OUT)/glm_lane-layout
 	signoff run signoff/ninebark_glm.toml --only placement,macros,grid,routing,slack --out $(CI_OUT)/ninebark_glm-layout

@@ -1,5 +1,4 @@
-# Floorplan, scan and flow-setting checks on a placed level: openroad -exit scripts/check_floorplan.tcl
-# LEVEL and BUILD_DIR name the level; DEF may name another placed DEF to check.
+# Floorplan, scan and flow-setting checks of a placed level
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build/place.def"}]

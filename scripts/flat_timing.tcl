@@ -1,5 +1,4 @@
-# Flat and hierarchical timing sessions of the top, one mode and one corner each (STEP flat or hier), and
-# the netlist and parasitics of one level's layout (STEP export)
+# Timing sessions of the top, flat or with the lanes' views, and the export of a level's netlist and parasitics
 
 set step $::env(STEP)
 set out $::env(CHECK_OUT)

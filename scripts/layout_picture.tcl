@@ -1,4 +1,4 @@
-# Layout picture of a level's DEF (STAGE, place by default): build/LEVEL/reports/STAGE.png
+# Layout picture of one stage of a level
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]

@@ -1,5 +1,4 @@
-# Hand-off constraints: one mode (MODE) of the level per session, written out whole, with the port budgets
-# resolved against the routed clock tree
+# Hand-off constraints of one mode, with the port budgets resolved against the routed clock tree
 source flow/lib/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set mode $::env(MODE)
