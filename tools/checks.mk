@@ -1,6 +1,6 @@
 # Tool command lines of the project's own checks, read by checks.mk
 
-# Four-state simulation; the check fills in the file list and the bench
+# Four-state simulation, with the file list and the bench filled in by the check
 CHECK_SIMULATE = poppy sim -f {files} --top {top} -nospecify -D FUNCTIONAL --threads $(THREADS)
 
 # One layout or timing session running a Tcl script

@@ -1,4 +1,4 @@
-# Equivalence of the last netlist of the flow with the RTL: reference, netlist, job and proof
+# Equivalence of the last netlist of the flow with the RTL
 
 EQ_BUILD = $(abspath $(shell readlink -f $(BUILD_ROOT)))/$(LEVEL)/equivalence
 EQ_CLOCKS_glm_lane := clk_pix
