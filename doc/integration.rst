@@ -123,11 +123,12 @@ strap over the lanes. Each north VDD tap stands 32 um east of its VSS tap, just 
 north VSS tap must therefore come from the north and not cross the VDD strap.
 
 The static drop is held to 2% per rail at 1.25 times the power of the sustained dense workload, which is 1.6% at
-that power. The plan shares it as 1.0% for the top and 0.6% for each lane, since the two drops add along the path
-from a tap to a lane cell. Sign-off takes the five taps of each rail as ideal sources at the supply, so the chip's
-ring must hold the taps at the supply. Whatever the ring itself drops up to a tap is outside the figures below and
-adds to them. Most of the current enters at the west taps: on an earlier layout of the same grid, at 338 mW, they
-carried 204 mA of VSS and 208 mA of VDD out of about 282 mA a rail (record ``ninebark_glm_ir``, west-strip pair).
+that power. The specification shares it as 1.0% for the top and 0.6% for each lane, since the two drops add along
+the path from a tap to a lane cell. Sign-off takes the five taps of each rail as ideal sources at the supply, so the
+chip's ring must hold the taps at the supply. Whatever the ring itself drops up to a tap is outside the figures below
+and adds to them. Most of the current enters at the west taps. On an earlier layout of the same grid, at 338 mW,
+they carried 204 mA of VSS and 208 mA of VDD out of about 282 mA a rail (record ``ninebark_glm_ir``, west-strip
+pair).
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +179,9 @@ Clocks and modes
 The three clocks are asynchronous to each other, and the block has no clock dividers, muxes or generated clocks.
 Every crossing is a two-stage synchronizer or a handshake whose data is held until it is acknowledged, and the
 constraints bound each crossing path to 8 ns with no hold check. The insertion delays are sign-off's mean arrival
-at the top's registers in the seventh run. The pixel clock's skew over the whole unit, lanes included, is 0.319 ns at
-the slow corner, 0.019 ns over the plan's 0.3 ns, which the project's clock tree check reports as an open item.
+at the top's registers in the seventh run. The pixel clock's skew over the whole unit, lanes included, is 0.319 ns
+at the slow corner, 0.019 ns over the specification's 0.3 ns, which the project's clock tree check reports as an
+open item.
 
 .. list-table::
    :header-rows: 1
