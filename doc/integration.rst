@@ -54,7 +54,7 @@ Outline and pins
 The die is 4,660 um by 3,650 um with its southeast corner notched for the chip's sensor receiver. The notch is
 1,864 um wide and 1,460 um high, so its west edge stands at x = 2,796 um and its north edge at y = 1,460 um. The GDS
 has no shape in the notch, and its outline is drawn on prBoundary.boundary (189/4) as the L-shaped polygon. The
-abstract blocks only the L, so the receiver can be placed in the notch and wired up to the edge above it. The
+abstract blocks only the L, so the receiver can be placed in the notch and wired to the pixel pins above it. The
 block keeps its cells 4.8 um inside every edge, and the lane array stands 52 um west of the notch.
 
 Signal pins are 1.0 um by 0.2 um on the die edge, on Metal3 at a 0.84 um pitch on the east and west edges, and on
