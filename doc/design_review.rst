@@ -37,8 +37,8 @@ First review
      - serious
      - Starts are refused unless the unit is idle and drained, beats are discarded during the test, ``A_BIST_EN``
        changes with the SRAM clocks gated off, and strip state is cleared at the end.
-     - ``bist``: pass; BIST passes every SRAM in gate simulation of the routed lane and the routed top (sign-off
-       runs ``glm_lane_signoff`` and ``ninebark_glm_signoff``, fourth: gate simulation 16 of 16 at each level)
+     - ``bist``: pass. BIST passes every SRAM in gate simulation of the routed lane and the routed top, 16 of 16
+       runs at each level in the fourth sign-off runs ``glm_lane_signoff`` and ``ninebark_glm_signoff``.
    * - DR-4
      - A two-stage reset synchronizer drops an AHB transfer or a frame start in the first cycle after a reset.
      - serious
@@ -62,7 +62,7 @@ First review
      - serious
      - The two-port memory alone on the north edge, both banks on the south edge, the four strip buffers as a 2 by 2
        block in the middle.
-     - run ``glm_lane_place`` and its picture; the floorplan check passes
+     - run ``glm_lane_place`` and its picture, and the floorplan check
    * - DR-8
      - With SRAMs in the lane's north corners, about 160 boundary pins have only 9 to 81 um of logic edge.
      - serious
@@ -89,7 +89,7 @@ First review
      - The lane array runs past the notch's west edge.
      - minor
      - A die of about 4.6 mm with at least 50 um between the lane array and the notch.
-     - run ``ninebark_glm_place``: 52 um from the array to the notch; the floorplan check passes
+     - run ``ninebark_glm_place``, 52 um from the array to the notch, and the floorplan check
    * - DR-13
      - SRAM inputs need 0.8 to 1.1 ns of hold at the slow corner, about one delay cell per driven pin.
      - minor
@@ -100,14 +100,14 @@ First review
      - minor
      - The capture flop sits beside the pins on the SRAM's own gated clock branch.
      - sign-off run ``glm_lane_signoff``, fourth, with its slow-corner parasitics: each 512x32 read meets setup
-       with at least +0.73 ns; +0.55 ns on the tree of run ``glm_lane_clock``
+       with at least +0.73 ns, and +0.55 ns on the tree of run ``glm_lane_clock``
    * - DR-15
      - The link from stripe 1 to stripe 2 is about 3.8 mm.
      - minor
      - Pipeline flops in the east arm and the west strip. The link now runs in a corridor along the north edge,
        about 5 mm, because the horizontal channel lacked the tracks.
      - sign-off run ``ninebark_glm_signoff``, fourth, with its slow-corner parasitics: the corridor's link
-       stages meet setup with at least 4.15 ns to spare (on a scan input; 5.1 ns on data)
+       stages meet setup with at least 4.15 ns to spare on a scan input and 5.1 ns on data
 
 Second review
 -------------
@@ -265,7 +265,7 @@ Changes made after the plan was fixed are listed here in the same form.
      - serious
      - Both halves are placed one net at a time between the core grid's straps, 18 um each, VSS on the side of
        its taps. VDD rises to 0.90% because its taps now stand 20 um from its half.
-     - ``ninebark_glm_ir``, west-strip pair: VSS 0.83%, VDD 0.90%; 0.95% from tap to lane cell. The
+     - ``ninebark_glm_ir``, west-strip pair: VSS 0.83%, VDD 0.90%, and 0.95% from tap to lane cell. The
        current-density check then failed beside the third north VDD tap, see G-2.
    * - G-2
      - The outermost VDD strap is cut for the third north VSS bridge, and the third VDD tap feeds both sides of
@@ -274,7 +274,7 @@ Changes made after the plan was fixed are listed here in the same form.
      - serious
      - The bridge stands between two pairs of the core's TopMetal1 straps, and a TopMetal1 VDD plate as tall as
        the strap carries the current across the gap. The third north taps move 20 um east.
-     - ``ninebark_glm_ir``, current density: worst 66.8% of the allowed 70%; VDD 0.756%, VSS 0.705%
+     - ``ninebark_glm_ir``, current density: worst 66.8% of the allowed 70%, with VDD 0.756% and VSS 0.705%
    * - RT-1
      - The pixel reset drives the asynchronous reset of 1,695 top registers over the whole die. Setup repair
        at placement strings its buffers into chains up to 38 deep, and recovery from ``rst_pix_n`` into the

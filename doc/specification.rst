@@ -224,7 +224,7 @@ the classifier. All timings below count cycles from the first beat of strip s at
 Classifier
 ~~~~~~~~~~
 
-The two-port 256x32 line buffer holds the two previous reference lines: word j holds column pair j of lines c − 1
+The two-port 256x32 line buffer holds the two previous reference lines. Word j holds column pair j of lines c − 1
 and c, so one read and one write per cycle move the window down a line. Centre line c is labelled while line c + 1
 arrives, pair j one cycle after pair j + 1 has arrived. The east guard of a line arrives with its beat 0, but the west
 guard only with beat 127, so column 0 of each line is labelled at the end of the next line and reaches the moment unit
@@ -238,7 +238,7 @@ Moment unit
 The test bytes of centre line c arrived a line before its labels, so the moment unit reads them back from the strip
 buffer. A pre-add stage forms n, r, t, r² and rt for both pixels of a pair and, when they share a label, their sum.
 The accumulate loop is therefore one adder per field per cycle, and two pixels of one label in every cycle never
-stall it. Accumulators are double-buffered: one set of eight regions fills during a 64-column group while the other
+stall it. Accumulators are double-buffered. One set of eight regions fills during a 64-column group while the other
 is added into the group's entry in the moment banks by read-modify-write. Line 0 of a strip writes, so a slot left by
 an aborted strip needs no clearing.
 
@@ -263,7 +263,7 @@ strip.
 
 Both neighbours run the same schedule a few cycles apart, so a neighbour is never more than two regions ahead. The
 received sums wait in three-entry queues in arrival order and the partial pools in two-entry queues, and the engine
-holds back its own reads when a partial queue is full. The solver takes one fit every four cycles: two multipliers
+holds back its own reads when a partial queue is full. The solver takes one fit every four cycles. Two multipliers
 are shared over a four-cycle frame, two radix-4 dividers form the gains and one radix-16 divider the offsets.
 Results go into a table of 32 gain and offset pairs in flops, which is copied to a second table for the corrector at
 beat 0 of the strip, so strip s + 1 can be fitted while strip s is corrected. The corrector looks up the group first,
@@ -278,7 +278,7 @@ of an older strip. Word (line n, pair j) of a strip goes to memory (n + j + r) m
 The write and the moment read then always use neighbouring memories. The rotation r is picked at each frame start so
 that the new frame's writes also stay beside the moment read of the previous frame's internal last line.
 
-The corrector's read cannot keep a fixed memory phase against the writes: with short frames and gaps between them,
+The corrector's read cannot keep a fixed memory phase against the writes. With short frames and gaps between them,
 one frame's writes can overlap the corrector of two earlier frames whose phases differ, and no rotation avoids both.
 The corrector's words are therefore prefetched. Each cycle, up to two reads go to the memories that the write and the
 moment read leave free, in stream order within a small window, and a reorder buffer hands the corrector exactly one
@@ -315,7 +315,7 @@ Configuration in the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The input stage sends the active set down the chains with the frame-start marker, as eight 16-bit words. Each lane
-queues the sets of the frames that it holds: the classifier switches when it labels the new frame's first line, the
+queues the sets of the frames that it holds. The classifier switches when it labels the new frame's first line, the
 fit engine takes the flatness threshold with each strip, and the corrector takes the residual thresholds when it
 starts each strip. A set is dropped from the queue when the frame's last strip has started in the corrector, which
 keeps its own copy for the strip in progress. A queue of two sets and the corrector's copy therefore cover three
