@@ -60,7 +60,7 @@ clocks checks only)
 pair                                                                                                  VDD 0.70 to 0.90 %
 ``ninebark_glm_route``, long nets  GDS, ECO     +0.432   0       +0.128        0               0      9.50 mm2, 56 %
 at 0.8 ns
-``ninebark_glm_flat``, timing     flat timing  +0.282   0       +0.078        n/a             n/a    views within 0.01 ns
+``ninebark_glm_flat``, timing      flat timing  +0.282   0       +0.078        n/a             n/a    views within 0.01 ns
 views read back from SPEF                                                                             of flat at the edge
 ``glm_lane_signoff``, sixth        sign-off     +0.471   0       +0.079        n/a             0      2.33 mm2 die
 (OPEN: mutants)
@@ -76,6 +76,7 @@ with VDD plate                                                                  
 (OPEN: mutants)
 ``ninebark_glm_signoff``, seventh  sign-off     +1.244   0       +0.110        n/a             0      17.0 mm2 die, goal met
 (OPEN: levels)
+``ninebark_glm_handoff``           hand-off     n/a      n/a     n/a           n/a             n/a    views of both levels
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records
@@ -91,4 +92,5 @@ Records
 - ``ninebark_glm_flat.rst``: flat timing of the top with the lanes' parasitics.
 - ``glm_lane_mutants.rst``: the lane's mutant survivors, the port tests tried against them and why none is
   caught.
+- ``ninebark_glm_handoff.rst``: the hand-off views of both levels, the top's abstract cut to its notched outline.
 - ``signoff.csv``: the figures that the sign-off runs recorded.
