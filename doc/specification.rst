@@ -104,8 +104,8 @@ ungated ones. A leaf may span 250 um, so most gates drive a single leaf buffer, 
 further get more (the fit table's gates spread over 500 to 800 um). No leaf drives more than 8 sinks, the Liberty
 fanout limit, which binds clock nets too. The skew between registers is bounded by 0.3 ns at each corner. The SRAM
 clocks arrive with the earliest registers, so each 512x32 read keeps at least 0.55 ns of setup at the slow corner
-into its capture register. A later SRAM clock would only lower the SRAMs' input hold slack, which their hold time of up to 0.36 ns at
-the fast corner already pads with delay cells.
+into its capture register. A later SRAM clock would only lower the SRAMs' input hold slack, which their hold time of
+up to 0.36 ns at the fast corner already pads with delay cells.
 
 Each reset is asserted asynchronously and released by the chip in step with its own clock, as AHB-Lite and IEEE
 1149.1 expect. It drives its domain's flops directly, and its release is timed as recovery and removal against an
