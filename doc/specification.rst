@@ -102,10 +102,10 @@ In the lane, synthesis gates the clock of almost every register group, which giv
 gates, most with four or five registers. The lane's tree balances the registers behind the gates against the 1,200
 ungated ones. A leaf may span 250 um, so most gates drive a single leaf buffer, and those whose registers spread
 further get more (the fit table's gates spread over 500 to 800 um). No leaf drives more than 8 sinks, the Liberty
-fanout limit, which binds clock nets too. The skew between registers is bounded by 0.3 ns at each corner. The SRAM clocks arrive
-with the earliest registers, so each 512x32 read keeps at least 0.55 ns of setup at the slow corner into its capture
-register. A later SRAM clock would only lower the SRAMs' input hold slack, which their hold time of up to 0.36 ns at
-the fast corner already pads with delay cells.
+fanout limit, which binds clock nets too. The skew between registers is bounded by 0.3 ns at each corner. The SRAM
+clocks arrive with the earliest registers, so each 512x32 read keeps at least 0.55 ns of setup at the slow corner
+into its capture register. A later SRAM clock would only lower the SRAMs' input hold slack, which their hold time of
+up to 0.36 ns at the fast corner already pads with delay cells.
 
 At the top, each lane's clock pin is one sink of the pixel clock's tree, which allows for the insertion delay of
 the lane's timing view. The same 0.3 ns bound holds there over the top's registers and the lanes,
@@ -119,7 +119,7 @@ initiator to send. In the pixel domain the top passes the release to each lane t
 shorter than the data path, so no lane is still in reset when an accepted beat reaches it. Inside the lane the
 release comes from one register, and the lane's reset pin is ANDed with it, so the lane's reset tree falls with the
 pin even while that register still holds a one. The gate never releases the tree, since the register is cleared
-while the pin is low, which an assertion in the RTL checks at each rising edge of the pin; its rising path is
+while the pin is low, which an assertion in the RTL checks at each rising edge of the pin. Its rising path is
 therefore a false path in the lane's constraints.
 
 Arithmetic
@@ -229,7 +229,7 @@ the classifier. All timings below count cycles from the first beat of strip s at
 Classifier
 ~~~~~~~~~~
 
-The two-port 256x32 line buffer holds the two previous reference lines: word j holds column pair j of lines c − 1
+The two-port 256x32 line buffer holds the two previous reference lines. Word j holds column pair j of lines c − 1
 and c, so one read and one write per cycle move the window down a line. Centre line c is labelled while line c + 1
 arrives, pair j one cycle after pair j + 1 has arrived. The east guard of a line arrives with its beat 0, but the west
 guard only with beat 127, so column 0 of each line is labelled at the end of the next line and reaches the moment unit
@@ -243,7 +243,7 @@ Moment unit
 The test bytes of centre line c arrived a line before its labels, so the moment unit reads them back from the strip
 buffer. A pre-add stage forms n, r, t, r² and rt for both pixels of a pair and, when they share a label, their sum.
 The accumulate loop is therefore one adder per field per cycle, and two pixels of one label in every cycle never
-stall it. Accumulators are double-buffered: one set of eight regions fills during a 64-column group while the other
+stall it. Accumulators are double-buffered. One set of eight regions fills during a 64-column group while the other
 is added into the group's entry in the moment banks by read-modify-write. Line 0 of a strip writes, so a slot left by
 an aborted strip needs no clearing.
 
@@ -268,7 +268,7 @@ strip.
 
 Both neighbours run the same schedule a few cycles apart, so a neighbour is never more than two regions ahead. The
 received sums wait in three-entry queues in arrival order and the partial pools in two-entry queues, and the engine
-holds back its own reads when a partial queue is full. The solver takes one fit every four cycles: two multipliers
+holds back its own reads when a partial queue is full. The solver takes one fit every four cycles. Two multipliers
 are shared over a four-cycle frame, two radix-4 dividers form the gains and one radix-16 divider the offsets.
 Results go into a table of 32 gain and offset pairs in flops, which is copied to a second table for the corrector at
 beat 0 of the strip, so strip s + 1 can be fitted while strip s is corrected. The corrector looks up the group first,
@@ -283,7 +283,7 @@ of an older strip. Word (line n, pair j) of a strip goes to memory (n + j + r) m
 The write and the moment read then always use neighbouring memories. The rotation r is picked at each frame start so
 that the new frame's writes also stay beside the moment read of the previous frame's internal last line.
 
-The corrector's read cannot keep a fixed memory phase against the writes: with short frames and gaps between them,
+The corrector's read cannot keep a fixed memory phase against the writes. With short frames and gaps between them,
 one frame's writes can overlap the corrector of two earlier frames whose phases differ, and no rotation avoids both.
 The corrector's words are therefore prefetched. Each cycle, up to two reads go to the memories that the write and the
 moment read leave free, in stream order within a small window, and a reorder buffer hands the corrector exactly one
@@ -313,15 +313,14 @@ both pixels of each pair.
      - about 1,511
 
 The latency from the input pins to the output pins is the same for every pixel, 1,516 cycles against the limit of
-1,800. At most three frames are live
-at once in a lane, because 8-line frames can follow each other every 1,024 cycles and a strip's results leave about
-1,530 cycles after its first beat.
+1,800. At most three frames are live at once in a lane, because 8-line frames can follow each other every 1,024
+cycles and a strip's results leave 1,516 cycles after its first beat.
 
 Configuration in the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The input stage sends the active set down the chains with the frame-start marker, as eight 16-bit words. Each lane
-queues the sets of the frames that it holds: the classifier switches when it labels the new frame's first line, the
+queues the sets of the frames that it holds. The classifier switches when it labels the new frame's first line, the
 fit engine takes the flatness threshold with each strip, and the corrector takes the residual thresholds when it
 starts each strip. A set is dropped from the queue when the frame's last strip has started in the corrector, which
 keeps its own copy for the strip in progress. A queue of two sets and the corrector's copy therefore cover three

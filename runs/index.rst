@@ -84,6 +84,7 @@ tree repair (sign-off slack                                                     
 item only)                                                                                            0.269 ns fast
 ``ninebark_glm_bist``, routed      BIST         n/a      n/a     n/a           n/a             n/a    28 of 28 SRAMs pass
 top and lanes                      simulation
+``ninebark_glm_handoff``           hand-off     n/a      n/a     n/a           n/a             n/a    views of both levels
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records
@@ -103,4 +104,5 @@ Records
   and the SRAM faults that it was shown to catch.
 - ``glm_lane_mutants.rst``: the lane's mutant survivors, the port tests tried against them and why none is
   caught.
+- ``ninebark_glm_handoff.rst``: the hand-off views of both levels, the top's abstract cut to its notched outline.
 - ``signoff.csv``: the figures that the sign-off runs recorded.
