@@ -268,3 +268,10 @@ electrical repair after the route stage's setup repair, meant to pull the worst 
 missed setup by 0.81 ns after the ECO and raised the worst slew to 1.69 ns, so it was not kept. The slew target
 still does not hold after routing, and the worst top net comes out at 1.49 ns, under the 1.81 ns of the
 fifth sign-off run but over the 0.8 ns aimed at.
+
+A later trace of that net on the layout of commit 18a7172 found it constant. ``rebuffer4634`` passes on the output
+of a tie-high cell, through repair buffers, to ``u_reset_pipe1.release_shift[0]/D``, the first stage of a reset
+pipe, whose D input is held at one. The flow's timer propagates no slew along a constant, so neither the route
+stage's target nor the ECO's repair sees that net, while sign-off's slew check computes it. The net never switches.
+An ECO transition target of 0.8 ns was tried on that layout, and the flow's timer found no driver over it. The
+worst slew on a switching net was not read out of sign-off on its own.
