@@ -21,7 +21,7 @@ ninebark_glm,bench_gpixel_per_s,1
 ninebark_glm,bench_latency_cycles,1516
 ninebark_glm,bench_peak_from_ns,14316
 ninebark_glm,bench_peak_to_ns,100484
-ninebark_glm,cell_area_um2,193371
+ninebark_glm,cell_area_um2,192392
 ninebark_glm,core_area_um2,1.69099e+07
 ninebark_glm,die_area_um2,1.7009e+07
 ninebark_glm,excepted_endpoints,2052
@@ -29,8 +29,8 @@ ninebark_glm,exceptions,14
 ninebark_glm,hold_slack_ns,0.109608
 ninebark_glm,max_delays_ns,8
 ninebark_glm,period_ns,8
-ninebark_glm,power_mw,289.375
-ninebark_glm,setup_slack_ns,1.24395
+ninebark_glm,power_mw,289.248
+ninebark_glm,setup_slack_ns,1.30184
 ninebark_glm,synth_cells,3607
 ninebark_glm,timed_endpoints,19767
-ninebark_glm,wire_length_um,1.41902e+06
+ninebark_glm,wire_length_um,1.41937e+06
