@@ -8,9 +8,10 @@ the top's netlist instantiates the lane by name.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``. The layouts are those that the seventh
-whole sign-off runs of both levels judged, at commit ``3cb1cbc`` (records ``glm_lane_signoff`` and
-``ninebark_glm_signoff``).
+``make handoff`` writes the views of both levels into ``build/handoff/``. The layouts are those of the release:
+the lane of the seventh whole sign-off run of ``glm_lane_signoff`` (commit ``3cb1cbc``) and the top of the eighth
+run of ``ninebark_glm_signoff`` (commit ``6482939``), with the routed clock tree repair of record
+``ninebark_glm_clock``.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +45,8 @@ whole sign-off runs of both levels judged, at commit ``3cb1cbc`` (records ``glm_
      - the constraints of each mode, written out whole with the port budgets resolved against the routed clock tree
      - one session a mode on the routed level
 
-For the views listed here, ``make handoff`` took the SPEF of both levels from the seventh whole runs. Run alone on
-the same layouts (``build/signoff/handoff_glm_lane`` and ``handoff_ninebark_glm``), the parasitics check gave the
+For the views listed here, ``make handoff`` took the SPEF from those two whole runs. Run alone on the seventh
+runs' layouts (``build/signoff/handoff_glm_lane`` and ``handoff_ninebark_glm``), the parasitics check gave the
 same SPEF of both levels byte for byte, apart from the date line.
 
 Outline and pins
@@ -137,11 +138,11 @@ pair).
      - Value
      - Run
    * - power of the unit at 1.2 V
-     - 289.4 mW, so about 0.24 A in each rail (0.30 A at 1.25 times)
-     - ``ninebark_glm_signoff``, seventh
+     - 289.2 mW, so about 0.24 A in each rail (0.30 A at 1.25 times)
+     - ``ninebark_glm_signoff``, eighth
    * - drop in the top
      - VDD 0.756%, VSS 0.705% (9.1 mV on VDD)
-     - ``ninebark_glm_signoff``, seventh
+     - ``ninebark_glm_signoff``, eighth
    * - drop in the lane
      - 0.047% at 67.3 mW a lane
      - ``glm_lane_signoff``, seventh
@@ -149,9 +150,8 @@ pair).
      - 0.80%, against 1.6%
      - record ``ninebark_glm_ir``
    * - worst current density at 1.25 times the power
-     - 66.8% of the allowed current, which is 70% of the technology limit, on a Metal1 rail beside the third
-       north taps
-     - record ``ninebark_glm_ir`` (``build/signoff/top_ir_final6``)
+     - 46.7% of the technology limit, against 70%, on a Metal1 rail beside the third north taps
+     - record ``ninebark_glm_ir125``, final layouts
 
 Clocks and modes
 ----------------
@@ -166,7 +166,7 @@ Clocks and modes
    * - ``clk_pix``
      - 8 ns
      - 0.25 ns, 0.05 ns
-     - 3.06, 1.99 and 1.40 ns
+     - 3.12, 2.02 and 1.41 ns
    * - ``hclk``
      - 20 ns
      - 0.25 ns, 0.05 ns
@@ -179,9 +179,9 @@ Clocks and modes
 The three clocks are asynchronous to each other, and the block has no clock dividers, muxes or generated clocks.
 Every crossing is a two-stage synchronizer or a handshake whose data is held until it is acknowledged, and the
 constraints bound each crossing path to 8 ns with no hold check. The insertion delays are sign-off's mean arrival
-at the top's registers in the seventh run. The pixel clock's skew over the whole unit, lanes included, is 0.319 ns
-at the slow corner, 0.019 ns over the specification's 0.3 ns, which the project's clock tree check reports as an
-open item.
+at the top's registers in the eighth run. The pixel clock's skew over the whole unit, each lane counted at its
+clock pin plus its view's longest insertion delay, is 0.233 ns at the slow corner and 0.269 ns at the fast corner
+by the project's clock tree check, within the specification's 0.3 ns.
 
 .. list-table::
    :header-rows: 1

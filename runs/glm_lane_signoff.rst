@@ -234,3 +234,27 @@ same mutant draw with the same 13 survivors (23 of 30, control 14 of 20).
 The release bars (``signoff run signoff/glm_lane.toml --release``, ``build/signoff/glm_lane_release``) were run
 on the sixth run's state and give ``SIGNOFF FAIL glm_lane (not signed off): 29 passed; failed: mutants``, since a
 release allows no open item. Every other check passes there, record included.
+
+Release runs
+============
+
+Two runs judged the lane of the release. Both used the layout of the seventh run, which no later commit changed.
+
+- ``signoff run signoff/glm_lane.toml --release -j 5`` on the build of this repository, started at commit
+  ``6ea620e`` (``build/signoff/glm_lane_release``, 75 minutes beside a second run). Its lane inputs are those of
+  the release commit.
+- ``make signoff THREADS=6 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` on a clean clone of commit ``ee55a07``, which
+  built both levels from nothing before signing each off. The clone's routed DEF and GDS of the lane were byte for
+  byte those of the seventh run.
+
+.. code-block:: text
+
+   release: SIGNOFF FAIL glm_lane (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt,
+            levels, faults
+   clone:   SIGNOFF OPEN glm_lane (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt,
+            levels, faults, record
+
+The clone has no copy of the locked limits beside it, so its lock check does not apply, and its record check only
+wrote figures. Both runs read setup +0.471 ns, hold +0.079 ns, 67.27 mW, 35,643 synthesized cells and a die of
+2,326,350 um2, and both find the same 13 mutant survivors (23 of 30, control 14 of 20). The mutant score is the
+lane's one open item, and a release allows none.

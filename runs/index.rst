@@ -85,6 +85,17 @@ item only)                                                                      
 ``ninebark_glm_bist``, routed      BIST         n/a      n/a     n/a           n/a             n/a    28 of 28 SRAMs pass
 top and lanes                      simulation
 ``ninebark_glm_handoff``           hand-off     n/a      n/a     n/a           n/a             n/a    views of both levels
+``ninebark_glm_signoff``, eighth   sign-off     +1.302   0       +0.110        n/a             0      17.0 mm2 die, goal met
+(OPEN: levels)
+``ninebark_glm_signoff``, release  sign-off     +1.302   0       +0.110        n/a             0      17.0 mm2 die, goal met
+bars of release 1.0 (FAIL:
+levels)
+``glm_lane_signoff``, release      sign-off     +0.471   0       +0.079        n/a             0      2.33 mm2 die
+bars of release 1.0 (FAIL:
+mutants)
+``make signoff``, clean clone of   sign-off     +0.471,  0       +0.079,       n/a             0      both levels; every
+``ee55a07`` (OPEN: mutants;                     +1.302           +0.110                               own check passes
+OPEN: levels)
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records

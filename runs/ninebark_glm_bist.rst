@@ -145,3 +145,17 @@ start state was not tried. The held read data bit is a stuck-at-0 fault on one o
 address faults and coupling between bits were not planted. The check was also tried with a missing netlist, an
 instance path that the netlist lacks and a time-out of three seconds, and each gave FAIL. None of these is kept
 as a test.
+
+Final netlists
+--------------
+
+``make signoff`` on a clean clone of commit ``ee55a07`` runs this check after both sign-off runs, on the netlists
+that it has just built, with the top's routed clock tree repair in them (``build/checks/bist_netlist`` of that
+clone)::
+
+    bist netlist: bus start: BIST_CTRL 2, BIST_FAIL 0000000, done after 5237 cycles
+    bist netlist: TAP start: BIST_CTRL 2, BIST_FAIL 0000000, done after 6013 cycles
+    bist netlist: PASS, 28 of 28 SRAMs pass from the bus and from the TAP (0.2 min, log build/checks/bist_netlist/simulation.log)
+
+The fault runs were not repeated on these netlists, whose lane is the same and whose top differs only in clock
+buffer sizes.

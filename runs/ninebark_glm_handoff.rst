@@ -70,3 +70,14 @@ What was not checked
 The cut LEF was read back by OpenROAD's LEF reader, which found both rectangles on every layer, but no chip
 placement was tried against it. The top's Liberty views were not compared with a flat run of the chip. The lane's
 and the top's stages were up to date, so no layout was rebuilt in this run.
+
+Release views
+-------------
+
+``make handoff THREADS=4`` at commit ``6482939`` wrote the 24 views of the release in 33 seconds, from the lane of
+the seventh and the top of the eighth whole sign-off run (``build/handoff.log``)::
+
+    merged gds: build/ninebark_glm/final.gds holds 4 instances of glm_lane, 526 cells compared, 0 missing, 0 differing
+    outline lef: build/handoff/ninebark_glm.lef, outline of 6 corners in 2 rectangles, 11 obstructions clipped
+    handoff: glm_lane parasitics from build/signoff/glm_lane/parasitics
+    handoff: ninebark_glm parasitics from build/signoff/ninebark_glm/parasitics

@@ -115,3 +115,19 @@ current shows in the top's run, where they are the lane's pins and reach 43.2% b
 drop check does not read the power per lane from the top's run. It was read by hand from the run's inputs as the
 lane's 67.27 mW for each of the four lanes. The check scales the sign-off power run, so it covers the workload
 that run measures and no other activity.
+
+Final layouts
+-------------
+
+``make signoff`` on a clean clone of commit ``ee55a07`` ran ``make -f checks.mk ir-report`` on the IR runs of its
+own whole sign-off runs, whose top carries the routed clock tree repair (record ``ninebark_glm_clock``)::
+
+    static drop: ninebark_glm VDD 0.756% (9.067 mV) at 289 mW, 0.944% at 1.25 times (within 2%), worst at g_stripe3.u_lane3 (2092.04, 908.46)
+    static drop: ninebark_glm VSS 0.705% (8.455 mV) at 289 mW, 0.881% at 1.25 times (within 2%), worst at g_stripe3.u_lane3 (2084.04, 908.53)
+    static drop: tap to lane cell VDD 0.798% = 0.756% at g_stripe3.u_lane3 + 0.043% inside glm_lane, 0.998% at 1.25 times (within 2%)
+    static drop: tap to lane cell VSS 0.752% = 0.705% at g_stripe3.u_lane3 + 0.047% inside glm_lane, 0.940% at 1.25 times (within 2%)
+    current density: VDD  46.7% of the limit (within 70%), Metal1 0.26 um wide (cell pins) at (2840.90, 3632.92): 0.4672 mA/um, limit 1 mA/um
+    current density: VSS  28.8% of the limit (within 70%), TopMetal1 4.00 um wide (pins of glm_lane) at (119.15, 922.52): 4.3156 mA/um, limit 15 mA/um
+
+The lane's figures are unchanged (worst 21.6% of the limit on VDD, 17.5% on VSS). The top's power fell from
+289.4 to 289.2 mW with the smaller clock buffers, and its drop at 1.25 times from 0.945 to 0.944% on VDD.

@@ -254,3 +254,52 @@ The project's checks on the same layout: scan shift passes on all 24 chains, the
 passes, current density is at most 66.8 % of the allowed 70 % (``build/signoff/top_ir_final6``, the same
 layout), and the clock tree check misses on the pixel clock at the slow corner (0.319 ns against 0.3 ns, listed).
 The top's release bars were not run to the end (see the README).
+
+Eighth whole run and release bars
+=================================
+
+Run ``signoff run signoff/ninebark_glm.toml --record -j 7`` at commit ``0867e18`` on the top with the routed clock
+tree repair (record ``ninebark_glm_clock``), reading the lane's seventh run. Then ``signoff run
+signoff/ninebark_glm.toml --release -j 7`` on the same layout (``build/signoff/ninebark_glm_release``), and
+``make signoff`` on a clean clone of commit ``ee55a07``, which rebuilt the same top byte for byte. Verdicts:
+
+.. code-block:: text
+
+   eighth:  SIGNOFF OPEN ninebark_glm (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt,
+            faults, record
+   release: SIGNOFF FAIL ninebark_glm (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt,
+            faults
+   clone:   SIGNOFF OPEN ninebark_glm (not signed off): 28 passed; open: levels; not applicable: lock, frozen,
+            rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh run
+     - Eighth run
+   * - setup, worst of every mode (slow)
+     - +1.244 ns
+     - +1.302 ns
+   * - hold, worst of every mode (fast)
+     - +0.110 ns
+     - +0.110 ns
+   * - power of the unit
+     - 289.4 mW
+     - 289.2 mW
+   * - static drop, VDD and VSS
+     - 0.756 % and 0.705 %
+     - 0.756 % and 0.705 %
+   * - port skew of ``clk_pix`` (slow)
+     - not read
+     - 0.112 ns, against 0.5 ns
+   * - mutants
+     - 27 of 30, control 19 of 20
+     - 27 of 30, control 19 of 20
+
+The one open item is the lane's mutant score, which the levels check carries up. The release bars fail on it
+alone, and the record check passes there against the eighth run's figures. In the clean clone the lock check does
+not apply, since the clone has no copy of the locked limits beside it. The project's checks in ``make signoff``
+all pass on the clone: scan shift on all 24 chains, the four-state reset simulation, memory BIST on the whole
+routed netlist, flat timing in every mode and corner (setup +0.471 ns, hold +0.079 ns, both inside a lane), the
+clock tree check (0.233 ns slow and 0.269 ns fast at the top), static drop and current density at 1.25 times power.
