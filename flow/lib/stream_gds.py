@@ -1,5 +1,7 @@
 # GDS of a routed level: the DEF read with the kit's layer map, every cell and block taken from its own GDS
 # klayout -zz -r flow/lib/stream_gds.py -rd def=DEF -rd out=GDS -rd lefs="..." -rd layouts="..."
+import sys
+
 import pya
 
 technology = pya.Technology()
@@ -38,8 +40,10 @@ merged = len(duplicates)
 kept = [layout.cell(index).name for index in range(layout.cells()) if layout.cell(index) and "$" in layout.cell(index).name]
 
 empty = [layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_empty()]
+# KLayout ends with status 0 on a SystemExit that carries a message, so the script exits with a code instead.
 if empty:
-    raise SystemExit("gds: cells without layout: " + " ".join(sorted(empty)[:20]))
+    print("gds: cells without layout: " + " ".join(sorted(empty)[:20]))
+    sys.exit(1)
 # No time stamps, so that the same database streams to the same file
 save = pya.SaveLayoutOptions()
 save.gds2_write_timestamps = False
