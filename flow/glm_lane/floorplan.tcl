@@ -1,4 +1,4 @@
-# Lane floorplan: core size, SRAMs, keep-outs and boundary pins
+# Lane floorplan
 
 set block [ord::get_db_block]
 set site_width 0.48
@@ -91,7 +91,7 @@ foreach inst $strips {
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # Link pins
-# Inputs on the east edge and outputs on the west edge, in the north 200 um, slot by slot, so that an output
+# Inputs on the east edge and outputs on the west edge, near the north end, slot by slot, so that an output
 # and the input that it drives in the next lane stand at the same height across the channel.
 proc link_partner {name} {
     foreach {east west} {dist_in_ dist_out_ res_in_ res_out_ nbr_e_out_ nbr_w_in_ nbr_e_in_ nbr_w_out_} {

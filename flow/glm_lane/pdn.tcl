@@ -1,4 +1,4 @@
-# Lane power grid: Metal1 rails, TopMetal1 straps, Metal5 straps over the SRAMs
+# Lane power grid
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -209,7 +209,7 @@ set ::signoff_slow_capacitance 1.12
 set ::cell_max_capacitance 0.3
 set ::routed_setup_margin 0.4
 # The design's limit counts only where it is below a cell's own, so the cells' limits come back with one far
-# above them; reports are written with those.
+# above them. Reports are written with those.
 proc limit_routed_capacitance {{on 1}} {
     if {$on} {
         set_max_capacitance [expr {$::cell_max_capacitance / $::signoff_slow_capacitance}] [current_design]

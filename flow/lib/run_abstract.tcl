@@ -1,5 +1,6 @@
-# Abstract stage: the routed level's LEF, and its Liberty view at one corner (CORNER) per session, since a
-# session with several corners loaded gives the fast view the slow clock-to-output
+# Abstract stage
+# Each session writes the Liberty view of one corner (CORNER), since a session with several corners loaded gives
+# the fast view the slow corner's clock-to-output.
 source flow/lib/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set corner $::env(CORNER)
@@ -14,7 +15,7 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # The cuts take the kit's resistances, and the timer reads the extraction back from SPEF. Timed straight from
 # extract_parasitics -for_timing, the fast view gave the lane's hold checks 0.07 ns less clock insertion than
-# sign-off's extraction, so the top's hold into the lane was too optimistic.
+# the same extraction read back from SPEF, so the top's hold into the lane was too optimistic.
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }

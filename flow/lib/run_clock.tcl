@@ -1,4 +1,4 @@
-# Clock stage: tree, timing repair against the propagated clocks at the slow and fast corners, legal placement
+# Clock stage
 source flow/lib/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
 

@@ -1,4 +1,4 @@
-# ECO stage: the level's own fixes on the routed database, which becomes the final one
+# ECO stage
 source flow/lib/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
 

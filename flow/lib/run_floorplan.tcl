@@ -1,4 +1,4 @@
-# Floorplan stage: netlist to floorplan with scan flops, SRAMs, pins and power grid
+# Floorplan stage
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/$::env(LEVEL)/setup.tcl

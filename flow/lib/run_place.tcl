@@ -1,4 +1,4 @@
-# Placement stage: scan stitching, timing-driven global placement, electrical repair, detailed placement
+# Placement stage
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/$::env(LEVEL)/setup.tcl

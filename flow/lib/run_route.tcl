@@ -1,4 +1,4 @@
-# Routing stage: global route, antenna protection, detailed route, repair on extracted wires, fill
+# Routing stage
 source flow/lib/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
 

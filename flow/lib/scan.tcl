@@ -11,7 +11,7 @@ proc port_net {name} {
     $bterm getNet
 }
 
-# Every flip-flop becomes its scan twin with the scan enable on SCE; SCD stays open until stitching. The
+# Every flip-flop becomes its scan twin with the scan enable on SCE, and SCD stays open until stitching. The
 # instance keeps its name and nets, so the constraints and the synthesis records still apply.
 proc swap_scan_flops {{enable scan_en}} {
     set block [ord::get_db_block]
@@ -112,7 +112,7 @@ proc hilbert_order {insts} {
 
 # Stitch chains by location. chains is a list of {scan_in scan_out domain}. Each domain's flops are taken
 # along a Hilbert curve over the die and cut into equal runs, one per chain. Flops whose names match one
-# of skip_patterns stay off the chains; falling-edge flops lead their chain. No chain ends on a flop that
+# of skip_patterns stay off the chains, and falling-edge flops lead their chain. No chain ends on a flop that
 # matches one of last_avoid, such as a synchronizer's first stage, since the scan output would then
 # carry a metastable value.
 proc stitch_scan_chains {chains max_flops {skip_patterns {}} {last_avoid {}}} {
@@ -182,7 +182,7 @@ proc move_off_end {order patterns} {
     concat [lreplace $order $index $index] [list $last]
 }
 
-# The scan output port joins the last flop's output net; buffer_ports later gives it its own buffer.
+# The scan output port joins the last flop's output net, and buffer_ports later gives it its own buffer.
 proc connect_scan_output {order scan_out} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $scan_out]

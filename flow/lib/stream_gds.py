@@ -1,5 +1,5 @@
-# GDS of a routed level: the DEF read with the kit's layer map, every cell and block taken from its own GDS
-# klayout -zz -r flow/lib/stream_gds.py -rd def=DEF -rd out=GDS -rd lefs="..." -rd layouts="..."
+# GDS of a routed level
+# The DEF is read with the kit's layer map, and every cell and block is taken from its own GDS.
 import sys
 
 import pya

@@ -1,4 +1,4 @@
-# Top floorplan: notched outline, lane array, keep-outs, pins
+# Top floorplan
 
 set block [ord::get_db_block]
 

@@ -1,5 +1,4 @@
-# Top power grid: TopMetal2 straps over the whole die, TopMetal1 in the east arm, strip and channels,
-# lanes joined from TopMetal2 to their TopMetal1 pins
+# Top power grid
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

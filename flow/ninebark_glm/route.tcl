@@ -1,4 +1,4 @@
-# Top steps ahead of routing: antenna diodes at the lane boundary, decap in the east arm
+# Top steps ahead of routing
 
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]

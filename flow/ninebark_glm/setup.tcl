@@ -45,7 +45,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set hold_margin 0.1
 # With test_mode free, the reset pin also reaches each lane's reset pin through the test bypass mux, within
 # one 8 ns cycle from a 2 ns input delay and through the whole die. That path is live only in shift mode,
-# where sign-off times it at the 50 ns shift clock, so the flow leaves out its setup check; its hold stays.
+# where sign-off times it at the 50 ns shift clock, so the flow leaves out its setup check and keeps its hold check.
 set ::flow_exceptions {
     set_false_path -setup -from [get_ports rst_pix_n] \
         -to [get_pins -of_objects [get_cells -filter "ref_name == glm_lane" *] -filter "name == rst_n"]
