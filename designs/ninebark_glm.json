@@ -90,6 +90,7 @@
       "+test=random +seed=2",
       "+test=commit",
       "+test=bist",
+      "+test=faults",
       "+test=reset",
       "+test=stream",
       "+test=edges"
