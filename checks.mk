@@ -1,5 +1,5 @@
-# The project's own checks beside sign-off: scan shift, reset, memory BIST, flat timing, clock tree, static drop
-# and current density
+# The project's own checks beside sign-off: scan shift, reset, memory BIST, flat timing, clock tree, static drop,
+# current density and the SRAM models
 
 include tools/checks.mk
 
@@ -17,7 +17,7 @@ CHECK_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/
     $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/verilog/$(memory).v)
 
 .PHONY: checks scan-shift reset-x bist-netlist bist-netlist-fault flat-timing clock-tree static-drop current-density \
-    ir-report cell-breakdown
+    ir-report cell-breakdown sram-models sram-fault
 
 checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=glm_lane
@@ -26,6 +26,7 @@ checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=glm_lane
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=ninebark_glm
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-report
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models sram-fault
 
 # Scan shift through every chain of the latest layout of LEVEL; the top takes the lane's netlist along
 scan_netlist = mkdir -p $(CHECKS)/$(1)/scan && LEVEL=$(1) BUILD_ROOT=$(BUILD_ROOT) CHECK_OUT=$(CHECKS)/$(1)/scan \
@@ -62,6 +63,40 @@ BIST_FAULT_BIT ?= 0
 bist-netlist-fault:
 	$(bist_netlist) --fault $(BIST_FAULT) --fault-bit $(BIST_FAULT_BIT) \
 	    --out $(CHECKS)/bist_fault_lane$(subst /,_sram,$(BIST_FAULT))_bit$(BIST_FAULT_BIT)
+
+# The bench of SRAM_DESIGN built on the kit's SRAM models and on the project's: every run must print the same
+# lines, and the per-edge digest of every SRAM's pins must agree
+SRAM_DESIGN ?= designs/ninebark_glm.json
+SRAM_THREADS ?= 3
+SRAM_MODELS ?= $(foreach memory,$(CHECK_MEMORIES),tb/sram/$(memory).sv)
+KIT_SRAM_MODELS := $(filter $(KIT_LIBS)/sg13g2_sram/%,$(CHECK_MODELS))
+SRAM_BUILDS = $(CHECKS)/sram_models/$(basename $(notdir $(SRAM_DESIGN)))
+sram_models = python3 scripts/sram_models.py --design $(SRAM_DESIGN) --kit-models $(KIT_SRAM_MODELS) \
+    --cells $(filter $(KIT_LIBS)/sg13g2_stdcell/%,$(CHECK_MODELS)) --monitor scripts/sram_digest.sv --threads $(SRAM_THREADS) --builds $(SRAM_BUILDS)
+
+sram-models:
+	$(sram_models) --models $(SRAM_MODELS) --out $(SRAM_BUILDS)
+
+# Fault selection on a bench of one macro of each kind, case by case with its +sram_fault setting
+SRAM_FAULT_CASES := none stuck0=u_strip_buffer.g_memory[2]:stuck0:5 stuck1=u_classifier.u_line_buffer:stuck1:31 \
+    lostwrite=g_bank[1]:lostwrite:17 window=g_memory[2]:stuck0:5:6000:8000,g_bank[1].u_sram:lostwrite:150:1000:3000 \
+    other=u_lane3.u_strip_buffer.g_memory[2]:stuck1:0,g_bank[0].x:lostwrite:3,u_line_buffer.u_sram:stuck0:1
+SRAM_FAULT_OUT ?= $(CHECKS)/sram_fault
+
+sram-fault:
+	@mkdir -p $(SRAM_FAULT_OUT)
+	@verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -j $(SRAM_THREADS) \
+	    --Mdir $(SRAM_FAULT_OUT)/obj --top-module sram_fault_tb -o bench tests/cases/sram_fault_tb.sv $(SRAM_MODELS) \
+	    > $(SRAM_FAULT_OUT)/build.log 2>&1 || { tail -20 $(SRAM_FAULT_OUT)/build.log; exit 1; }
+	@failed=0; \
+	for entry in $(SRAM_FAULT_CASES); do \
+	    name=$${entry%%=*}; setting=$${entry#$$name}; setting=$${setting#=}; \
+	    $(SRAM_FAULT_OUT)/obj/bench +case=$$name $${setting:++sram_fault=$$setting} > $(SRAM_FAULT_OUT)/$$name.log 2>&1; \
+	    grep -h "^sram fault test: case" $(SRAM_FAULT_OUT)/$$name.log || tail -3 $(SRAM_FAULT_OUT)/$$name.log; \
+	    grep -q "^sram fault test: PASS $$name$$" $(SRAM_FAULT_OUT)/$$name.log || { echo "sram fault: $$name failed"; failed=1; }; \
+	done; \
+	if [ $$failed = 0 ]; then echo "sram fault: PASS, $(words $(SRAM_FAULT_CASES)) cases"; \
+	else echo "sram fault: FAIL, see $(SRAM_FAULT_OUT)"; exit 1; fi
 
 # Flat timing of the top in every mode at both corners. Routed levels take the extracted parasitics, for
 # example TOP_PARASITICS=build/signoff/ninebark_glm/parasitics, with one CORNER.spef each.

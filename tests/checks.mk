@@ -5,7 +5,8 @@ NEGATIVE_TESTS := check-scan-shift-fails check-scan-enable-fails check-reset-x-f
     check-flat-timing-fails check-clock-tree-fails check-clock-tree-leaf-fails check-current-density-fails \
     check-current-density-missing-fails check-current-density-unplaced-fails check-current-density-layout-fails \
     check-static-drop-over-fails check-static-drop-number-fails check-static-drop-missing-fails \
-    check-static-drop-other-run-fails
+    check-static-drop-other-run-fails check-sram-models-fault-fails check-sram-models-damaged-fails \
+    check-sram-fault-kit-fails check-sram-fault-match-fails
 
 .PHONY: negative-tests check-current-density-case check-static-drop-case $(NEGATIVE_TESTS)
 
@@ -148,5 +149,38 @@ check-static-drop-other-run-fails:
 	@sed 's/^Worstcase IR drop: .*/Worstcase IR drop: 1.02e-02 V/' $(DROP_CASE)/top/VDD.log \
 	    > $(TEST_RUNS)/drop_other_run/VDD.log
 	@$(call static_drop_fails,drop_other_run,but 10.200 mV in the log)
+
+# The top's BIST run with one read data bit of lane 1's third strip buffer memory stuck at 1 in the project's models
+check-sram-models-fault-fails:
+	@$(call expect_failure,$(sram_models) --models $(SRAM_MODELS) --runs test=bist \
+	    --project-plusargs '+sram_fault=u_lane1.u_strip_buffer.g_memory[2]:stuck1:7' \
+	    --out $(TEST_RUNS)/sram_models_fault,$(TEST_RUNS)/sram_models_fault.log,digests differ)
+
+# A 512x32 model that clears its output on a write instead of holding the last read
+$(TEST_RUNS)/damaged_sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv: tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
+	@mkdir -p $(dir $@)
+	@sed '/read_data <= (memory\[address\] & ~bit_mask) | (data & bit_mask);/{n;s/end$$/end else read_data <= 0;/}' \
+	    $< > $@
+	@grep -q "end else read_data <= 0;" $@
+
+check-sram-models-damaged-fails: $(TEST_RUNS)/damaged_sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
+	@$(call expect_failure,$(sram_models) --name damaged --runs test=commit \
+	    --models $(filter-out %512x32_c2_bm_bist.sv,$(SRAM_MODELS)) $< \
+	    --out $(TEST_RUNS)/sram_models_damaged,$(TEST_RUNS)/sram_models_damaged.log,digests differ)
+
+# The fault bench on the kit's models, which take no faults
+check-sram-fault-kit-fails:
+	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-fault \
+	    SRAM_MODELS="$(KIT_SRAM_MODELS)" SRAM_FAULT_OUT=$(TEST_RUNS)/sram_fault_kit,$(TEST_RUNS)/sram_fault_kit.log,stuck0 failed)
+
+# Models that apply every fault to every instance, whatever name it gives
+$(TEST_RUNS)/unmatched_sram/%.sv: tb/sram/%.sv
+	@mkdir -p $(dir $@)
+	@sed 's/if (!contains(name, plain_name(fields\[0\]))) begin/if (1'"'"'b0) begin/' $< > $@
+	@grep -q "if (1'b0) begin" $@
+
+check-sram-fault-match-fails: $(foreach memory,$(CHECK_MEMORIES),$(TEST_RUNS)/unmatched_sram/$(memory).sv)
+	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-fault \
+	    SRAM_MODELS="$^" SRAM_FAULT_OUT=$(TEST_RUNS)/sram_fault_unmatched,$(TEST_RUNS)/sram_fault_unmatched.log,other failed)
 
 FORCE:
