@@ -398,3 +398,266 @@ released is accepted, with wait states where its register needs them. A pixel-do
 takes effect either completely or not at all. A read that it cuts returns nothing. A transfer after ``hresetn``
 waits until the pixel side has closed the cut handshake. A TAP sequence that starts in the first ``tck`` cycle after
 ``trst_n`` is released is taken.
+
+Lane ports
+----------
+
+``glm_lane`` processes one 256-column stripe and is hardened once, so every copy has the same ports and timing. This
+section gives what is seen at its boundary, for a testbench of the lane alone and for the top that instantiates it.
+All ports belong to ``clk_pix``. Cycle numbers count rising edges of ``clk_pix``. An input is taken at the edge that
+samples it, and an output changes just after the edge that launches it. Every input is registered at the lane's edge,
+except ``rst_n``, ``test_mode``, ``scan_en`` and the edge ties, and every output comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk_pix``
+     - in
+     - pixel clock, 125 MHz
+   * - ``rst_n``
+     - in
+     - lane reset, asserted asynchronously, released in step with ``clk_pix``
+   * - ``dist_in_valid``, ``_sof``, ``_eol``, ``_eof``, ``_abort``
+     - in
+     - beat valid and frame markers
+   * - ``dist_in_data[63:0]``, ``dist_in_guard[31:0]``
+     - in
+     - this stripe's word and guards in bits 31:0 and 15:0, the next lane's above them
+   * - ``dist_in_cfg_valid``, ``dist_in_cfg_data[15:0]``
+     - in
+     - configuration words of a starting frame
+   * - ``dist_in_bist_mode``, ``_valid``, ``_write``, ``_data``, ``_addr[8:0]``, ``_clear``
+     - in
+     - memory BIST commands
+   * - ``dist_out_*``
+     - out
+     - the ``dist_in_*`` fields one cycle later, with ``data[63:32]`` as ``dist_out_data[31:0]`` and
+       ``guard[31:16]`` as ``dist_out_guard[15:0]``
+   * - ``res_in_data[19:0]``, ``res_in_bist_fail[6:0]``
+     - in
+     - the upstream lane's results and fail bits
+   * - ``res_out_valid``, ``res_out_sof``, ``res_out_eol``
+     - out
+     - this lane's result beat valid, first beat of a frame, last beat of a line
+   * - ``res_out_data[39:0]``, ``res_out_bist_fail[13:0]``
+     - out
+     - {upstream, own} results and fail bits
+   * - ``nbr_w_in_valid``, ``nbr_w_in_data[23:0]``, ``nbr_e_in_*``
+     - in
+     - edge-group sums from the west and east stripe neighbours
+   * - ``nbr_w_out_valid``, ``nbr_w_out_data[23:0]``, ``nbr_e_out_*``
+     - out
+     - this lane's group 0 sums to the west neighbour and group 3 sums to the east neighbour
+   * - ``edge_west``, ``edge_east``
+     - in
+     - static ties, high when the stripe is at that edge of the swath
+   * - ``scan_en``, ``test_mode``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - in/out
+     - scan shift enable, test mode and five scan chains
+
+Clock and reset
+~~~~~~~~~~~~~~~
+
+``rst_n`` clears every register of the lane at once when it falls, at any time. Its release goes through one
+register of the lane, so the lane leaves reset just after the first edge at which ``rst_n`` is high. Inputs sampled
+at that edge are lost, and the first beat can be taken at the second edge. While ``test_mode`` is high, ``rst_n``
+drives the reset tree directly without that register. Every output is low during reset and up to the second edge
+after the release. The SRAM contents survive a reset but are never read before the lane writes them again.
+
+Distribution bus
+~~~~~~~~~~~~~~~~
+
+A frame at the lane is a sequence of beats in consecutive cycles. Its first beat has ``valid`` and ``sof``, and
+every beat has ``valid``. ``eol`` is high on beat 127 of every line, and ``eof`` is high together with ``eol`` on
+the last beat of the frame, which ends line 7 of a strip. The lane does not know the frame height, so ``eof`` alone
+ends a frame. A new frame may start in the cycle after ``eof``. ``dist_in_data[31:0]`` carries column pair j of the
+stripe in the byte order of the pixel input above. ``dist_in_guard[7:0]`` is the reference pixel of column 2j of the
+east stripe and ``dist_in_guard[15:8]`` the reference pixel of column 2j+1 of the west stripe. The lane uses the east
+guard of beat 0 and the west guard of beat 127 only.
+
+``abort`` ends the frame in progress. It comes alone with ``valid`` low, or with the ``sof`` beat of the next frame,
+in which case the abort applies first. The strip in progress is dropped and produces no results. Strips that
+completed before it are processed normally. When the abort falls in line 0 of a strip and an earlier strip of the
+frame completed, the lane uses the beats of the cut line that arrived and replaces the others, as the specification's
+section "Labels" gives. The lane labels the last line of the completed strip in an internal line of 128 cycles
+after ``eof``, or in the rest of the cut line after such an abort, and a new frame may start meanwhile.
+
+The ``sof`` beat carries configuration word 0 on ``cfg_data`` with ``cfg_valid`` high. Words 1 to 7 follow in later
+cycles with ``cfg_valid`` high. The top sends them in the seven cycles right after the ``sof`` beat, and the lane
+takes them with gaps too. Word w carries bits 16w+15 to 16w of the frame's set, and word 7 carries bits 114 to 112 in
+its bits 2 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set bits
+     - Field
+   * - 23:0
+     - ``INT_TH2``, ``INT_TH1``, ``INT_TH0``, eight bits each, ``INT_TH0`` lowest
+   * - 34:24
+     - ``GRAD_TH``
+   * - 50:35
+     - ``FLAT_TH``
+   * - 114:51
+     - ``RES_TH`` of regions 7 to 0, eight bits each, region 0 lowest
+
+The classifier reads the set when it labels line 0 of the frame, during line 1, so all eight words must have arrived
+by beat 0 of line 1. The lane keeps two sets. A frame holds its set until its last strip starts in the corrector, and
+a frame that was cut before its first strip completed hands its set to the next frame.
+
+The BIST fields drive all seven SRAMs of the lane at once through their BIST ports. ``bist_mode`` selects the BIST
+ports and holds the lane clear while it is high. Each cycle with ``bist_valid`` and ``bist_mode`` high is one March
+operation. A write fills the word at ``bist_addr`` with ``bist_data``, and a read compares the whole word with it. The
+512-word memories use all nine address bits, and the 256-word memories skip addresses with bit 8 set. A miscompare
+sets the SRAM's sticky fail bit, which appears on ``res_out_bist_fail`` by the sixth edge after the read's command
+was sampled (the fifth for the 256-word memories). ``bist_clear`` clears the seven fail bits in any mode and wins over
+a miscompare in the same cycle. Own fail bit i is SRAM i in the numbering of the register ``BIST_FAIL``.
+
+``A_BIST_EN`` has no timing arc, so the lane needs four cycles without an SRAM access on each side of a change of
+``bist_mode``. At the pins, ``bist_mode`` rises only when no beat was taken in the 2,048 cycles before, which covers
+the lane's own traffic of about 1,510 cycles after a frame's last beat. ``bist_valid`` stays low from six cycles
+before each change of ``bist_mode`` to three cycles after it. The first ``sof`` after the test is sampled no earlier
+than the second edge after the one that samples ``bist_mode`` low. When ``bist_mode`` falls, the lane has no frame, and the next frame starts with ``sof``.
+The fields pass on to ``dist_out`` in every mode.
+
+Result chain
+~~~~~~~~~~~~
+
+A beat taken at edge n gives its result on ``res_out`` at edge n + 1,509, so a testbench that samples ``res_out``
+sees it at edge n + 1,510. The latency is the same for every pixel of every completed strip. ``res_out_data[19:0]``
+holds the lane's own two results, column 2j in bits 9:0 and column 2j+1 in bits 19:10, each a 9-bit residual in two's
+complement with the flag above it. The 1,024 beats of a strip leave in consecutive cycles. ``res_out_sof`` is high on
+beat 0 of the first strip of a frame and ``res_out_eol`` on beat 127 of every line. Both count only with
+``res_out_valid``. Between beats the own data holds its last value.
+
+``res_in_data`` and ``res_in_bist_fail`` have no valid. They are registered in every cycle into
+``res_out_data[39:20]`` and ``res_out_bist_fail[13:7]``, one cycle later, beside the lane's own results and fail
+bits. ``res_out_valid``, ``_sof`` and ``_eol`` describe the lane's own results only. The upstream results therefore
+line up only when the upstream lane takes every beat exactly one cycle earlier than this lane.
+
+Neighbour links
+~~~~~~~~~~~~~~~
+
+For each strip the fit engine sends eight words on each link that is not at a swath edge, one per region in order 0
+to 7. A word on ``nbr_w_out`` is the lane's group 0 entry of that region, and a word on ``nbr_e_out`` its group 3
+entry. A word is four beats on consecutive cycles with ``valid`` high, bits 23:0, 47:24 and 71:48 of the entry, then
+bits 93:72 with two zero bits above them. The entry is {Srt 25, Srr 25, St 17, Sr 17, n 10} with n lowest. The first
+word of strip s leaves about 1,180 cycles after the lane took the strip's beat 0, and the others follow as the engine
+reads its entries. The data pins also change while ``valid`` is low.
+
+``nbr_w_in`` takes the west neighbour's group 3 words and ``nbr_e_in`` the east neighbour's group 0 words, in region
+order. The lane counts beats four to a word without framing, so beats may come with gaps between them. Each input
+keeps up to three words that the engine has not used. A fit of group 0 or 3 waits for its word, and the engine then
+stops its own reads when two partial pools are waiting, so a late word only delays the fits and never changes them.
+The fits of strip s must all be written before the corrector takes the table, at edge n + 1,503 when the lane took
+the strip's beat 0 at edge n. In the four-lane test plans the last fit is written between cycles 1,327 and 1,409. In
+the top, two neighbours take each beat at most one cycle apart, and the link between them has at most four
+registers.
+
+Edge ties, scan and test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``edge_west`` high the lane ignores ``nbr_w_in``, sends nothing on ``nbr_w_out``, replaces the west guard with
+its own column 0 and fits group 0 from groups 0 and 1 alone. ``edge_east`` works alike on the east side with column
+255 and group 3. Both ties are read without a register and may change only while ``rst_n`` is low.
+
+``scan_in`` and ``scan_out`` are the lane's five chains in ``clk_pix``, of 1,862 flops each. The layout flow puts in
+the scan flops and stitches the chains, so in the RTL ``scan_out`` is tied low and ``scan_in`` is unused. ``scan_en``
+is the shift enable and the test enable of every clock gate. ``test_mode`` bypasses the reset release register, so
+that shifting cannot reset the lane. Both are held low in functional use.
+
+Port timing
+~~~~~~~~~~~
+
+Every link is registered on both sides. Of the 8 ns cycle, the sender takes 3.7 ns from its register to its pin, the
+channel and the skew between partitions 0.3 ns, and the receiver 3.75 ns from its pin to its register, with 0.25 ns
+of uncertainty. The lane's sign-off holds its constraints to the budgets below, against the mean clock arrival at the
+lane's registers, with an ``sg13g2_buf_4`` driving each input and 10 fF on each output. The sign-off limits ask
+for at least these delays, except on the test inputs, whose limit is the 1.0 ns of the other inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``dist_in_*``, ``res_in_*``, ``nbr_w_in_*``, ``nbr_e_in_*``
+     - 4.0 ns, 0.1 ns
+     -
+   * - ``rst_n`` (recovery and removal), ``edge_west``, ``edge_east``
+     - 1.0 ns, 0.1 ns
+     -
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - 4.0 ns, 0.1 ns
+     -
+   * - every output
+     -
+     - 4.3 ns, −0.1 ns
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence at the lane's ports
+     - Outcome
+   * - ``sof`` beat at the second edge after ``rst_n`` rises
+     - Taken, and the frame runs with the set that comes with it. At the first edge it is lost, which is outside the
+       contract.
+   * - ``rst_n`` falls during a fit, a flush, a correction or a BIST test
+     - Everything stops at once and the outputs fall. Every frame in the lane, its sets and the fail bits are lost.
+   * - ``rst_n`` of one lane alone while its neighbours run
+     - Outside the contract. The neighbours wait for words that never come and stop fitting.
+   * - ``bist_mode`` rises while a frame or its results are in the lane
+     - Outside the contract. The lane clears and ``res_out_valid`` falls at the second edge, but an SRAM access can
+       meet the change of ``A_BIST_EN``, so the SRAMs and the fail bits are undefined.
+   * - ``bist_valid`` with ``bist_mode`` low, or ``bist_clear`` in functional use
+     - The command is ignored, and the clear empties the fail bits.
+   * - neighbour beats while ``bist_mode`` is high
+     - Dropped, together with any part of a word received before. Words start again at beat 0 after the clear.
+       Beats of one word on both sides of a change of ``bist_mode`` are outside the contract.
+   * - neighbour beat while three whole words wait on that input
+     - Outside the contract. It overwrites a waiting word.
+   * - neighbour word later than the lane's own schedule
+     - The fits wait and are unchanged. A word so late that a fit misses edge n + 1,503 is outside the contract.
+       The strip is then corrected with stale fits, and a word that never comes stops the engine until the next
+       clear or reset.
+   * - ``sof`` beat in the first cycle after ``bist_mode`` falls
+     - Outside the contract. The logic takes it, but its first SRAM write comes three cycles after ``A_BIST_EN``
+       changes.
+   * - configuration words without a frame start, after all eight were taken
+     - Ignored.
+   * - ``sof`` within eight cycles of the previous ``sof``, which comes with an abort
+     - The new word 0 restarts the set in the same entry, since the cut frame has no completed strip.
+   * - ``sof`` without ``cfg_valid``
+     - Outside the contract. The frame runs with whatever set its entry held.
+   * - ``sof`` inside a frame without ``abort``, or ``valid`` low inside a frame
+     - Outside the contract. The top turns both into an abort.
+   * - ``abort`` outside a frame, or ``valid`` without ``sof`` outside a frame
+     - Ignored.
+   * - ``edge_west`` and ``edge_east`` both high
+     - The lane works as a swath of one stripe, with both guards replaced by its own edge columns and no neighbour
+       traffic. The top never builds it.
+
+Reference integration
+~~~~~~~~~~~~~~~~~~~~~
+
+``ninebark_glm`` feeds two chains from its input stage through two pipeline registers. The north chain enters
+``u_lane1`` and goes on to ``u_lane0``, and the south chain enters ``u_lane3`` and goes on to ``u_lane2``. The
+first lane of a chain takes stripe k + 1 in the low half and passes stripe k on. The second lane's upper halves of
+``dist_in_data`` and ``dist_in_guard`` are tied low, and its ``dist_out`` leads nowhere. With three lanes a register
+of the top stands in for ``u_lane3``'s pass-through. ``u_lane1``'s and ``u_lane3``'s own results enter
+``res_in`` of ``u_lane0`` and ``u_lane2``, whose ``res_out`` goes to the merge register, and ``res_in`` of the first
+lanes is tied low. The fail bits of ``u_lane0`` and ``u_lane2`` reach the BIST controller through two registers.
+
+``u_lane0`` and ``u_lane1``, and ``u_lane2`` and ``u_lane3``, link directly across a channel. The link between
+``u_lane1`` and ``u_lane2`` has four registers in each direction, and the open links at the swath edges are tied
+low. ``edge_west`` is high on ``u_lane0``, and ``edge_east`` on the lane of stripe ``LANES`` − 1. Each lane's
+``rst_n`` comes from a reset pipeline of its own, two registers for ``u_lane1`` and ``u_lane3`` and three for
+``u_lane0`` and ``u_lane2``, bypassed in test mode, so each lane leaves reset one cycle before the first beat can
+reach it. A beat taken at the pixel pins at edge p reaches the first lanes at edge p + 4 and the second at p + 5,
+and its results leave the merge register at edge p + 1,515.

@@ -264,7 +264,7 @@ and g2 + g3. As it reads its own group 0 and group 3 entries it sends them to th
 ``nbr_w_out`` and ``nbr_e_out``, one region's 94 bits in four 24-bit beats. Group 0 is then the partial pool g0 + g1
 plus the west neighbour's group 3 of the same region, and group 3 is g2 + g3 plus the east neighbour's group 0. The
 fit reads have the lowest priority at the banks and take the slots that flushes and labels leave free, 48 reads a
-strip.
+strip. The interface document, section "Lane ports", gives the link's beats and what a lane relies on at its ports.
 
 Both neighbours run the same schedule a few cycles apart, so a neighbour is never more than two regions ahead. The
 received sums wait in three-entry queues in arrival order and the partial pools in two-entry queues, and the engine
