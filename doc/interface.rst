@@ -402,9 +402,8 @@ waits until the pixel side has closed the cut handshake. A TAP sequence that sta
 Lane ports
 ----------
 
-``glm_lane`` processes one 256-column stripe and is hardened once, so every copy has the same ports and timing. This
-section gives what is seen at its boundary, for a testbench of the lane alone and for the top that instantiates it.
-All ports belong to ``clk_pix``. Cycle numbers count rising edges of ``clk_pix``. An input is taken at the edge that
+``glm_lane`` processes one 256-column stripe and is hardened once, so every copy has the same ports and timing. What
+follows is seen at its boundary, for a testbench of the lane alone and for the top. All ports belong to ``clk_pix``. Cycle numbers count rising edges of ``clk_pix``. An input is taken at the edge that
 samples it, and an output changes just after the edge that launches it. Every input is registered at the lane's edge,
 except ``rst_n``, ``test_mode``, ``scan_en`` and the edge ties, and every output comes straight from a register.
 
@@ -615,10 +614,8 @@ Requests that meet
    * - ``bist_mode`` rises while a frame or its results are in the lane
      - Outside the contract. The lane clears and ``res_out_valid`` falls at the second edge, but an SRAM access can
        meet the change of ``A_BIST_EN``, so the SRAMs and the fail bits are undefined.
-   * - ``bist_valid`` with ``bist_mode`` low, or ``bist_clear`` in functional use
-     - The command is ignored, and the clear empties the fail bits.
    * - neighbour beats while ``bist_mode`` is high
-     - Dropped, together with any part of a word received before. Words start again at beat 0 after the clear.
+     - Dropped, with every word and part of a word that was waiting. Words start again at beat 0 after the clear.
        Beats of one word on both sides of a change of ``bist_mode`` are outside the contract.
    * - neighbour beat while three whole words wait on that input
      - Outside the contract. It overwrites a waiting word.
@@ -631,7 +628,7 @@ Requests that meet
        changes.
    * - configuration words without a frame start, after all eight were taken
      - Ignored.
-   * - ``sof`` within eight cycles of the previous ``sof``, which comes with an abort
+   * - ``sof`` with ``abort`` within eight cycles of the previous ``sof``
      - The new word 0 restarts the set in the same entry, since the cut frame has no completed strip.
    * - ``sof`` without ``cfg_valid``
      - Outside the contract. The frame runs with whatever set its entry held.
