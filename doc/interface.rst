@@ -403,7 +403,8 @@ Lane ports
 ----------
 
 ``glm_lane`` processes one 256-column stripe and is hardened once, so every copy has the same ports and timing. What
-follows is seen at its boundary, for a testbench of the lane alone and for the top. All ports belong to ``clk_pix``. Cycle numbers count rising edges of ``clk_pix``. An input is taken at the edge that
+follows is seen at its boundary, for a testbench of the lane alone and for the top. All ports belong to
+``clk_pix``. Cycle numbers count rising edges of ``clk_pix``. An input is taken at the edge that
 samples it, and an output changes just after the edge that launches it. Every input is registered at the lane's edge,
 except ``rst_n``, ``test_mode``, ``scan_en`` and the edge ties, and every output comes straight from a register.
 
@@ -519,8 +520,8 @@ a miscompare in the same cycle. Own fail bit i is SRAM i in the numbering of the
 ``bist_mode``. At the pins, ``bist_mode`` rises only when no beat was taken in the 2,048 cycles before, which covers
 the lane's own traffic of about 1,510 cycles after a frame's last beat. ``bist_valid`` stays low from six cycles
 before each change of ``bist_mode`` to three cycles after it. The first ``sof`` after the test is sampled no earlier
-than the second edge after the one that samples ``bist_mode`` low. When ``bist_mode`` falls, the lane has no frame, and the next frame starts with ``sof``.
-The fields pass on to ``dist_out`` in every mode.
+than the second edge after the one that samples ``bist_mode`` low. When ``bist_mode`` falls, the lane has no frame,
+and the next frame starts with ``sof``. The fields pass on to ``dist_out`` in every mode.
 
 Result chain
 ~~~~~~~~~~~~
@@ -612,8 +613,11 @@ Requests that meet
    * - ``rst_n`` of one lane alone while its neighbours run
      - Outside the contract. The neighbours wait for words that never come and stop fitting.
    * - ``bist_mode`` rises while a frame or its results are in the lane
-     - Outside the contract. The lane clears and ``res_out_valid`` falls at the second edge, but an SRAM access can
-       meet the change of ``A_BIST_EN``, so the SRAMs and the fail bits are undefined.
+     - The logic clears. ``res_out_valid`` falls at the second edge, and every frame in the lane, its sets and the
+       waiting neighbour words are dropped. A frame that starts after the clear runs normally, since the lane writes
+       every SRAM word before it reads it. An SRAM access can meet the change of ``A_BIST_EN``, whose timing is not
+       checked, so the word accessed then and the fail bits are undefined until the next write and the next
+       ``bist_clear``. The top raises ``bist_mode`` only in a drained lane.
    * - neighbour beats while ``bist_mode`` is high
      - Dropped, with every word and part of a word that was waiting. Words start again at beat 0 after the clear.
        Beats of one word on both sides of a change of ``bist_mode`` are outside the contract.
