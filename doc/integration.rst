@@ -280,8 +280,7 @@ Scan uses 24 chains, one clock domain each. The project's scan shift check passe
 Shift runs at 20 MHz with ``scan_en`` high. ``scan_en`` is also the test enable of every clock gate, at the top
 and in the lanes, so the gates are open while it is high. ``test_mode`` is high during manufacturing test and only
 bypasses the release registers of each lane's reset, in the top's reset pipelines and in the lane, so that shifting
-cannot reset a lane. Both must be held low in
-functional use.
+cannot reset a lane. Both must be held low in functional use.
 
 Memory BIST runs March C- on all 28 SRAMs in parallel. It is started by writing 1 to bit 0 of ``BIST_CTRL``
 (0x034), or by the TAP's ``BIST`` instruction (0b1000) with bit 0 set in Update-DR. A start is accepted only when no

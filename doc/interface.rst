@@ -461,7 +461,8 @@ except ``rst_n``, ``test_mode``, ``scan_en`` and the edge ties, and every output
 Clock and reset
 ~~~~~~~~~~~~~~~
 
-``rst_n`` clears every register of the lane at once when it falls, at any time. Its release goes through one
+``rst_n`` clears every register of the lane at once when it falls, at any time, except the 16 words of the strip
+buffer's fetch buffer, which the corrector reads only after they are filled. Its release goes through one
 register of the lane, so the lane leaves reset just after the first edge at which ``rst_n`` is high. Inputs sampled
 at that edge are lost, and the first beat can be taken at the second edge. While ``test_mode`` is high, ``rst_n``
 drives the reset tree directly without that register. Every output is low during reset and up to the second edge
@@ -631,15 +632,18 @@ Requests that meet
      - Outside the contract. The logic takes it, but its first SRAM write comes three cycles after ``A_BIST_EN``
        changes.
    * - configuration words without a frame start, after all eight were taken
-     - Ignored.
+     - Outside the contract. The lane ignores them, but an assertion in its RTL reports each one.
    * - ``sof`` with ``abort`` within eight cycles of the previous ``sof``
      - The new word 0 restarts the set in the same entry, since the cut frame has no completed strip.
    * - ``sof`` without ``cfg_valid``
      - Outside the contract. The frame runs with whatever set its entry held.
    * - ``sof`` inside a frame without ``abort``, or ``valid`` low inside a frame
      - Outside the contract. The top turns both into an abort.
-   * - ``abort`` outside a frame, or ``valid`` without ``sof`` outside a frame
+   * - ``abort`` outside a frame
      - Ignored.
+   * - ``valid`` without ``sof`` outside a frame
+     - Outside the contract. The lane ignores the beat, but an assertion in its RTL reports it. The top discards
+       such beats at its input.
    * - ``edge_west`` and ``edge_east`` both high
      - The lane works as a swath of one stripe, with both guards replaced by its own edge columns and no neighbour
        traffic. The top never builds it.
