@@ -116,4 +116,5 @@ Records
 - ``glm_lane_mutants.rst``: the lane's mutant survivors, the port tests tried against them and why none is
   caught.
 - ``ninebark_glm_handoff.rst``: the hand-off views of both levels, the top's abstract cut to its notched outline.
+- ``sram_models.rst``: the project's SRAM models against the kit's, and the faults that they take.
 - ``signoff.csv``: the figures that the sign-off runs recorded.

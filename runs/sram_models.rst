@@ -1,0 +1,120 @@
+SRAM models with faults
+=======================
+
+The three SRAM macros are simulated by the project's own models in ``tb/sram/``, one file per macro under the
+kit's module name and ports. With no fault selected they behave as the kit's behavioural models: the BIST enable
+selects every input of its port (clock included), a write takes the bit mask, a read updates the output at the
+clock edge, a read with a write gives the written word, and the output holds the last read until the next one.
+On the two-port macro each port has its own clock and BIST enable, and a read beside a write to the same word
+gives the old word. A fault is selected at run time with ``+sram_fault=INSTANCE:KIND:N[:FROM_NS:TO_NS]``, several
+separated by commas. A model takes a setting whose INSTANCE occurs in its own ``%m`` and prints one line for it
+(``sram fault: PATH KIND N``). A setting that cannot be read, an unknown kind, or a bit or word beyond the macro
+stops the run.
+
+Both sign-off configurations name the models under ``[[macro]]`` with ``model = [...]``, beside the limits'
+``[[macro]] name = ...`` entries, which are not changed. ``signoff run signoff/ninebark_glm.toml -j 3 --only
+design,bench --out build/so_design`` accepted the form and compiled the models: its ``bench/models.sv`` includes
+the three files of ``tb/sram/`` and no kit model. The bench passed there (13 of 13 items, 152 s, latency 1,516
+cycles, BIST 5,242 cycles, the same figures as on the kit's models).
+
+Instance names
+--------------
+
+The simulator prints an escaped name without its backslash and closing space, so the netlist's
+``\u_strip_buffer.g_memory[2].u_sram.u_sram`` gives the same ``%m`` as the RTL. A bench that holds the lane's
+seven SRAM instances as ``build/glm_lane/synth.v`` and ``final.v`` name them (the netlists cut down to the SRAM
+instances, under an instance ``u_lane2``) matched all seven settings and no setting for ``u_lane3``::
+
+    sram fault: names_tb.u_lane2.u_classifier.u_line_buffer.u_sram stuck0 0
+    sram fault: names_tb.u_lane2.u_moment.u_bank.g_bank[0].u_sram.u_sram stuck0 1
+    sram fault: names_tb.u_lane2.u_strip_buffer.g_memory[2].u_sram.u_sram stuck0 5 from 10 ns to 20 ns
+
+The line buffer is ``u_classifier.u_line_buffer.u_sram`` in the RTL and in both netlists, one level shorter than
+the strip buffers and moment banks. The sign-off command's gate simulation flattens the netlist and gives every
+cell a ``u_`` prefix (``\u_u_strip_buffer.g_memory[0].u_sram.u_sram``, ``\u_g_stripe2.u_lane2``). The models drop
+that prefix from a name part that starts with ``u_u_`` or ``u_g_``, which no RTL name does, so the same setting
+selects the same SRAM there. BIST_FAIL bit 7k+i is SRAM i of lane k, as the RTL chains the lanes' fail bits
+(lanes 0 and 1 in bits 0 to 13, lanes 2 and 3 in bits 14 to 27): 0 the line buffer, 1 and 2 the moment banks
+``g_bank[0]`` and ``g_bank[1]``, 3 to 6 the strip buffers ``g_memory[0]`` to ``g_memory[3]``.
+
+Equality with the kit's models
+------------------------------
+
+``make -f checks.mk sram-models`` builds the bench of ``designs/ninebark_glm.json`` twice, on the kit's models
+and on the project's, with the same options as sign-off's bench (``-DFUNCTIONAL``, unique X values, seed 1). A
+monitor bound into each macro type folds all of its inputs and outputs into a 64-bit digest at every edge of
+either clock and prints it at the end of the run. Every bench run must print the same lines on both builds, end
+with the same exit code, and give the same digest and edge count for every SRAM. ``SRAM_DESIGN`` names another
+design description, whose bench is then compared.
+
+=====================  ======  =====================  =============================
+Run                    Lines   SRAM digests           Seconds (kit / project)
+=====================  ======  =====================  =============================
+test=workload          12      28 identical           4 / 4
+test=random seed=1     8       28 identical           14 / 13
+test=random seed=2     8       28 identical           10 / 10
+test=commit            8       28 identical           15 / 16
+test=bist              9       28 identical           7 / 8
+test=reset             8       28 identical           6 / 6
+test=stream            8       28 identical           29 / 31
+test=edges             8       28 identical           6 / 6
+=====================  ======  =====================  =============================
+
+::
+
+    sram models: PASS, 8 runs of glm_tb with identical output and 224 identical SRAM digests (1.1 min, 3 threads)
+
+Each build takes 2 to 3 minutes on three jobs (kit 2.7 min, project 2.0 min), and the eight runs take 1.1 min
+three at a time, so the check takes about 6 minutes from nothing and 68 s on built benches. The first run failed
+on the order of the digest lines, which final blocks print in an order of the simulator's choosing, so digests
+are now compared by instance and left out of the line comparison.
+
+Four negative tests in ``tests/checks.mk`` fail as expected:
+
+- ``check-sram-models-fault-fails``: the BIST run with ``u_lane1.u_strip_buffer.g_memory[2]:stuck1:7`` on the
+  project's models. Three digests differ, and so does the output.
+- ``check-sram-models-damaged-fails``: a 512x32 model that clears its output on a write instead of holding the
+  last read, on the commit run. The bench passes on it with the same output, but 16 of 28 digests differ.
+- ``check-sram-fault-kit-fails``: the fault bench on the kit's models, which take no faults. Every case with a
+  fault fails (768 wrong reads for stuck0).
+- ``check-sram-fault-match-fails``: models that apply every setting to every instance. The case ``other`` fails
+  with 2,881 wrong reads.
+
+Fault behaviour
+---------------
+
+``make -f checks.mk sram-fault`` drives one macro of each kind directly (``tests/cases/sram_fault_tb.sv``), the
+512x32 under the escaped name of the netlist. Each of three passes writes every word and reads it back, through
+the functional ports, through the BIST ports, and with the two-port macro read on port A. The bench keeps the
+expected contents with the case's faults applied and counts the reads that the faults change, so a case whose
+fault never shows fails as well.
+
+===========  =================================================================  =====================
+Case         Setting                                                            Result
+===========  =================================================================  =====================
+none         (none)                                                             3,841 reads, 0 wrong
+stuck0       ``u_strip_buffer.g_memory[2]:stuck0:5``                            768 stuck reads
+stuck1       ``u_classifier.u_line_buffer:stuck1:31`` (ports A and B)           383 stuck reads
+lostwrite    ``g_bank[1]:lostwrite:17`` (functional and BIST writes)            3 lost writes
+window       stuck0 bit 5 from 6,000 to 8,000 ns, lostwrite word 150 from       104 stuck reads,
+             1,000 to 3,000 ns                                                  1 lost write
+other        three settings that name no instance of the bench                  0 wrong
+===========  =================================================================  =====================
+
+A window acts from FROM_NS up to, not including, TO_NS. On a read with a write to a word whose write is lost, the
+output gives the word as it stays. The design never reads and writes one port in the same cycle.
+
+What was not covered
+--------------------
+
+The comparison runs on the simulator of sign-off's bench alone. The four-state simulator of the project's
+other checks still takes the kit's models, and the project's were not run on it. The kit's models have
+``specify`` blocks with 1 ns clock-to-output and setup and hold checks, which the simulator ignores under
+``-DFUNCTIONAL``, so the project's models have none. Initial contents were compared only as the bench runs them,
+all zero. Under ``+verilator+rand+reset+2``, as sign-off's gate simulation runs some seeds, the simulator draws
+initial values from each variable's hierarchical name, so the two models start from different random contents,
+which the design must not depend on in either case. Two writes to one word on the same edge through both ports
+of the two-port macro follow the order in which the simulator runs the two processes, in the kit's model as in
+the project's, and were not compared, since the design's port B never writes. Gate simulation of the whole lane
+netlist on the models was started and stopped, because compiling the netlist took over 15 minutes. Instance
+names were checked on the netlists cut down to their SRAMs instead.
