@@ -65,7 +65,9 @@ test=edges             8       28 identical           6 / 6
     sram models: PASS, 8 runs of glm_tb with identical output and 224 identical SRAM digests (1.1 min, 3 threads)
 
 Each build takes 2 to 3 minutes on three jobs (kit 2.7 min, project 2.0 min), and the eight runs take 1.1 min
-three at a time, so the check takes about 6 minutes from nothing and 68 s on built benches. The first run failed
+three at a time, so the check takes about 6 minutes from nothing and 68 s on built benches. With
+``SRAM_DESIGN=designs/glm_lane.json``, whose bench is today the same top bench with the lane's RTL among the
+design files, the check passed in the same way from nothing in 334 s (224 identical digests). The first run failed
 on the order of the digest lines, which final blocks print in an order of the simulator's choosing, so digests
 are now compared by instance and left out of the line comparison.
 
