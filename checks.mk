@@ -68,7 +68,8 @@ bist-netlist-fault:
 # lines, and the per-edge digest of every SRAM's pins must agree
 SRAM_DESIGN ?= designs/ninebark_glm.json
 SRAM_THREADS ?= 3
-SRAM_MODELS ?= $(foreach memory,$(CHECK_MEMORIES),tb/sram/$(memory).sv)
+SRAM_MODELS ?= tb/sram/sram_fault.sv tb/sram/sram_single_port.sv \
+    $(foreach memory,$(CHECK_MEMORIES),tb/sram/$(memory).sv)
 KIT_SRAM_MODELS := $(filter $(KIT_LIBS)/sg13g2_sram/%,$(CHECK_MODELS))
 SRAM_BUILDS = $(CHECKS)/sram_models/$(basename $(notdir $(SRAM_DESIGN)))
 sram_models = python3 scripts/sram_models.py --design $(SRAM_DESIGN) --kit-models $(KIT_SRAM_MODELS) \

@@ -19,18 +19,18 @@ name = "mbist"
 sdc = ["constraints/ninebark_glm/mbist.sdc"]
 
 # The kit's SRAMs, named in the limits, are simulated by the project's models, which behave as the kit's
-# and take faults from +sram_fault
+# and take faults from +sram_fault. Each list holds every file of its model, shared ones included.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+model = ["tb/sram/sram_fault.sv", "tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/sram/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
+model = ["tb/sram/sram_fault.sv", "tb/sram/sram_single_port.sv", "tb/sram/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+model = ["tb/sram/sram_fault.sv", "tb/sram/sram_single_port.sv", "tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 # The lane as the top sees it: the routed lane's abstract, one timing view per corner written in its own
 # session, its GDS and its own sign-off run

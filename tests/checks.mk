@@ -156,16 +156,26 @@ check-sram-models-fault-fails:
 	    --project-plusargs '+sram_fault=u_lane1.u_strip_buffer.g_memory[2]:stuck1:7' \
 	    --out $(TEST_RUNS)/sram_models_fault,$(TEST_RUNS)/sram_models_fault.log,digests differ)
 
-# A 512x32 model that clears its output on a write instead of holding the last read
-$(TEST_RUNS)/damaged_sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv: tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
+# A 512x32 model that clears its output on a write instead of holding the last read, on a damaged copy of the
+# single-port model that the 256x48 does not take
+$(TEST_RUNS)/damaged_sram/sram_single_port_damaged.sv: tb/sram/sram_single_port.sv
 	@mkdir -p $(dir $@)
-	@sed '/read_data <= (memory\[address\] & ~bit_mask) | (data & bit_mask);/{n;s/end$$/end else read_data <= 0;/}' \
+	@sed -e 's/^module sram_single_port /module sram_single_port_damaged /' \
+	    -e '/read_data <= (memory\[address\] & ~bit_mask) | (data & bit_mask);/{n;s/end$$/end else read_data <= 0;/}' \
 	    $< > $@
 	@grep -q "end else read_data <= 0;" $@
 
-check-sram-models-damaged-fails: $(TEST_RUNS)/damaged_sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
+$(TEST_RUNS)/damaged_sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv: tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
+	@mkdir -p $(dir $@)
+	@sed 's/^  sram_single_port #(/  sram_single_port_damaged #(/' $< > $@
+	@grep -q "sram_single_port_damaged" $@
+
+DAMAGED_SRAM_MODELS := $(TEST_RUNS)/damaged_sram/sram_single_port_damaged.sv \
+    $(TEST_RUNS)/damaged_sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
+
+check-sram-models-damaged-fails: $(DAMAGED_SRAM_MODELS)
 	@$(call expect_failure,$(sram_models) --name damaged --runs test=commit \
-	    --models $(filter-out %512x32_c2_bm_bist.sv,$(SRAM_MODELS)) $< \
+	    --models $(filter-out %512x32_c2_bm_bist.sv,$(SRAM_MODELS)) $^ \
 	    --out $(TEST_RUNS)/sram_models_damaged,$(TEST_RUNS)/sram_models_damaged.log,digests differ)
 
 # The fault bench on the kit's models, which take no faults
@@ -174,13 +184,14 @@ check-sram-fault-kit-fails:
 	    SRAM_MODELS="$(KIT_SRAM_MODELS)" SRAM_FAULT_OUT=$(TEST_RUNS)/sram_fault_kit,$(TEST_RUNS)/sram_fault_kit.log,stuck0 failed)
 
 # Models that apply every fault to every instance, whatever name it gives
-$(TEST_RUNS)/unmatched_sram/%.sv: tb/sram/%.sv
+$(TEST_RUNS)/unmatched_sram/sram_fault.sv: tb/sram/sram_fault.sv
 	@mkdir -p $(dir $@)
 	@sed 's/if (!contains(name, plain_name(fields\[0\]))) begin/if (1'"'"'b0) begin/' $< > $@
 	@grep -q "if (1'b0) begin" $@
 
-check-sram-fault-match-fails: $(foreach memory,$(CHECK_MEMORIES),$(TEST_RUNS)/unmatched_sram/$(memory).sv)
+check-sram-fault-match-fails: $(TEST_RUNS)/unmatched_sram/sram_fault.sv
 	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-fault \
-	    SRAM_MODELS="$^" SRAM_FAULT_OUT=$(TEST_RUNS)/sram_fault_unmatched,$(TEST_RUNS)/sram_fault_unmatched.log,other failed)
+	    SRAM_MODELS="$< $(filter-out %/sram_fault.sv,$(SRAM_MODELS))" \
+	    SRAM_FAULT_OUT=$(TEST_RUNS)/sram_fault_unmatched,$(TEST_RUNS)/sram_fault_unmatched.log,other failed)
 
 FORCE:
