@@ -2,20 +2,28 @@ SRAM models with faults
 =======================
 
 The three SRAM macros are simulated by the project's own models in ``tb/sram/``, one file per macro under the
-kit's module name and ports. With no fault selected they behave as the kit's behavioural models: the BIST enable
-selects every input of its port (clock included), a write takes the bit mask, a read updates the output at the
-clock edge, a read with a write gives the written word, and the output holds the last read until the next one.
-On the two-port macro each port has its own clock and BIST enable, and a read beside a write to the same word
-gives the old word. A fault is selected at run time with ``+sram_fault=INSTANCE:KIND:N[:FROM_NS:TO_NS]``, several
-separated by commas. A model takes a setting whose INSTANCE occurs in its own ``%m`` and prints one line for it
-(``sram fault: PATH KIND N``). A setting that cannot be read, an unknown kind, or a bit or word beyond the macro
-stops the run.
+kit's module name and ports. The two single-port macros differ only in size and share one parameterized model
+(``sram_single_port``), and all three take their faults from one module (``sram_fault``). With no fault selected
+they behave as the kit's behavioural models: the BIST enable selects every input of its port (clock included), a
+write takes the bit mask, a read updates the output at the clock edge, a read with a write gives the written word,
+and the output holds the last read until the next one. On the two-port macro each port has its own clock and BIST
+enable, and a read beside a write to the same word gives the old word. A fault is selected at run time with
+``+sram_fault=INSTANCE:KIND:N[:FROM_NS:TO_NS]``, several separated by commas. A model takes a setting whose
+INSTANCE occurs in its own ``%m`` and prints one line for it (``sram fault: PATH KIND N``). A setting that cannot
+be read, an unknown kind, or a bit or word beyond the macro stops the run.
+
+The fault module sits one level below the macro (two in the single-port model), and ``%m`` there ends in its own
+instance names (``u_fault``, ``u_core.u_fault``). It drops those levels before it matches and prints, so names and
+messages are those of the macro, as before. A write asks the fault module at the clock edge whether it is lost,
+so a window is judged at the edge itself, while the stuck bits come out as two masks.
 
 Both sign-off configurations name the models under ``[[macro]]`` with ``model = [...]``, beside the limits'
-``[[macro]] name = ...`` entries, which are not changed. ``signoff run signoff/ninebark_glm.toml -j 3 --only
-design,bench --out build/so_design`` accepted the form and compiled the models: its ``bench/models.sv`` includes
-the three files of ``tb/sram/`` and no kit model. The bench passed there (13 of 13 items, 152 s, latency 1,516
-cycles, BIST 5,242 cycles, the same figures as on the kit's models).
+``[[macro]] name = ...`` entries, which are not changed. Each list names every file of its model, so
+``sram_fault.sv`` stands under all three macros and ``sram_single_port.sv`` under both single-port ones.
+``signoff run signoff/ninebark_glm.toml -j 3 --only design,bench --out build/so_bench`` accepted the form and
+compiled the models: its ``bench/models.sv`` includes each of the five files of ``tb/sram/`` once and no kit
+model. The bench passed there (13 of 13 items, 123 s, latency 1,516 cycles, BIST 5,242 cycles, the same figures
+as on the kit's models and as before the models were shared).
 
 Instance names
 --------------
@@ -50,37 +58,70 @@ design description, whose bench is then compared.
 =====================  ======  =====================  =============================
 Run                    Lines   SRAM digests           Seconds (kit / project)
 =====================  ======  =====================  =============================
-test=workload          12      28 identical           4 / 4
-test=random seed=1     8       28 identical           14 / 13
-test=random seed=2     8       28 identical           10 / 10
-test=commit            8       28 identical           15 / 16
+test=workload          12      28 identical           3 / 4
+test=random seed=1     8       28 identical           13 / 16
+test=random seed=2     8       28 identical           10 / 9
+test=commit            8       28 identical           17 / 19
 test=bist              9       28 identical           7 / 8
-test=reset             8       28 identical           6 / 6
-test=stream            8       28 identical           29 / 31
-test=edges             8       28 identical           6 / 6
+test=reset             8       28 identical           5 / 5
+test=stream            8       28 identical           33 / 27
+test=edges             8       28 identical           5 / 5
 =====================  ======  =====================  =============================
 
 ::
 
-    sram models: PASS, 8 runs of glm_tb with identical output and 224 identical SRAM digests (1.1 min, 3 threads)
+    sram models: PASS, 8 runs of glm_tb with identical output and 224 identical SRAM digests (5.2 min, 3 threads)
 
-Each build takes 2 to 3 minutes on three jobs (kit 2.7 min, project 2.0 min), and the eight runs take 1.1 min
-three at a time, so the check takes about 6 minutes from nothing and 68 s on built benches. With
+The table and this line are from the run on the shared models (``build/checks/sram_models/ninebark_glm``), which
+started from nothing. Each build takes about 2 minutes on three jobs (kit 1.9 min, project 2.1 min), and the
+eight runs take 1.2 min three at a time. Before the models were shared, the builds took 2.7 and 2.0 min, and the
+check took 68 s on built benches. Lines and digests are the same as then. With
 ``SRAM_DESIGN=designs/glm_lane.json``, whose bench is today the same top bench with the lane's RTL among the
-design files, the check passed in the same way from nothing in 334 s (224 identical digests). The first run failed
+design files, the check passed in the same way from nothing in 334 s (224 identical digests), on the models as
+they were before they were shared. That run was not repeated on the shared models. The first run failed
 on the order of the digest lines, which final blocks print in an order of the simulator's choosing, so digests
 are now compared by instance and left out of the line comparison.
 
-Four negative tests in ``tests/checks.mk`` fail as expected:
+Four negative tests in ``tests/checks.mk`` fail as expected, with the same figures on the shared models as
+before (3.2 min for the four, on built benches of the top):
 
 - ``check-sram-models-fault-fails``: the BIST run with ``u_lane1.u_strip_buffer.g_memory[2]:stuck1:7`` on the
   project's models. Three digests differ, and so does the output.
 - ``check-sram-models-damaged-fails``: a 512x32 model that clears its output on a write instead of holding the
-  last read, on the commit run. The bench passes on it with the same output, but 16 of 28 digests differ.
+  last read, on the commit run. The damage is made in a renamed copy of the single-port model that the 512x32
+  alone takes, so the 256x48 stays as it is. The bench passes on it with the same output, but 16 of 28 digests
+  differ.
 - ``check-sram-fault-kit-fails``: the fault bench on the kit's models, which take no faults. Every case with a
   fault fails (768 wrong reads for stuck0).
-- ``check-sram-fault-match-fails``: models that apply every setting to every instance. The case ``other`` fails
-  with 2,881 wrong reads.
+- ``check-sram-fault-match-fails``: a fault module that applies every setting to every instance. The case
+  ``other`` fails with 2,881 wrong reads.
+
+One fault core
+--------------
+
+The fault selection, the name matching and the window logic were first written into each of the three models,
+and the two single-port models were the same file but for their sizes. ``duplicates --change --base 173c8cc``
+listed the three as its largest pairs::
+
+    D1 tb/sram/RM_IHPSG13_1P_256x48_c2_bm_bist.sv:52-216 ~ tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv:99-264
+    D2 tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv:52-216 ~ tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv:99-264
+    D3 tb/sram/RM_IHPSG13_1P_256x48_c2_bm_bist.sv:3-216 ~ tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv:3-216
+
+The fault selection is now ``sram_fault`` with WIDTH and WORDS parameters, and the single-port macros are port
+lists around ``sram_single_port``. The models went from 696 lines to 428. What ``duplicates`` still pairs is the
+port list of a single-port macro with port A of the two-port macro, which the kit's ports fix, and a port's write
+and read block in the two-port model with the one of the single-port model, since the two-port model keeps its
+two port blocks on one array.
+
+=========================  ====================  ====================
+Figure                     Three copies          Shared
+=========================  ====================  ====================
+Model lines                696                   428
+Largest duplicate pair     165 lines (D1)        13 lines, port list
+sram-fault cases           6 of 6 pass           6 of 6 pass
+sram-models runs           8 identical           8 identical
+Sign-off bench             13 of 13 items        13 of 13 items
+=========================  ====================  ====================
 
 Fault behaviour
 ---------------
