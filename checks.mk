@@ -26,7 +26,9 @@ checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=glm_lane
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=ninebark_glm
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-report
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models sram-fault
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/ninebark_glm.json
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/glm_lane.json
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-fault
 
 # Scan shift through every chain of the latest layout of LEVEL; the top takes the lane's netlist along
 scan_netlist = mkdir -p $(CHECKS)/$(1)/scan && LEVEL=$(1) BUILD_ROOT=$(BUILD_ROOT) CHECK_OUT=$(CHECKS)/$(1)/scan \
@@ -64,8 +66,8 @@ bist-netlist-fault:
 	$(bist_netlist) --fault $(BIST_FAULT) --fault-bit $(BIST_FAULT_BIT) \
 	    --out $(CHECKS)/bist_fault_lane$(subst /,_sram,$(BIST_FAULT))_bit$(BIST_FAULT_BIT)
 
-# The bench of SRAM_DESIGN built on the kit's SRAM models and on the project's: every run must print the same
-# lines, and the per-edge digest of every SRAM's pins must agree
+# The bench of SRAM_DESIGN built on the kit's SRAM models and on the project's, with no fault selected: every
+# run must print the same lines, and the per-edge digest of every SRAM's pins must agree
 SRAM_DESIGN ?= designs/ninebark_glm.json
 SRAM_THREADS ?= 3
 SRAM_MODELS ?= tb/sram/sram_fault.sv tb/sram/sram_single_port.sv \
