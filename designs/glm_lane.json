@@ -39,25 +39,13 @@
   },
   "more_resets": [],
   "bench": {
-    "top": "glm_tb",
+    "top": "glm_lane_tb",
     "files": [
-      "rtl/top/glm_ahb_slave.sv",
-      "rtl/top/glm_bist_ctrl.sv",
-      "rtl/top/glm_input_stage.sv",
-      "rtl/top/glm_pipe.sv",
-      "rtl/top/glm_pixel_events.sv",
-      "rtl/top/glm_regfile.sv",
-      "rtl/top/glm_reset_pipe.sv",
-      "rtl/top/glm_result_merge.sv",
-      "rtl/top/glm_status_sync.sv",
-      "rtl/top/glm_tap.sv",
-      "rtl/top/ninebark_glm.sv",
       "tb/glm_ahb_pkg.sv",
       "tb/glm_model_pkg.sv",
       "tb/glm_scene_pkg.sv",
-      "tb/glm_ahb_master.sv",
-      "tb/glm_tap_master.sv",
-      "tb/glm_tb.sv"
+      "tb/glm_lane_model_pkg.sv",
+      "tb/glm_lane_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -65,15 +53,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=commit",
-      "+test=bist",
-      "+test=reset",
-      "+test=stream",
-      "+test=edges"
-    ],
-    "instance": "dut.u_lane0"
+      "+test=random +stripe=0 +seed=1",
+      "+test=random +stripe=3 +seed=2",
+      "+test=random +stripe=2 +seed=3",
+      "+test=random +stripe=1 +seed=4",
+      "+test=clear +stripe=1 +seed=1",
+      "+test=clear +stripe=3 +seed=2",
+      "+test=reset +stripe=2 +seed=1",
+      "+test=reset +stripe=0 +seed=2",
+      "+test=bist +stripe=1 +seed=1 +sram_fault=u_classifier.u_line_buffer:stuck1:5:90000:140000,u_moment.u_bank.g_bank[0]:stuck0:47:140000:190000,u_moment.u_bank.g_bank[1]:lostwrite:200:190000:240000,u_strip_buffer.g_memory[0]:stuck0:0:240000:290000,u_strip_buffer.g_memory[1]:lostwrite:511:290000:340000,u_strip_buffer.g_memory[2]:stuck1:31:340000:390000,u_strip_buffer.g_memory[3]:stuck0:17:390000:440000",
+      "+test=bist +stripe=2 +seed=2 +sram_fault=u_lane3.u_strip_buffer.g_memory[0]:stuck1:3,u_classifier.u_line_buffer:lostwrite:255:90000:140000,u_moment.u_bank.g_bank[0]:lostwrite:0:140000:190000,u_moment.u_bank.g_bank[1]:stuck1:24:190000:240000,u_strip_buffer.g_memory[0]:stuck1:16:240000:290000,u_strip_buffer.g_memory[1]:stuck0:8:290000:340000,u_strip_buffer.g_memory[2]:lostwrite:256:340000:390000,u_strip_buffer.g_memory[3]:stuck1:30:390000:440000"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/glm_model_pkg.sv",

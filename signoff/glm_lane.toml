@@ -60,8 +60,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
-# Workload window: the dense run's peak, from the bench figures bench_peak_from_ns and bench_peak_to_ns
+# Workload window: the lane bench's dense run, from its first result to its last beat in
 [power]
 workload = "test=workload"
-from_ns = 14316
-to_ns = 100484
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
