@@ -167,7 +167,8 @@ Mutant survivors
 
 These rows come from the lane's mutant runs rather than from a review of the plan. Each is a change of the RTL that
 no port sequence brings to an output, so it survives every test of the bench. None needs a fix, and the RTL stays
-as frozen. The run record ``glm_lane_mutants`` gives the reasoning and the tests that were tried.
+as frozen. The run record ``glm_lane_mutants`` gives the reasoning and the tests that were tried. The lane's own
+bench later caught MS-6 and the collar's address half of MS-2, as the run record ``glm_lane_bench`` shows.
 
 .. list-table::
    :header-rows: 1
@@ -185,11 +186,11 @@ as frozen. The run record ``glm_lane_mutants`` gives the reasoning and the tests
      - None. The gate only saves power.
      - run ``glm_lane_mutants``, survivor 18
    * - MS-2
-     - The line buffer's port B reading on BIST write cycles, or its collar testing addresses 256 to 511 instead of 0
-       to 255, leaves every BIST compare and the test's length as they were.
+     - The line buffer's port B reading on BIST write cycles leaves every BIST compare as it was.
      - none
-     - None. The extra reads return the word just read, and both address halves map onto the same 256 words.
-     - run ``glm_lane_mutants``, survivors 17 and 106
+     - None. The extra reads land after the compare has taken the read before them.
+     - run ``glm_lane_mutants``, survivor 17. The collar's other address half (106) delays the first failing
+       read, which the fail-bit timing of run ``glm_lane_bench`` catches.
    * - MS-3
      - The fit solver's stage 4 keeps its valid bit through the lane clear, which stage 5 masks, and the clear
        outlasts it.
@@ -212,8 +213,9 @@ as frozen. The run record ``glm_lane_mutants`` gives the reasoning and the tests
      - The lane's input valid held high changes no decision, because the input stage never marks a beat without
        valid and every empty cycle inside a frame carries the abort.
      - none
-     - None.
-     - run ``glm_lane_mutants``, survivor 93
+     - None. The held valid still reaches ``dist_out_valid``.
+     - caught in run ``glm_lane_bench``, whose bench checks ``dist_out`` in each cycle (survivor 93 of
+       ``glm_lane_mutants``)
    * - MS-7
      - The fit table's entry for group 0, region 0 also loading outside write cycles whenever the result tag is 0
        ends every strip's fits with the correct gain.

@@ -96,6 +96,9 @@ mutants)
 ``make signoff``, clean clone of   sign-off     +0.471,  0       +0.079,       n/a             0      both levels; every
 ``ee55a07`` (OPEN: mutants;                     +1.302           +0.110                               own check passes
 OPEN: levels)
+``glm_lane_bench``, the lane's     bench,       n/a      n/a     n/a           n/a             n/a    25 of 30 mutants,
+own bench (OPEN: mutants)          coverage,                                                          lines 99.9 %,
+                                   mutants                                                            branches 99.4 %
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records
@@ -115,5 +118,7 @@ Records
   and the SRAM faults that it was shown to catch.
 - ``glm_lane_mutants.rst``: the lane's mutant survivors, the port tests tried against them and why none is
   caught.
+- ``glm_lane_bench.rst``: the lane's own bench, its coverage and mutants, and where the lane differs from its port
+  section.
 - ``ninebark_glm_handoff.rst``: the hand-off views of both levels, the top's abstract cut to its notched outline.
 - ``signoff.csv``: the figures that the sign-off runs recorded.
