@@ -519,7 +519,10 @@ a miscompare in the same cycle. Own fail bit i is SRAM i in the numbering of the
 
 ``A_BIST_EN`` has no timing arc, so the lane needs four cycles without an SRAM access on each side of a change of
 ``bist_mode``. At the pins, ``bist_mode`` rises only when no beat was taken in the 2,048 cycles before, which covers
-the lane's own traffic of about 1,510 cycles after a frame's last beat. ``bist_valid`` stays low from six cycles
+the lane's own traffic of about 1,510 cycles after a frame's last beat. Once high, ``bist_mode`` stays high for at
+least five cycles. The fit solver samples its input in one cycle of each four-cycle frame and keeps the sample
+through a clear that misses that cycle, so a shorter clear can leave a fit in the solver, which then writes a wrong
+gain or offset after the clear. The top holds ``bist_mode`` for a whole test. ``bist_valid`` stays low from six cycles
 before each change of ``bist_mode`` to three cycles after it. The first ``sof`` after the test is sampled no earlier
 than the second edge after the one that samples ``bist_mode`` low. When ``bist_mode`` falls, the lane has no frame,
 and the next frame starts with ``sof``. The fields pass on to ``dist_out`` in every mode.
@@ -532,7 +535,8 @@ sees it at edge n + 1,510. The latency is the same for every pixel of every comp
 holds the lane's own two results, column 2j in bits 9:0 and column 2j+1 in bits 19:10, each a 9-bit residual in two's
 complement with the flag above it. The 1,024 beats of a strip leave in consecutive cycles. ``res_out_sof`` is high on
 beat 0 of the first strip of a frame and ``res_out_eol`` on beat 127 of every line. Both count only with
-``res_out_valid``. Between beats the own data holds its last value.
+``res_out_valid``. Between beats the own data holds its last value, except that a clear can load one new value
+in its first two cycles.
 
 ``res_in_data`` and ``res_in_bist_fail`` have no valid. They are registered in every cycle into
 ``res_out_data[39:20]`` and ``res_out_bist_fail[13:7]``, one cycle later, beside the lane's own results and fail
@@ -609,7 +613,7 @@ Requests that meet
    * - ``sof`` beat at the second edge after ``rst_n`` rises
      - Taken, and the frame runs with the set that comes with it. At the first edge it is lost, which is outside the
        contract.
-   * - ``rst_n`` falls during a fit, a flush, a correction or a BIST test
+   * - ``rst_n`` falls during a fit, a flush, a correction or a BIST test, for any number of edges
      - Everything stops at once and the outputs fall. Every frame in the lane, its sets and the fail bits are lost.
    * - ``rst_n`` of one lane alone while its neighbours run
      - Outside the contract. The neighbours wait for words that never come and stop fitting.
@@ -619,6 +623,9 @@ Requests that meet
        every SRAM word before it reads it. An SRAM access can meet the change of ``A_BIST_EN``, whose timing is not
        checked, so the word accessed then and the fail bits are undefined until the next write and the next
        ``bist_clear``. The top raises ``bist_mode`` only in a drained lane.
+   * - ``bist_mode`` high for fewer than five cycles
+     - Outside the contract. A fit in flight can survive the clear and write a wrong gain or offset, which the
+       next frame's first strip may use.
    * - neighbour beats while ``bist_mode`` is high
      - Dropped, with every word and part of a word that was waiting. Words start again at beat 0 after the clear.
        Beats of one word on both sides of a change of ``bist_mode`` are outside the contract.

@@ -572,9 +572,12 @@ module glm_lane (
                   !own_valid || ($past(corr_valid, CORRECTOR_DELAY) && own_eol == $past(corr_eol, CORRECTOR_DELAY)))
     else $error("glm_lane: own result without a corrector beat");
 
-  // Cycles before the first clock edge have no history, so only a known beat is checked
+  // Cycles before the first clock edge have no history, so only a known beat is checked. A reset or a
+  // clear empties the corrector, so a beat that came before one within the last five edges is not due.
   assert property (@(posedge clk_pix) disable iff (!checks_on)
-                  $past(corr_valid, CORRECTOR_DELAY) !== 1'b1 || own_valid)
+                  $past(corr_valid, CORRECTOR_DELAY) !== 1'b1 || own_valid ||
+                  !($past(checks_on, 1) && $past(checks_on, 2) && $past(checks_on, 3) && $past(checks_on, 4) &&
+                    $past(checks_on, CORRECTOR_DELAY)))
     else $error("glm_lane: own result off the corrector schedule");
 
 endmodule
