@@ -37,9 +37,8 @@ the model, and so are ``dist_out``, the upstream slots of ``res_out`` and the ow
        partial link words during the clear. The next frame's ``sof`` comes at the second edge after the one that
        samples ``bist_mode`` low, the earliest that the ports allow.
    * - ``test=reset``, stripes 2 and 0
-     - ``rst_n`` low for one, two, three, five or eight edges at the same three points, at least five where a
-       correction may run, and a ``sof`` at the second edge after the release, the first edge at which the lane
-       takes a beat.
+     - ``rst_n`` low for one, two, three, five or eight edges at the same three points, and a ``sof`` at the
+       second edge after the release, the first edge at which the lane takes a beat.
    * - ``test=bist``, two runs
      - March C- as the top's controller runs it, first without a fault and then once in each fault window of the
        plusarg, one SRAM at a time, with stuck bits and lost writes. Frames run before and after, a reset cuts one
@@ -118,23 +117,28 @@ so the fault models find the macros under their escaped names. The longest run t
 The first try failed on the final netlist alone, because the bench expected ``scan_out`` low, as the RTL ties it,
 while the stitched chains drive it there. That check was removed.
 
-Where the lane and its port section differ
-------------------------------------------
+Where the lane and its port section differed
+--------------------------------------------
 
-- A reset of fewer than five edges during a correction fails the lane's own check in ``glm_lane.sv``
-  (``own result off the corrector schedule``), because the check looks five cycles back across the reset. In a
-  variant of the reset run with ``rst_n`` low for four edges during a correction, it failed at 91,932 ns. Built without assertions the same runs pass, so
-  the results are right. The section sets no shortest reset, so the bench holds ``rst_n`` low for five edges or
-  more wherever a correction may run, and for one edge or more elsewhere.
+- A reset of fewer than five edges during a correction failed the lane's own check in ``glm_lane.sv``
+  (``own result off the corrector schedule``), because the check looked five cycles back across the reset. Built
+  without assertions the same runs passed, so the results were right and the check was wrong. The first bench
+  held such resets to five edges. Commit ``fed916f`` makes the check look back only over edges after the last
+  reset or clear, and the reset runs now use their planned widths everywhere. On the check as it was, run
+  ``test=reset,stripe=0,seed=2`` fails with that message (``build/so_lane_oldassert``); on the fixed check all
+  fifteen bench items pass (``build/so_lane_fix``). Synthesis reads no assertion, so both levels' netlists, DEFs
+  and GDS stay byte for byte those of release 1.0.
 - A clear of one cycle during a flush trips the solver's ``negative denominator`` check, and without assertions
-  the first strip of the next frame has wrong results, so the lane does not clear as the section says. Clears of
-  two to four cycles give right results but trip the same check as the short reset when they meet a correction.
-  A clear during traffic is outside the contract, and the bench's clears last five cycles or more.
-- Configuration words after all eight were taken, and a beat with ``valid`` but no ``sof`` outside a frame, are
-  ignored by the section's table but fail checks in ``glm_lane_config.sv`` and ``glm_lane_sequencer.sv``. The
-  bench sends neither.
-- The own result data is said to hold between beats, but a clear that meets a result in the corrector's last
-  stage loads it without a beat. The bench accepts that change in the two cycles after a clear begins.
+  the first strip of the next frame has wrong results. The solver samples its input in one cycle of each
+  four-cycle frame and keeps the sample through a clear that misses that cycle. The section now asks that
+  ``bist_mode`` stay high for at least five cycles, which the top's whole tests do, and the bench's clears last
+  five cycles or more.
+- Configuration words after all eight were taken, and a beat with ``valid`` but no ``sof`` outside a frame, were
+  listed as ignored but fail checks in ``glm_lane_config.sv`` and ``glm_lane_sequencer.sv``. The section now
+  puts both outside the contract, and the bench sends neither.
+- The own result data was said to hold between beats, but a clear that meets a result in the corrector's last
+  stage loads it without a beat. The section now says so, and the bench accepts that change in the two cycles
+  after a clear begins.
 
 What was not checked
 --------------------

@@ -102,10 +102,10 @@ def main():
 
     jobs = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
-        for entry in runs:
-            label = re.sub(r"[^A-Za-z0-9=.]+", "_", entry.lstrip("+")).replace("_+", "_")
+        for number, entry in enumerate(runs):
             # The kit's models take no faults, so both builds run with none selected
             plusargs = [word for word in shlex.split(entry) if not word.startswith("+sram_fault=")]
+            label = f"{number}." + re.sub(r"[^A-Za-z0-9=.]+", "_", " ".join(plusargs).lstrip("+")).replace("_+", "_")
             plusargs.append(f"+period_ns={period:g}")
             kit = pool.submit(run, binaries["kit"], plusargs, out / f"kit.{label}.log")
             project = pool.submit(run, binaries[args.name], plusargs + shlex.split(args.project_plusargs),
