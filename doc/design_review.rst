@@ -195,8 +195,9 @@ bench later caught MS-6 and the collar's address half of MS-2, as the run record
      - The fit solver's stage 4 keeps its valid bit through the lane clear, which stage 5 masks, and the clear
        outlasts it.
      - none
-     - None. The term only makes the stage clean one cycle earlier.
-     - run ``glm_lane_mutants``, survivor 10
+     - None. The term only makes the stage clean one cycle earlier. Only a clear of one cycle would show it, and
+       the lane's ports exclude that, since the unchanged solver then keeps its sampled fit too (LB-3).
+     - run ``glm_lane_mutants``, survivor 10; run ``glm_lane_bench``, clears of 5 to 1,000 cycles
    * - MS-4
      - The strip's flatness threshold taken at the late pixel of line 6 instead of line 7 is the same value, since
        both read the same frame's set.
@@ -296,3 +297,51 @@ Changes made after the plan was fixed are listed here in the same form.
        delays the early branches.
      - run ``ninebark_glm_clock``: 0.233 ns slow and 0.269 ns fast by the clock tree check, setup +1.302 ns and
        hold +0.110 ns by sign-off's slack item
+   * - FM-1
+     - No bench shows that memory BIST reports a faulty memory. Every SRAM model in the benches is fault-free, and a
+       bench may not reach inside the design to plant a fault, so the compare of strip-buffer memory 2 held at pass
+       survived every run (mutants 2 and 26).
+     - serious
+     - The project's own models of the three SRAM macros stand as the macros' models in both levels' sign-off
+       configurations. A plusarg selects faults by instance: a read bit stuck at 0 or 1 and a word whose writes
+       are lost, each for the whole run or a window of it. With no fault selected they behave as the kit's
+       models.
+     - ``make -f checks.mk sram-models`` (every run of both benches with identical output and SRAM pin digests
+       on the kit's models and on the project's) and ``sram-fault``, record ``sram_models``; the top's run
+       ``faults`` and the lane bench's runs ``bist`` and ``bitwalk``, which catch mutants 2 and 26
+   * - FM-2
+     - The reference model kept the BIST DONE change of a test that ``rst_pix_n`` ended, so no test could cut a
+       BIST run by the pixel reset and then read the status.
+     - minor
+     - A pixel reset drops the BUSY, DONE and BIST_FAIL changes that the cut test would still have made.
+     - the top's run ``faults``: two tests cut in the first and the fourth March element, then whole tests from
+       the bus and the TAP; without the fix it fails with 1,077 errors
+   * - LB-1
+     - The lane is hardened with its own views, but its ports were not specified and it had no bench of its own.
+       Its sign-off ran the top's bench with mutants in ``u_lane0`` only, so the east edge, the pass-through
+       outputs and every port sequence that the top never presents went untested.
+     - serious
+     - The interface document's section "Lane ports" specifies every port group and the outcome of requests that
+       meet. The lane bench ``glm_lane_tb`` is written from it and the reference model and stands in the lane's
+       design description in place of the top's bench.
+     - run ``glm_lane_bench``: 12 runs, 99.9% of lines and 99.4% of branches, 25 of 30 mutants, gate simulation
+       of the lane's netlists 24 of 24
+   * - LB-2
+     - Read port by port against the RTL, the section said that the reset clears every register (the strip
+       buffer's fetch buffer has none), and listed configuration words outside a frame start and a beat without
+       ``sof`` outside a frame as ignored, while RTL checks report both. The integration notes said that
+       ``test_mode`` opens the clock gates, where ``scan_en`` alone does.
+     - minor
+     - The section and the notes now say what the RTL does. The 1,051 clock gates of the lane's final netlist
+       and the 72 of the top's were traced to ``scan_en``.
+     - the lane bench sends neither sequence; its runs pass on the RTL and on both netlists
+   * - LB-3
+     - A reset of fewer than five edges during a correction fired the lane's check that every corrector beat
+       gives a result, whose history reached back across the reset, though the results were right. A clear of
+       one cycle left a sampled fit in the solver, which wrote a wrong fit into the next frame's first strip.
+     - minor
+     - The check looks back only over edges after the last reset or clear (synthesis reads no assertion, so the
+       netlists do not change). The section asks that ``bist_mode`` stay high for at least five cycles, as the
+       top's tests do.
+     - lane bench run ``test=reset,stripe=0,seed=2`` (resets of one to eight edges), which fails on the former
+       check; runs ``test=clear`` with clears of 5 to 1,000 cycles
