@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import re
 import shlex
@@ -30,9 +31,12 @@ def build(name, models, design, args, out):
                *[f"-I{path}" for path in folders], *files]
     binary = folder / "obj" / "bench"
     record = folder / "build.cmd"
-    newest = max(Path(path).stat().st_mtime for path in files)
-    if (binary.is_file() and record.is_file() and record.read_text() == shlex.join(command) + "\n"
-            and binary.stat().st_mtime > newest):
+    # A build is kept while its command and the content of every file it read are the same
+    contents = hashlib.sha256()
+    for path in files + sorted(str(p) for folder_name in folders for p in Path(folder_name).glob("*.sv*")):
+        contents.update(path.encode() + Path(path).read_bytes())
+    stamp = shlex.join(command) + "\n" + contents.hexdigest() + "\n"
+    if binary.is_file() and record.is_file() and record.read_text() == stamp:
         return binary, None
     folder.mkdir(parents=True, exist_ok=True)
     binary.unlink(missing_ok=True)
@@ -40,7 +44,7 @@ def build(name, models, design, args, out):
     (folder / "build.log").write_text(result.stdout)
     if result.returncode != 0 or not binary.is_file():
         return None, f"{name}: build failed, see {folder / 'build.log'}"
-    record.write_text(shlex.join(command) + "\n")
+    record.write_text(stamp)
     return binary, None
 
 
@@ -110,7 +114,7 @@ def main():
             kit = pool.submit(run, binaries["kit"], plusargs, out / f"kit.{label}.log")
             project = pool.submit(run, binaries[args.name], plusargs + shlex.split(args.project_plusargs),
                                   out / f"project.{label}.log")
-            jobs.append((entry, label, kit, project))
+            jobs.append((" ".join(plusargs[:-1]), label, kit, project))
 
         problems = []
         digests = 0
