@@ -52,8 +52,10 @@ Equality with the kit's models
 and on the project's, with the same options as sign-off's bench (``-DFUNCTIONAL``, unique X values, seed 1). A
 monitor bound into each macro type folds all of its inputs and outputs into a 64-bit digest at every edge of
 either clock and prints it at the end of the run. Every bench run must print the same lines on both builds, end
-with the same exit code, and give the same digest and edge count for every SRAM. ``SRAM_DESIGN`` names another
-design description, whose bench is then compared.
+with the same exit code, and give the same digest and edge count for every SRAM. Both builds run with no fault
+selected, since the kit's models take none: a run's ``+sram_fault`` setting is left out, and a run that then
+fails, such as the top's ``faults`` run, must fail in the same way on both. ``SRAM_DESIGN`` names another design
+description, whose bench is then compared, and ``make -f checks.mk checks`` compares the benches of both levels.
 
 =====================  ======  =====================  =============================
 Run                    Lines   SRAM digests           Seconds (kit / project)
@@ -81,6 +83,18 @@ design files, the check passed in the same way from nothing in 334 s (224 identi
 they were before they were shared. That run was not repeated on the shared models. The first run failed
 on the order of the digest lines, which final blocks print in an order of the simulator's choosing, so digests
 are now compared by instance and left out of the line comparison.
+
+The benches as they stand at release 1.1, each on builds of its own (``build/checks/sram_models/``):
+
+::
+
+    sram models: PASS, 9 runs of glm_tb with identical output and 252 identical SRAM digests (4.8 min, 3 threads)
+    sram models: PASS, 12 runs of glm_lane_tb with identical output and 84 identical SRAM digests (0.9 min, 3 threads)
+
+The top's ninth run is ``faults``, which fails on both builds with its faults left out. The lane's twelve runs
+are the lane bench's. A first run on the lane bench reused a build whose RTL had since changed and changed back,
+because builds were kept by the files' dates. It reported a difference that was the RTL's, and builds are now
+kept by the content of their files.
 
 Four negative tests in ``tests/checks.mk`` fail as expected, with the same figures on the shared models as
 before (3.2 min for the four, on built benches of the top):
@@ -158,6 +172,6 @@ all zero. Under ``+verilator+rand+reset+2``, as sign-off's gate simulation runs 
 initial values from each variable's hierarchical name, so the two models start from different random contents,
 which the design must not depend on in either case. Two writes to one word on the same edge through both ports
 of the two-port macro follow the order in which the simulator runs the two processes, in the kit's model as in
-the project's, and were not compared, since the design's port B never writes. Gate simulation of the whole lane
-netlist on the models was started and stopped, because compiling the netlist took over 15 minutes. Instance
-names were checked on the netlists cut down to their SRAMs instead.
+the project's, and were not compared, since the design's port B never writes. The models' own check of instance
+names ran on the netlists cut down to their SRAMs. The lane's whole netlists run on the models in sign-off's gate
+simulation, with the lane bench's fault runs (run record ``glm_lane_bench``).
