@@ -155,3 +155,62 @@ fault-free SRAM models, because the eleven survivors above change no output and 
 a memory fault. The ``glm_lane:mutants`` row of ``signoff/pending`` keeps the figure and points here. We did not
 check the survivors with a formal proof, so the equivalence of 0, 91, 97 and 98 rests on the fixed schedules and
 reset lengths given above. The top's mutants were not run again, because the bench did not change.
+
+Fourth attempt: the lane's own bench and SRAM faults
+----------------------------------------------------
+
+The first three attempts drove the lane through the top's ports. The fourth changes how the lane is verified: the
+lane has a bench of its own at its ports (record ``glm_lane_bench``), written from the interface document's
+section "Lane ports", and the SRAM macros are simulated by the project's models, which take faults by plusarg
+(record ``sram_models``). No RTL, seed or draw changed for a mutant. The one RTL change of this attempt is the
+lane's corrector-schedule check, an assertion that synthesis does not read, fixed because it fired on a short
+reset. The draw is the same 30 and 20 mutants. Verdicts are from the lane's whole sign-off run on commit
+``df26473`` (``build/signoff/glm_lane/mutants/mutants.csv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - No.
+     - Verdict
+     - Run, or the sequences tried and why they cannot show it
+   * - 2, 26
+     - caught
+     - ``test=bitwalk``: a stuck-at-one read bit walked over every bit of every SRAM. The mutants drop the
+       compare of single bits of strip-buffer memory 2, so only a fault on one of those bits shows them.
+   * - 93
+     - caught
+     - ``test=workload``: the held valid reaches ``dist_out_valid``, which the lane bench checks in every cycle.
+   * - 106
+     - caught
+     - ``test=bist,stripe=1,seed=1``: the collar tests the other address half first, so the first failing read of
+       a stuck bit comes later than the fail-bit timing of the lane's ports allows.
+   * - 10
+     - not caught
+     - Clears of 5 to 1,000 cycles during flushes, fits and corrections. Stage 4 is emptied by the second cycle of
+       a clear, so only a clear of one cycle shows the mutant. The lane's ports now ask for five cycles at least,
+       since a clear of one cycle leaves a sampled fit in the unchanged solver too.
+   * - 97
+     - not caught
+     - Resets of one, two, three, five and eight edges during flushes, fits and corrections, each followed by a
+       frame start at the second edge after the release. A reset of one or two edges can leave a stale entry in
+       the route pipeline, but the strip buffer's prefetch replaces it before the corrector reads the window.
+   * - 0, 22, 91, 98
+     - not caught
+     - Random frames with gaps, cuts and back-to-back starts on all four stripe positions. Each changes only the
+       order or time of an internal step (prefetch order, the cycle the flatness threshold is taken, a flag that
+       flips back before use, a flush write that waits longer), as the table above explains.
+   * - 17, 18
+     - not caught
+     - Every BIST run, with and without faults. 17 adds port B reads that land after the compare has sampled,
+       and 18 gives a bank clock edges without a request, which only costs power.
+   * - 95
+     - not caught
+     - Random fits over all regions and groups. The extra loads of the first entry are always overwritten by its
+       own fit or by the next strip's fits before the corrector copies the table.
+
+The score rose from 23 to 25 of 30 (83.3 %, against 85) and the control draw from 14 to 16 of 20. The remaining
+five main-draw survivors change no output under any sequence that the lane's ports allow, so no further port test
+can lift the score, and the ``glm_lane:mutants`` row of ``signoff/pending`` keeps the new figure. At the top, the
+new ``faults`` run raised the score from 27 to 28 of 30 (19 of 20 in control, ``build/so_top_func``).
+

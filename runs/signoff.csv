@@ -1,9 +1,8 @@
 name,figure,value
-glm_lane,bench_bist_cycles,5242
-glm_lane,bench_gpixel_per_s,1
-glm_lane,bench_latency_cycles,1516
-glm_lane,bench_peak_from_ns,14316
-glm_lane,bench_peak_to_ns,100484
+glm_lane,bench_gpixel_per_s,0.25
+glm_lane,bench_latency_cycles,1510
+glm_lane,bench_peak_from_ns,12132
+glm_lane,bench_peak_to_ns,98348
 glm_lane,cell_area_um2,981581
 glm_lane,core_area_um2,2.29947e+06
 glm_lane,die_area_um2,2.32635e+06
@@ -11,7 +10,7 @@ glm_lane,excepted_endpoints,17594
 glm_lane,exceptions,7
 glm_lane,hold_slack_ns,0.078884
 glm_lane,period_ns,8
-glm_lane,power_mw,67.2739
+glm_lane,power_mw,70.3121
 glm_lane,setup_slack_ns,0.471068
 glm_lane,synth_cells,35643
 glm_lane,timed_endpoints,88020
