@@ -194,7 +194,7 @@ reset. The draw is the same 30 and 20 mutants. Verdicts are from the lane's whol
      - not caught
      - Resets of one, two, three, five and eight edges during flushes, fits and corrections, each followed by a
        frame start at the second edge after the release. A reset of one or two edges can leave a stale entry in
-       the route pipeline, but the strip buffer's prefetch replaces it before the corrector reads the window.
+       the route pipeline, but no run brought it to an output. Whether some sequence can was not settled.
    * - 0, 22, 91, 98
      - not caught
      - Random frames with gaps, cuts and back-to-back starts on all four stripe positions. Each changes only the
