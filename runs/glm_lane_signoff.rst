@@ -258,3 +258,50 @@ The clone has no copy of the locked limits beside it, so its lock check does not
 wrote figures. Both runs read setup +0.471 ns, hold +0.079 ns, 67.27 mW, 35,643 synthesized cells and a die of
 2,326,350 um2, and both find the same 13 mutant survivors (23 of 30, control 14 of 20). The mutant score is the
 lane's one open item, and a release allows none.
+
+Eighth run: the lane's own bench
+================================
+
+Run ``signoff run signoff/glm_lane.toml -j 7 --record`` at commit ``df26473``, 49 minutes beside other runs.
+Since the seventh run, the lane's design description names the lane's own bench (record ``glm_lane_bench``) in
+place of the top's, the SRAM macros are simulated by the project's models with faults (record ``sram_models``),
+the power window is the lane bench's dense run, and the lane's corrector-schedule assertion no longer looks back
+across a reset. Synthesis reads no assertion, and the rebuilt lane gives the same netlist, DEF, GDS, LEF and
+Liberty views byte for byte as release 1.0 (``cmp`` against the release clone's build). Verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN glm_lane (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels,
+   faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh run (top's bench on ``u_lane0``)
+     - Eighth run (lane bench)
+   * - setup, hold
+     - +0.471 ns, +0.079 ns
+     - +0.471 ns, +0.079 ns
+   * - power in the workload window
+     - 67.27 mW (14,316 to 100,484 ns of the top's run)
+     - 70.31 mW (12,132 to 98,348 ns of the lane's run)
+   * - static drop
+     - 0.047 %
+     - 0.053 %
+   * - bench runs, simulation
+     - 8, 40.1 s
+     - 12, 7.6 s
+   * - gate simulation
+     - 16 of 16
+     - 24 of 24, the lane's netlists alone
+   * - lines, branches
+     - 99.7 %, 99.2 %
+     - 99.9 %, 99.4 %
+   * - mutants, all and control
+     - 23 of 30, 14 of 20
+     - 25 of 30, 16 of 20
+
+Power rises because the lane bench keeps the lane busy through the whole window, where the top's window also held
+the start and end of its frames. The mutant score is the lane's one open item (record ``glm_lane_mutants``,
+fourth attempt).
