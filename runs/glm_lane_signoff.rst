@@ -262,7 +262,7 @@ lane's one open item, and a release allows none.
 Eighth run: the lane's own bench
 ================================
 
-Run ``signoff run signoff/glm_lane.toml -j 7 --record`` at commit ``df26473``, 49 minutes beside other runs.
+Run ``signoff run signoff/glm_lane.toml -j 7 --record`` at commit ``df26473``, 43 minutes beside other runs.
 Since the seventh run, the lane's design description names the lane's own bench (record ``glm_lane_bench``) in
 place of the top's, the SRAM macros are simulated by the project's models with faults (record ``sram_models``),
 the power window is the lane bench's dense run, and the lane's corrector-schedule assertion no longer looks back
