@@ -3,13 +3,14 @@ Ninebark-GLM integration notes
 
 Ninebark-GLM is delivered as one hardened block, ``ninebark_glm``, that contains four copies of the hardened lane
 ``glm_lane``. The chip places only the top. The lane's views come along for flat timing and for debugging, since
-the top's netlist instantiates the lane by name.
+the top's netlist instantiates the lane by name. The lane's ports are specified in the interface document,
+section "Lane ports", and a bench of its own checks it there.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``. The layouts are those of the release:
-the lane of the seventh whole sign-off run of ``glm_lane_signoff`` (commit ``3cb1cbc``) and the top of the eighth
+``make handoff`` writes the views of both levels into ``build/handoff/``. The layouts of releases 1.0 and 1.1 are
+the same byte for byte: the lane of the seventh whole sign-off run of ``glm_lane_signoff`` (commit ``3cb1cbc``) and the top of the eighth
 run of ``ninebark_glm_signoff`` (commit ``6482939``), with the routed clock tree repair of record
 ``ninebark_glm_clock``.
 
