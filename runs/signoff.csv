@@ -28,7 +28,7 @@ ninebark_glm,exceptions,14
 ninebark_glm,hold_slack_ns,0.109608
 ninebark_glm,max_delays_ns,8
 ninebark_glm,period_ns,8
-ninebark_glm,power_mw,289.248
+ninebark_glm,power_mw,301.401
 ninebark_glm,setup_slack_ns,1.30184
 ninebark_glm,synth_cells,3607
 ninebark_glm,timed_endpoints,19767
