@@ -303,3 +303,46 @@ not apply, since the clone has no copy of the locked limits beside it. The proje
 all pass on the clone: scan shift on all 24 chains, the four-state reset simulation, memory BIST on the whole
 routed netlist, flat timing in every mode and corner (setup +0.471 ns, hold +0.079 ns, both inside a lane), the
 clock tree check (0.233 ns slow and 0.269 ns fast at the top), static drop and current density at 1.25 times power.
+
+Ninth run: the fault runs and the lane's own bench
+==================================================
+
+Run ``signoff run signoff/ninebark_glm.toml -j 5 --record`` at commit ``df26473``, after the lane's eighth run,
+39 minutes beside other runs. Since the eighth run, the top's bench has a ninth run, ``faults``, which cuts two
+BIST tests by ``rst_pix_n`` and then reads back planted SRAM faults of three lanes from the bus and the TAP; the
+reference model drops the BIST status changes of a test that the pixel reset ended; and the SRAM macros are
+simulated by the project's models. The top's layout is byte for byte that of release 1.0. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ninebark_glm (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults,
+   record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Eighth run
+     - Ninth run
+   * - setup, hold
+     - +1.302 ns, +0.110 ns
+     - +1.302 ns, +0.110 ns
+   * - power
+     - 289.2 mW
+     - 301.4 mW
+   * - static drop, VDD and VSS
+     - 0.756 %, 0.705 %
+     - 0.789 %, 0.736 %
+   * - bench runs, simulation
+     - 8, 40 s
+     - 9, 38.0 s
+   * - gate simulation
+     - 16 of 16
+     - 18 of 18
+   * - mutants, all and control
+     - 27 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+
+Power and drop rise because each lane now counts 70.31 mW, the lane bench's workload, against 67.27 mW before;
+four lanes account for the 12.2 mW. The ``faults`` run catches mutant 14, a BIST start that leaves the lanes'
+fail bits set. The levels check carries the lane's open mutant score up, which is the top's only open item.
