@@ -308,7 +308,7 @@ Ninth run: the fault runs and the lane's own bench
 ==================================================
 
 Run ``signoff run signoff/ninebark_glm.toml -j 5 --record`` at commit ``df26473``, after the lane's eighth run,
-39 minutes beside other runs. Since the eighth run, the top's bench has a ninth run, ``faults``, which cuts two
+38 minutes beside other runs. Since the eighth run, the top's bench has a ninth run, ``faults``, which cuts two
 BIST tests by ``rst_pix_n`` and then reads back planted SRAM faults of three lanes from the bus and the TAP; the
 reference model drops the BIST status changes of a test that the pixel reset ended; and the SRAM macros are
 simulated by the project's models. The top's layout is byte for byte that of release 1.0. Verdict:
