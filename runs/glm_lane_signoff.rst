@@ -305,3 +305,25 @@ Liberty views byte for byte as release 1.0 (``cmp`` against the release clone's 
 Power rises because the lane bench keeps the lane busy through the whole window, where the top's window also held
 the start and end of its frames. The mutant score is the lane's one open item (record ``glm_lane_mutants``,
 fourth attempt).
+
+Release 1.1
+-----------
+
+Two runs judged the lane of release 1.1, both on the layout of the eighth run.
+
+- ``signoff run signoff/glm_lane.toml -j 4 --release`` on the build of this repository
+  (``build/signoff/glm_lane_release``), with the lane inputs of commit ``404e572``, after the eighth run had
+  recorded its figures.
+- ``make signoff THREADS=6 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` on a clean clone of commit ``404e572``. Its
+  routed netlist, DEF, GDS, LEF and Liberty views of the lane were byte for byte those of the build.
+
+.. code-block:: text
+
+   release: SIGNOFF FAIL glm_lane (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt,
+            levels, faults
+   clone:   SIGNOFF OPEN glm_lane (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt,
+            levels, faults, record
+
+Both read the eighth run's figures (setup +0.471 ns, hold +0.079 ns, 70.31 mW, 25 of 30 and 16 of 20 mutants with
+the same survivors). The clone has no locked limits beside it, so its lock check does not apply, and its record
+check only wrote figures. The mutant score is still the lane's one open item, and a release allows none.

@@ -99,6 +99,19 @@ OPEN: levels)
 ``glm_lane_bench``, the lane's     bench,       n/a      n/a     n/a           n/a             n/a    25 of 30 mutants,
 own bench (OPEN: mutants)          coverage,                                                          lines 99.9 %,
                                    mutants                                                            branches 99.4 %
+``glm_lane_signoff``, eighth, on   sign-off     +0.471   0       +0.079        n/a             0      2.33 mm2 die, 70.3 mW
+the lane bench (OPEN: mutants)
+``ninebark_glm_signoff``, ninth    sign-off     +1.302   0       +0.110        n/a             0      17.0 mm2 die, 301 mW
+(OPEN: levels)
+``glm_lane_signoff``, release      sign-off     +0.471   0       +0.079        n/a             0      2.33 mm2 die
+bars of release 1.1 (FAIL:
+mutants)
+``ninebark_glm_signoff``, release  sign-off     +1.302   0       +0.110        n/a             0      17.0 mm2 die
+bars of release 1.1 (FAIL:
+levels)
+``make signoff``, clean clone of   sign-off     +0.471,  0       +0.079,       n/a             0      both levels; every
+``404e572`` (OPEN: mutants;                     +1.302           +0.110                               own check passes
+OPEN: levels)
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records

@@ -131,3 +131,20 @@ own whole sign-off runs, whose top carries the routed clock tree repair (record 
 
 The lane's figures are unchanged (worst 21.6% of the limit on VDD, 17.5% on VSS). The top's power fell from
 289.4 to 289.2 mW with the smaller clock buffers, and its drop at 1.25 times from 0.945 to 0.944% on VDD.
+
+Release 1.1
+-----------
+
+``make signoff`` on a clean clone of commit ``404e572`` ran the same checks on the same layouts. The lane's power in
+its sign-off now comes from the lane's own bench, 70.3 mW against 67.27 mW, and the top's from 289.2 to 301.4 mW,
+so every figure rises a little::
+
+    static drop: ninebark_glm VDD 0.789% (9.467 mV) at 301 mW, 0.986% at 1.25 times (within 2%), worst at g_stripe3.u_lane3 (2092.04, 908.46)
+    static drop: ninebark_glm VSS 0.736% (8.829 mV) at 301 mW, 0.920% at 1.25 times (within 2%), worst at g_stripe3.u_lane3 (2084.04, 908.53)
+    static drop: tap to lane cell VDD 0.832% = 0.789% at g_stripe3.u_lane3 + 0.043% inside glm_lane, 1.040% at 1.25 times (within 2%)
+    static drop: tap to lane cell VSS 0.789% = 0.736% at g_stripe3.u_lane3 + 0.053% inside glm_lane, 0.986% at 1.25 times (within 2%)
+    current density: VDD  48.2% of the limit (within 70%), Metal1 0.26 um wide (cell pins) at (2840.90, 3632.92): 0.4822 mA/um, limit 1 mA/um
+    current density: VSS  30.1% of the limit (within 70%), TopMetal1 4.00 um wide (pins of glm_lane) at (119.15, 922.52): 4.3156 mA/um, limit 15 mA/um
+
+Inside the lane the worst current density is 21.7% of the limit on VDD and 19.5% on VSS, and the drop at 1.25
+times 0.054% on VDD and 0.067% on VSS.

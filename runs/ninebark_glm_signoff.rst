@@ -346,3 +346,19 @@ simulated by the project's models. The top's layout is byte for byte that of rel
 Power and drop rise because each lane now counts 70.31 mW, the lane bench's workload, against 67.27 mW before;
 four lanes account for the 12.2 mW. The ``faults`` run catches mutant 14, a BIST start that leaves the lanes'
 fail bits set. The levels check carries the lane's open mutant score up, which is the top's only open item.
+
+Release 1.1
+-----------
+
+``signoff run signoff/ninebark_glm.toml -j 4 --release`` on the build (``build/signoff/ninebark_glm_release``),
+after the ninth run had recorded its figures, and ``make signoff`` on a clean clone of commit ``404e572``, whose
+top netlist, DEF and GDS were byte for byte the build's:
+
+.. code-block:: text
+
+   release: SIGNOFF FAIL ninebark_glm (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt,
+            faults
+   clone:   SIGNOFF OPEN ninebark_glm (not signed off): 28 passed; open: levels; not applicable: lock, frozen,
+            rebuilt, faults, record
+
+Both read the ninth run's figures. The levels item fails because the lane's report is OPEN on its mutant score.
