@@ -10,9 +10,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``. The layouts of releases 1.0 and 1.1 are
-the same byte for byte: the lane of the seventh whole sign-off run of ``glm_lane_signoff`` (commit ``3cb1cbc``) and the top of the eighth
-run of ``ninebark_glm_signoff`` (commit ``6482939``), with the routed clock tree repair of record
-``ninebark_glm_clock``.
+the same byte for byte: the lane of the seventh whole sign-off run of ``glm_lane_signoff`` (commit ``3cb1cbc``) and
+the top of the eighth run of ``ninebark_glm_signoff`` (commit ``6482939``), with the routed clock tree repair of
+record ``ninebark_glm_clock``.
 
 .. list-table::
    :header-rows: 1
@@ -139,20 +139,20 @@ pair).
      - Value
      - Run
    * - power of the unit at 1.2 V
-     - 289.2 mW, so about 0.24 A in each rail (0.30 A at 1.25 times)
-     - ``ninebark_glm_signoff``, eighth
+     - 301.4 mW, so about 0.25 A in each rail (0.31 A at 1.25 times)
+     - ``ninebark_glm_signoff``, ninth
    * - drop in the top
-     - VDD 0.756%, VSS 0.705% (9.1 mV on VDD)
-     - ``ninebark_glm_signoff``, eighth
+     - VDD 0.789%, VSS 0.736% (9.5 mV on VDD)
+     - ``ninebark_glm_signoff``, ninth
    * - drop in the lane
-     - 0.047% at 67.3 mW a lane
-     - ``glm_lane_signoff``, seventh
+     - 0.053% at 70.3 mW a lane, the lane bench's workload
+     - ``glm_lane_signoff``, eighth
    * - worst path from a tap to a lane cell
-     - 0.80%, against 1.6%
-     - record ``ninebark_glm_ir``
+     - 0.83%, against 1.6%
+     - record ``ninebark_glm_ir125``, release 1.1
    * - worst current density at 1.25 times the power
-     - 46.7% of the technology limit, against 70%, on a Metal1 rail beside the third north taps
-     - record ``ninebark_glm_ir125``, final layouts
+     - 48.2% of the technology limit, against 70%, on a Metal1 rail beside the third north taps
+     - record ``ninebark_glm_ir125``, release 1.1
 
 Clocks and modes
 ----------------
