@@ -9,7 +9,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_pix]
 # Scan enable and test mode are held low in mission mode. The flow itself leaves them free so that the shift
 # paths and the scan enable tree are repaired too.
 set_case_analysis 0 [get_ports scan_en]
-# Test mode only forces the clock gates open and is low in mission mode.
+# Test mode takes the lane's reset straight from rst_n, past the release register, and is low in mission mode.
+# Scan enable, not test mode, opens the clock gates.
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/glm_lane/boundary.sdc

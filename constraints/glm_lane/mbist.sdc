@@ -9,7 +9,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_pix]
 # Test controls
 # Memory BIST runs with functional clocking, so scan stays off.
 set_case_analysis 0 [get_ports scan_en]
-# Test mode only forces the clock gates open and is low while the March test runs.
+# Test mode takes the lane's reset straight from rst_n, past the release register, and is low while the March
+# test runs.
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/glm_lane/boundary.sdc

@@ -6,7 +6,8 @@ source constraints/ninebark_glm/clocks.sdc
 # Test controls
 # Memory BIST runs with functional clocking, so scan stays off.
 set_case_analysis 0 [get_ports scan_en]
-# Test mode only forces the clock gates open and is low while the March test runs.
+# Test mode takes the lanes' resets straight from the pixel reset, past the release pipelines, and is low
+# while the March test runs.
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/ninebark_glm/boundary.sdc

@@ -10,9 +10,11 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test controls
-# Every register takes its scan input while shifting.
+# Every register takes its scan input while shifting, and scan enable holds every clock gate open so that all
+# chains see the shift clock.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode holds every clock gate open so that all chains see the shift clock.
+# Test mode takes the lanes' resets straight from the pixel reset, so that shifting through the release
+# pipelines cannot reset the lanes.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/ninebark_glm/boundary.sdc
