@@ -10,25 +10,15 @@ CHECKS := $(BUILD_ROOT)/checks
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_MEMORIES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 
-# Simulation models of the kit's cells and memories
-CHECK_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-    $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+# Simulation models of the kit's cells, the project's SRAM models with their usage checks, and the kit's own
+# SRAM models, which the SRAM model check compares them with
+CELL_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS ?= tb/sram/sram_fault.sv tb/sram/sram_port_rules.sv tb/sram/sram_single_port.sv \
+    $(foreach memory,$(CHECK_MEMORIES),tb/sram/$(memory).sv)
+KIT_SRAM_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/verilog/$(memory).v)
-
-.PHONY: checks scan-shift reset-x bist-netlist bist-netlist-fault flat-timing clock-tree static-drop current-density \
-    ir-report cell-breakdown sram-models sram-fault
-
-checks:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=glm_lane
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=ninebark_glm
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x bist-netlist flat-timing
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=glm_lane
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=ninebark_glm
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-report
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/ninebark_glm.json
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/glm_lane.json
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-fault
+CHECK_MODELS := $(CELL_MODELS) $(SRAM_MODELS)
 
 # Scan shift through every chain of the latest layout of LEVEL; the top takes the lane's netlist along
 scan_netlist = mkdir -p $(CHECKS)/$(1)/scan && LEVEL=$(1) BUILD_ROOT=$(BUILD_ROOT) CHECK_OUT=$(CHECKS)/$(1)/scan \
@@ -70,12 +60,9 @@ bist-netlist-fault:
 # run must print the same lines, and the per-edge digest of every SRAM's pins must agree
 SRAM_DESIGN ?= designs/ninebark_glm.json
 SRAM_THREADS ?= 3
-SRAM_MODELS ?= tb/sram/sram_fault.sv tb/sram/sram_single_port.sv \
-    $(foreach memory,$(CHECK_MEMORIES),tb/sram/$(memory).sv)
-KIT_SRAM_MODELS := $(filter $(KIT_LIBS)/sg13g2_sram/%,$(CHECK_MODELS))
 SRAM_BUILDS = $(CHECKS)/sram_models/$(basename $(notdir $(SRAM_DESIGN)))
 sram_models = python3 scripts/sram_models.py --design $(SRAM_DESIGN) --kit-models $(KIT_SRAM_MODELS) \
-    --cells $(filter $(KIT_LIBS)/sg13g2_stdcell/%,$(CHECK_MODELS)) --monitor scripts/sram_digest.sv --threads $(SRAM_THREADS) --builds $(SRAM_BUILDS)
+    --cells $(CELL_MODELS) --monitor scripts/sram_digest.sv --threads $(SRAM_THREADS) --builds $(SRAM_BUILDS)
 
 sram-models:
 	$(sram_models) --models $(SRAM_MODELS) --out $(SRAM_BUILDS)
@@ -100,6 +87,54 @@ sram-fault:
 	done; \
 	if [ $$failed = 0 ]; then echo "sram fault: PASS, $(words $(SRAM_FAULT_CASES)) cases"; \
 	else echo "sram fault: FAIL, see $(SRAM_FAULT_OUT)"; exit 1; fi
+
+# Usage checks of the SRAM models on a bench of one two-port and one single-port macro, in the sign-off simulator
+# (two states, port B's edge first) and in the four-state one (both orders of the two clocks' events). The legal
+# case must pass. Every other case breaks one rule and must fail with the model's message, which for a conflict
+# names the port whose edge came second. A conflict must also leave the read without the old word: in two states
+# the run goes on past the error to show it, and in four states the word must be all X.
+SRAM_USAGE_CASES := a_write_b_read=port.B.reads.and.port.A.writes.word.5=port.A.writes.and.port.B.reads.word.5 \
+    b_write_a_read=port.B.writes.and.port.A.reads.word.6=port.A.reads.and.port.B.writes.word.6 \
+    both_write=port.B.writes.and.port.A.writes.word.5=port.A.writes.and.port.B.writes.word.5 delay_a=A_DLY.at.0 \
+    delay_b=B_DLY.at.0 bist_before=A_BIST_EN.changed bist_after=after.A_BIST_EN.changed
+SRAM_USAGE_OUT ?= $(CHECKS)/sram_usage
+
+# $(call sram_usage_runs,SIMULATOR,COMMAND,ORDERS,SPOILED): every case with each order
+sram_usage_runs = for order in $(3); do \
+	    log=$(SRAM_USAGE_OUT)/$(1).legal.$$order.log; \
+	    $(2) +case=legal +$$order > $$log 2>&1; code=$$?; \
+	    if [ $$code = 0 ] && grep -q "^sram usage test: PASS legal$$" $$log && ! grep -q "sram usage:" $$log; then \
+	        echo "sram usage: $(1) legal ($$order) passed"; \
+	    else echo "sram usage: $(1) legal ($$order) failed, see $$log"; failed=1; fi; \
+	    for entry in $(SRAM_USAGE_CASES); do \
+	        name=$${entry%%=*}; messages=$${entry\#*=}; log=$(SRAM_USAGE_OUT)/$(1).$$name.$$order.log; \
+	        if [ $$order = a_first ]; then message=$${messages%%=*}; else message=$${messages\#*=}; fi; \
+	        message=$$(echo $$message | tr . ' '); \
+	        $(2) +case=$$name +$$order > $$log 2>&1; code=$$?; \
+	        if [ $$code != 0 ] && grep -q "sram usage: .*$$message" $$log; then \
+	            echo "sram usage: $(1) $$name ($$order) failed as expected ($$message)"; \
+	        else echo "sram usage: $(1) $$name ($$order) was not reported (exit $$code), see $$log"; failed=1; fi; \
+	        case $$name in *write*) \
+	            $(2) +case=$$name +$$order $(4) > $$log.on 2>&1; \
+	            if grep -q "^sram usage test: PASS $$name$$" $$log.on && \
+	                    { [ $(1) = verilator ] || grep -q "gave x* after\|holds x* after" $$log.on; }; then \
+	                grep -h "after a conflict\|after both" $$log.on | sed 's/^/  /'; \
+	            else echo "sram usage: $(1) $$name ($$order) did not spoil the word, see $$log.on"; failed=1; fi;; \
+	        esac; \
+	    done; \
+	done
+
+sram-usage:
+	@mkdir -p $(SRAM_USAGE_OUT)
+	@verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -j $(SRAM_THREADS) \
+	    --Mdir $(SRAM_USAGE_OUT)/obj --top-module sram_usage_tb -o bench tests/cases/sram_usage_tb.sv $(SRAM_MODELS) \
+	    > $(SRAM_USAGE_OUT)/build.log 2>&1 || { tail -20 $(SRAM_USAGE_OUT)/build.log; exit 1; }
+	@printf '%s\n' $(abspath tests/cases/sram_usage_tb.sv $(SRAM_MODELS)) > $(SRAM_USAGE_OUT)/files.f
+	@failed=0; \
+	$(call sram_usage_runs,verilator,$(SRAM_USAGE_OUT)/obj/bench,b_first,+verilator+error+limit+10); \
+	$(call sram_usage_runs,poppy,poppy sim -f $(SRAM_USAGE_OUT)/files.f --top sram_usage_tb -D FUNCTIONAL,a_first b_first,); \
+	if [ $$failed = 0 ]; then echo "sram usage: PASS, legal use passes and $(words $(SRAM_USAGE_CASES)) misuses fail"; \
+	else echo "sram usage: FAIL, see $(SRAM_USAGE_OUT)"; exit 1; fi
 
 # Flat timing of the top in every mode at both corners. Routed levels take the extracted parasitics, for
 # example TOP_PARASITICS=build/signoff/ninebark_glm/parasitics, with one CORNER.spef each.

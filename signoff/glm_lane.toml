@@ -22,15 +22,15 @@ sdc = ["constraints/glm_lane/mbist.sdc"]
 # and take faults from +sram_fault. Each list holds every file of its model, shared ones included.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/sram/sram_fault.sv", "tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+model = ["tb/sram/sram_fault.sv", "tb/sram/sram_port_rules.sv", "tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/sram/sram_fault.sv", "tb/sram/sram_single_port.sv", "tb/sram/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
+model = ["tb/sram/sram_fault.sv", "tb/sram/sram_port_rules.sv", "tb/sram/sram_single_port.sv", "tb/sram/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/sram/sram_fault.sv", "tb/sram/sram_single_port.sv", "tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+model = ["tb/sram/sram_fault.sv", "tb/sram/sram_port_rules.sv", "tb/sram/sram_single_port.sv", "tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 # Port budgets of the lane: every port is registered inside, and the top drives the static ties and the
 # reset from cells beside the pins, so those get 1.0 ns and the links 4.0 ns.

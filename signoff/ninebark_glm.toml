@@ -22,15 +22,15 @@ sdc = ["constraints/ninebark_glm/mbist.sdc"]
 # and take faults from +sram_fault. Each list holds every file of its model, shared ones included.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/sram/sram_fault.sv", "tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+model = ["tb/sram/sram_fault.sv", "tb/sram/sram_port_rules.sv", "tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/sram/sram_fault.sv", "tb/sram/sram_single_port.sv", "tb/sram/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
+model = ["tb/sram/sram_fault.sv", "tb/sram/sram_port_rules.sv", "tb/sram/sram_single_port.sv", "tb/sram/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/sram/sram_fault.sv", "tb/sram/sram_single_port.sv", "tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+model = ["tb/sram/sram_fault.sv", "tb/sram/sram_port_rules.sv", "tb/sram/sram_single_port.sv", "tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 # The lane as the top sees it: the routed lane's abstract, one timing view per corner written in its own
 # session, its GDS and its own sign-off run

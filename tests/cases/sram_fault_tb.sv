@@ -233,9 +233,15 @@ module sram_fault_tb;
     // Each pass writes every word, then reads every word. The second pass goes through the BIST ports,
     // the third reads the two-port macro on its port A.
     for (int pass = 0; pass < PASSES; pass++) begin
+      // The BIST enable changes with two free cycles on each side, as the datasheets ask
+      @(negedge clk);
+      write = 1'b0;
+      read = 1'b0;
+      repeat (2) @(negedge clk);
+      bist = (pass == 1);
+      repeat (2) @(negedge clk);
       for (int word = 0; word < 512; word++) begin
         @(negedge clk);
-        bist = (pass == 1);
         write = 1'b1;
         read = 1'b0;
         address = 9'(word);
