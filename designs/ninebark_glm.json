@@ -5,6 +5,7 @@
     "rtl/common/glm_sram_1p256x48.sv",
     "rtl/common/glm_sram_1p512x32.sv",
     "rtl/common/glm_sram_2p256x32.sv",
+    "rtl/common/glm_sram_bist_select.sv",
     "rtl/common/glm_sync_bit.sv",
     "rtl/common/glm_sync_toggle.sv",
     "rtl/lane/glm_bist_check.sv",

@@ -517,8 +517,11 @@ sets the SRAM's sticky fail bit, which appears on ``res_out_bist_fail`` by the s
 was sampled (the fifth for the 256-word memories). ``bist_clear`` clears the seven fail bits in any mode and wins over
 a miscompare in the same cycle. Own fail bit i is SRAM i in the numbering of the register ``BIST_FAIL``.
 
-``A_BIST_EN`` has no timing arc, so the lane needs four cycles without an SRAM access on each side of a change of
-``bist_mode``. At the pins, ``bist_mode`` rises only when no beat was taken in the 2,048 cycles before, which covers
+The SRAMs' datasheets allow no access within a cycle of a change of ``A_BIST_EN``, and the lane keeps that rule
+itself for any timing of ``bist_mode`` and ``rst_n``. Each SRAM's ``A_BIST_EN`` follows the sampled ``bist_mode`` one
+edge later. Functional accesses are held off from the edge after the one that samples ``bist_mode`` high until two
+edges after the one that samples it low, and BIST accesses until ``A_BIST_EN`` has been high for a whole cycle. At the
+pins, ``bist_mode`` rises only when no beat was taken in the 2,048 cycles before, which covers
 the lane's own traffic of about 1,510 cycles after a frame's last beat. Once high, ``bist_mode`` stays high for at
 least five cycles. The fit solver samples its input in one cycle of each four-cycle frame and keeps the sample
 through a clear that misses that cycle, so a shorter clear can leave a fit in the solver, which then writes a wrong
@@ -620,9 +623,8 @@ Requests that meet
    * - ``bist_mode`` rises while a frame or its results are in the lane
      - The logic clears. ``res_out_valid`` falls at the second edge, and every frame in the lane, its sets and the
        waiting neighbour words are dropped. A frame that starts after the clear runs normally, since the lane writes
-       every SRAM word before it reads it. An SRAM access can meet the change of ``A_BIST_EN``, whose timing is not
-       checked, so the word accessed then and the fail bits are undefined until the next write and the next
-       ``bist_clear``. The top raises ``bist_mode`` only in a drained lane.
+       every SRAM word before it reads it. Functional SRAM accesses stop a cycle before ``A_BIST_EN`` rises, so the
+       SRAMs' usage rules hold. The top raises ``bist_mode`` only in a drained lane.
    * - ``bist_mode`` high for fewer than five cycles
      - Outside the contract. A fit in flight can survive the clear and write a wrong gain or offset, which the
        next frame's first strip may use.
@@ -636,8 +638,8 @@ Requests that meet
        The strip is then corrected with stale fits, and a word that never comes stops the engine until the next
        clear or reset.
    * - ``sof`` beat in the first cycle after ``bist_mode`` falls
-     - Outside the contract. The logic takes it, but its first SRAM write comes three cycles after ``A_BIST_EN``
-       changes.
+     - Outside the contract, and not run by the lane's testbench. The logic takes it, and its first SRAM write
+       comes two cycles after ``A_BIST_EN`` falls.
    * - configuration words without a frame start, after all eight were taken
      - Outside the contract. The lane ignores them, but an assertion in its RTL reports each one.
    * - ``sof`` with ``abort`` within eight cycles of the previous ``sof``

@@ -344,8 +344,12 @@ so a request left over from before the reset is never executed. After ``hresetn`
 the acknowledge of the cut handshake has fallen.
 
 The BIST controller runs March C- on all 28 SRAMs in parallel, through each SRAM's own BIST port, and each lane
-compares its read data locally. ``A_BIST_EN`` has no timing arc, so it changes only while the SRAM clocks are gated
-off, with four idle cycles on each side.
+compares its read data locally. The SRAMs' datasheets allow no access within a cycle of a change of ``A_BIST_EN``.
+Each SRAM wrapper therefore moves ``A_BIST_EN`` one edge after the lane's ``bist_mode``, holds functional accesses
+off from the edge that samples ``bist_mode`` high until the second edge after the one that samples it low, and lets
+BIST accesses through only once ``A_BIST_EN`` has been high for a whole cycle. The two registers behind this have
+no reset, so a reset in the middle of a test moves ``A_BIST_EN`` at the next edge, a cycle after the last access.
+The controller also leaves seven idle cycles on each side of a change of ``bist_mode``.
 
 Test structure
 --------------

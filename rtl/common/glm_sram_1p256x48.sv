@@ -2,19 +2,37 @@
 module glm_sram_1p256x48 (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic        req,
+  input  logic        request,
   input  logic        write,
   input  logic [7:0]  addr,
   input  logic [47:0] wdata,
   output logic [47:0] rdata,
   input  logic        bist_mode,
-  input  logic        bist_req,
+  input  logic        bist_request,
   input  logic        bist_write,
   input  logic [7:0]  bist_addr,
   input  logic [47:0] bist_wdata
 );
 
   logic sram_clk;
+
+  // Accesses that the BIST enable's timing allows
+  logic bist_enable;
+  logic functional_ready;
+  logic bist_ready;
+  logic req;
+  logic bist_req;
+
+  glm_sram_bist_select u_bist_select (
+    .clk              (clk),
+    .bist_mode        (bist_mode),
+    .bist_enable      (bist_enable),
+    .functional_ready (functional_ready),
+    .bist_ready       (bist_ready)
+  );
+
+  assign req      = request & functional_ready;
+  assign bist_req = bist_request & bist_ready;
 
   glm_clock_gate u_clock_gate (
     .clk         (clk),
@@ -34,7 +52,7 @@ module glm_sram_1p256x48 (
     .A_DOUT      (rdata),
     .A_BM        ({48{1'b1}}),
     .A_BIST_CLK  (sram_clk),
-    .A_BIST_EN   (bist_mode),
+    .A_BIST_EN   (bist_enable),
     .A_BIST_MEN  (bist_req),
     .A_BIST_WEN  (bist_req & bist_write),
     .A_BIST_REN  (bist_req & ~bist_write),

@@ -3,13 +3,13 @@ module glm_sram_1p512x32 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        req,
+  input  logic        request,
   input  logic        write,
   input  logic [8:0]  addr,
   input  logic [31:0] wdata,
   output logic [31:0] rdata,
   input  logic        bist_mode,
-  input  logic        bist_req,
+  input  logic        bist_request,
   input  logic        bist_write,
   input  logic [8:0]  bist_addr,
   input  logic [31:0] bist_wdata
@@ -17,6 +17,24 @@ module glm_sram_1p512x32 (
 
   logic        sram_clk;
   logic [31:0] sram_dout;
+
+  // Accesses that the BIST enable's timing allows
+  logic bist_enable;
+  logic functional_ready;
+  logic bist_ready;
+  logic req;
+  logic bist_req;
+
+  glm_sram_bist_select u_bist_select (
+    .clk              (clk),
+    .bist_mode        (bist_mode),
+    .bist_enable      (bist_enable),
+    .functional_ready (functional_ready),
+    .bist_ready       (bist_ready)
+  );
+
+  assign req      = request & functional_ready;
+  assign bist_req = bist_request & bist_ready;
 
   glm_clock_gate u_clock_gate (
     .clk         (clk),
@@ -36,7 +54,7 @@ module glm_sram_1p512x32 (
     .A_DOUT      (sram_dout),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (sram_clk),
-    .A_BIST_EN   (bist_mode),
+    .A_BIST_EN   (bist_enable),
     .A_BIST_MEN  (bist_req),
     .A_BIST_WEN  (bist_req & bist_write),
     .A_BIST_REN  (bist_req & ~bist_write),

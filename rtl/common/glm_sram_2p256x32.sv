@@ -2,14 +2,14 @@
 module glm_sram_2p256x32 (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic        write_req,
+  input  logic        write_request,
   input  logic [7:0]  write_addr,
   input  logic [31:0] write_data,
-  input  logic        read_req,
+  input  logic        read_request,
   input  logic [7:0]  read_addr,
   output logic [31:0] read_data,
   input  logic        bist_mode,
-  input  logic        bist_req,
+  input  logic        bist_request,
   input  logic        bist_write,
   input  logic [7:0]  bist_addr,
   input  logic [31:0] bist_wdata
@@ -22,6 +22,26 @@ module glm_sram_2p256x32 (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] unused_a_dout;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Accesses that the BIST enable's timing allows
+  logic bist_enable;
+  logic functional_ready;
+  logic bist_ready;
+  logic write_req;
+  logic read_req;
+  logic bist_req;
+
+  glm_sram_bist_select u_bist_select (
+    .clk              (clk),
+    .bist_mode        (bist_mode),
+    .bist_enable      (bist_enable),
+    .functional_ready (functional_ready),
+    .bist_ready       (bist_ready)
+  );
+
+  assign write_req = write_request & functional_ready;
+  assign read_req  = read_request & functional_ready;
+  assign bist_req  = bist_request & bist_ready;
 
   assign bist_write_req = bist_req & bist_write;
   assign bist_read_req  = bist_req & ~bist_write;
@@ -44,7 +64,7 @@ module glm_sram_2p256x32 (
     .A_DOUT      (unused_a_dout),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (sram_clk),
-    .A_BIST_EN   (bist_mode),
+    .A_BIST_EN   (bist_enable),
     .A_BIST_MEN  (bist_write_req),
     .A_BIST_WEN  (bist_write_req),
     .A_BIST_REN  (1'b0),
@@ -61,7 +81,7 @@ module glm_sram_2p256x32 (
     .B_DOUT      (read_data),
     .B_BM        ('0),
     .B_BIST_CLK  (sram_clk),
-    .B_BIST_EN   (bist_mode),
+    .B_BIST_EN   (bist_enable),
     .B_BIST_MEN  (bist_read_req),
     .B_BIST_WEN  (1'b0),
     .B_BIST_REN  (bist_read_req),

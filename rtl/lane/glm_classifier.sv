@@ -164,19 +164,19 @@ module glm_classifier (
   );
 
   glm_sram_2p256x32 u_line_buffer (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .write_req  (buffer_write_req),
-    .write_addr (buffer_write_addr),
-    .write_data (buffer_write_data),
-    .read_req   (lab_valid),
-    .read_addr  ({lab_half, lab_col}),
-    .read_data  (buffer_read_data),
-    .bist_mode  (bist_mode),
-    .bist_req   (test_req),
-    .bist_write (test_write),
-    .bist_addr  (test_addr),
-    .bist_wdata (test_wdata)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .write_request (buffer_write_req),
+    .write_addr    (buffer_write_addr),
+    .write_data    (buffer_write_data),
+    .read_request  (lab_valid),
+    .read_addr     ({lab_half, lab_col}),
+    .read_data     (buffer_read_data),
+    .bist_mode     (bist_mode),
+    .bist_request  (test_req),
+    .bist_write    (test_write),
+    .bist_addr     (test_addr),
+    .bist_wdata    (test_wdata)
   );
 
   // Beat stage 1: line buffer read data

@@ -46,18 +46,18 @@ module glm_moment_bank (
     );
 
     glm_sram_1p256x48 u_sram (
-      .clk        (clk),
-      .scan_en    (scan_en),
-      .req        (req),
-      .write      (write),
-      .addr       (addr),
-      .wdata      (wdata[48*b +: 48]),
-      .rdata      (bank_rdata),
-      .bist_mode  (bist_mode),
-      .bist_req   (test_req),
-      .bist_write (test_write),
-      .bist_addr  (test_addr),
-      .bist_wdata (test_wdata)
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .request      (req),
+      .write        (write),
+      .addr         (addr),
+      .wdata        (wdata[48*b +: 48]),
+      .rdata        (bank_rdata),
+      .bist_mode    (bist_mode),
+      .bist_request (test_req),
+      .bist_write   (test_write),
+      .bist_addr    (test_addr),
+      .bist_wdata   (test_wdata)
     );
 
     assign rdata[48*b +: 48] = bank_rdata;

@@ -236,19 +236,19 @@ module glm_strip_buffer (
     );
 
     glm_sram_1p512x32 u_sram (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .req        (request[m]),
-      .write      (request_write[m]),
-      .addr       (request_addr[m]),
-      .wdata      (request_data),
-      .rdata      (read_data[m]),
-      .bist_mode  (bist_mode),
-      .bist_req   (test_req),
-      .bist_write (test_write),
-      .bist_addr  (test_addr),
-      .bist_wdata (test_wdata)
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .request      (request[m]),
+      .write        (request_write[m]),
+      .addr         (request_addr[m]),
+      .wdata        (request_data),
+      .rdata        (read_data[m]),
+      .bist_mode    (bist_mode),
+      .bist_request (test_req),
+      .bist_write   (test_write),
+      .bist_addr    (test_addr),
+      .bist_wdata   (test_wdata)
     );
   end
 

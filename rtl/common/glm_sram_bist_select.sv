@@ -1,0 +1,23 @@
+// BIST port selection of one SRAM macro. The kit's datasheets allow no access within a cycle of a change of
+// BIST_EN. The macro's BIST_EN follows bist_mode one edge later, functional accesses stop while either is high
+// and for one edge after, and BIST accesses wait until BIST_EN has been high for a whole cycle. Both registers
+// have no reset, so a reset during a test moves BIST_EN only at the next edge, a cycle after the last access.
+module glm_sram_bist_select (
+  input  logic clk,
+  input  logic bist_mode,
+  output logic bist_enable,
+  output logic functional_ready,
+  output logic bist_ready
+);
+
+  logic bist_enable_held;
+
+  always_ff @(posedge clk) begin
+    bist_enable      <= bist_mode;
+    bist_enable_held <= bist_enable;
+  end
+
+  assign functional_ready = ~bist_mode & ~bist_enable & ~bist_enable_held;
+  assign bist_ready       = bist_mode & bist_enable & bist_enable_held;
+
+endmodule
