@@ -37,6 +37,10 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup
+# One pass can end far short when its last steps lengthen the reset paths again. With a lane view whose reset
+# pin asks 0.57 ns more setup, it ended at -1.95 ns on the pixel reset, and a second pass closed it.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 
 # Lane boundary diodes
