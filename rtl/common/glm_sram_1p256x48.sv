@@ -25,6 +25,7 @@ module glm_sram_1p256x48 (
 
   glm_sram_bist_select u_bist_select (
     .clk              (clk),
+    .scan_en          (scan_en),
     .bist_mode        (bist_mode),
     .bist_enable      (bist_enable),
     .functional_ready (functional_ready),

@@ -2,8 +2,10 @@
 // BIST_EN. The macro's BIST_EN follows bist_mode one edge later, functional accesses stop while either is high
 // and for one edge after, and BIST accesses wait until BIST_EN has been high for a whole cycle. Both registers
 // have no reset, so a reset during a test moves BIST_EN only at the next edge, a cycle after the last access.
+// Scan shift holds every access off, since the registers then take the chain's data.
 module glm_sram_bist_select (
   input  logic clk,
+  input  logic scan_en,
   input  logic bist_mode,
   output logic bist_enable,
   output logic functional_ready,
@@ -17,7 +19,7 @@ module glm_sram_bist_select (
     bist_enable_held <= bist_enable;
   end
 
-  assign functional_ready = ~bist_mode & ~bist_enable & ~bist_enable_held;
-  assign bist_ready       = bist_mode & bist_enable & bist_enable_held;
+  assign functional_ready = ~scan_en & ~bist_mode & ~bist_enable & ~bist_enable_held;
+  assign bist_ready       = ~scan_en & bist_mode & bist_enable & bist_enable_held;
 
 endmodule
