@@ -345,3 +345,31 @@ Changes made after the plan was fixed are listed here in the same form.
        top's tests do.
      - lane bench run ``test=reset,stripe=0,seed=2`` (resets of one to eight edges), which fails on the former
        check; runs ``test=clear`` with clears of 5 to 1,000 cycles
+   * - SU-1
+     - The two-port SRAM model gave the old word to a read of a word that the other port wrote at the same edge,
+       where the datasheet has no conflict handling and silicon returns undefined data, so no run could see such
+       an access. Mutant 17 (``~bist_write`` held at 1 in the line buffer's wrapper) reads on port B every word
+       that port A writes during a BIST test.
+     - serious
+     - The model reports an edge of both ports at one simulation time on one word, with either writing, as an
+       error, in either order of the two clocks' events, and the read gives X (the inverted old word in two
+       states). No run of the unchanged design makes such an access.
+     - ``make -f checks.mk sram-usage``: cases ``a_write_b_read``, ``b_write_a_read`` and ``both_write`` fail in
+       both orders; ``sram-models`` at both levels, every run with identical pin digests on the kit's models
+   * - SU-2
+     - No SRAM model checked the ``*_DLY`` pins, which every datasheet asks to be tied to 1.
+     - minor
+     - Every model reports an access with its port's ``*_DLY`` not at 1. The wrappers tie both pins to 1.
+     - ``sram-usage`` cases ``delay_a`` (both macros) and ``delay_b`` fail; no bench run reports one
+   * - SU-3
+     - With the usage checks, the datasheets' rule of no access one cycle before or after a change of
+       ``*_BIST_EN`` failed five runs on the released RTL: a clear during traffic raised ``A_BIST_EN`` at the edge
+       of a functional access (lane bench ``clear``, both runs), and a reset in mid-test dropped it 1.37 ns after
+       a BIST access (lane bench ``bist``, both runs, and the top's ``faults``). Scan shift moved it beside
+       random accesses in the four-state shift check.
+     - serious
+     - Each SRAM wrapper keeps the rule itself. ``A_BIST_EN`` follows ``bist_mode`` one edge later from a register
+       without reset, functional accesses are held off while either is high and for one edge after, BIST
+       accesses until the enable has been high for a whole cycle, and every access while ``scan_en`` is high.
+     - ``sram-usage`` cases ``bist_before`` and ``bist_after`` fail; the five runs pass on the fixed RTL and fail
+       on the former one (run record ``sram_models``, usage in the design); ``scan-shift`` on the project's models

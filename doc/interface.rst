@@ -520,8 +520,8 @@ a miscompare in the same cycle. Own fail bit i is SRAM i in the numbering of the
 The SRAMs' datasheets allow no access within a cycle of a change of ``A_BIST_EN``, and the lane keeps that rule
 itself for any timing of ``bist_mode`` and ``rst_n``. Each SRAM's ``A_BIST_EN`` follows the sampled ``bist_mode`` one
 edge later. Functional accesses are held off from the edge after the one that samples ``bist_mode`` high until two
-edges after the one that samples it low, and BIST accesses until ``A_BIST_EN`` has been high for a whole cycle. At the
-pins, ``bist_mode`` rises only when no beat was taken in the 2,048 cycles before, which covers
+edges after the one that samples it low, and BIST accesses until ``A_BIST_EN`` has been high for a whole cycle. No
+SRAM is accessed while ``scan_en`` is high. At the pins, ``bist_mode`` rises only when no beat was taken in the 2,048 cycles before, which covers
 the lane's own traffic of about 1,510 cycles after a frame's last beat. Once high, ``bist_mode`` stays high for at
 least five cycles. The fit solver samples its input in one cycle of each four-cycle frame and keeps the sample
 through a clear that misses that cycle, so a shorter clear can leave a fit in the solver, which then writes a wrong

@@ -349,7 +349,8 @@ Each SRAM wrapper therefore moves ``A_BIST_EN`` one edge after the lane's ``bist
 off from the edge that samples ``bist_mode`` high until the second edge after the one that samples it low, and lets
 BIST accesses through only once ``A_BIST_EN`` has been high for a whole cycle. The two registers behind this have
 no reset, so a reset in the middle of a test moves ``A_BIST_EN`` at the next edge, a cycle after the last access.
-The controller also leaves seven idle cycles on each side of a change of ``bist_mode``.
+Every access is held off while ``scan_en`` is high, since those registers and the request registers then shift
+chain data. The controller also leaves seven idle cycles on each side of a change of ``bist_mode``.
 
 Test structure
 --------------

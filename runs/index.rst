@@ -134,5 +134,6 @@ Records
 - ``glm_lane_bench.rst``: the lane's own bench, its coverage and mutants, and where the lane differs from its port
   section.
 - ``ninebark_glm_handoff.rst``: the hand-off views of both levels, the top's abstract cut to its notched outline.
-- ``sram_models.rst``: the project's SRAM models against the kit's, and the faults that they take.
+- ``sram_models.rst``: the project's SRAM models against the kit's, the faults that they take, and their checks of
+  the datasheets' usage rules.
 - ``signoff.csv``: the figures that the sign-off runs recorded.

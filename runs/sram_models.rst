@@ -164,14 +164,120 @@ output gives the word as it stays. The design never reads and writes one port in
 What was not covered
 --------------------
 
-The comparison runs on the simulator of sign-off's bench alone. The four-state simulator of the project's
-other checks still takes the kit's models, and the project's were not run on it. The kit's models have
+The comparison with the kit's models runs on the simulator of sign-off's bench alone. The kit's models have
 ``specify`` blocks with 1 ns clock-to-output and setup and hold checks, which the simulator ignores under
 ``-DFUNCTIONAL``, so the project's models have none. Initial contents were compared only as the bench runs them,
 all zero. Under ``+verilator+rand+reset+2``, as sign-off's gate simulation runs some seeds, the simulator draws
 initial values from each variable's hierarchical name, so the two models start from different random contents,
 which the design must not depend on in either case. Two writes to one word on the same edge through both ports
-of the two-port macro follow the order in which the simulator runs the two processes, in the kit's model as in
-the project's, and were not compared, since the design's port B never writes. The models' own check of instance
+of the two-port macro are now a usage error in the project's model. The models' own check of instance
 names ran on the netlists cut down to their SRAMs. The lane's whole netlists run on the models in sign-off's gate
 simulation, with the lane bench's fault runs (run record ``glm_lane_bench``).
+
+Usage checks
+------------
+
+The kit's datasheet of the two-port macro says that both ports operate independently with no conflict handling,
+so a read of a word that the other port writes at the same edge returns undefined data on silicon. The model
+returned the old word there, as the kit's does, and no bench could see such an access. All three datasheets also
+ask for ``*_DLY`` tied to 1 and for no access one cycle before and after ``*_BIST_EN`` changes, and no model
+checked either. The models now check every rule that the datasheets state and the pins show, in one module per
+port (``sram_port_rules``) and, for conflicts, in the two-port model itself. A broken rule is an ``$error`` that
+names the macro instance, the port, the address and the time, and fails the run.
+
+- Conflict: an edge of both ports at the same simulation time on the same word, with at least one of them
+  writing. The port whose edge runs second finds the other's access of that time, whatever the order of the two
+  clocks' events, and reports it. The reading port's output is then X, or in the two-state simulator the old word
+  with every bit inverted, as the model's header states. A word that both ports write is left the same way.
+- Delay setting: ``*_DLY`` is 1 at every access, that is at every edge of the port's clock with the selected
+  memory enable high.
+- BIST enable: no edge with ``*_MEN`` or ``*_BIST_MEN`` high less than one cycle before or after ``*_BIST_EN``
+  changes between 0 and 1. The macros see only their gated clocks, so the rule is judged in time, with the
+  cycle taken as the shortest interval between rising edges of the port's clock seen so far.
+
+Two rules are not shown by the pins in a functional simulation and are left to sign-off's timing: setup and hold
+of every input, and the minimum clock pulse width (``tCKH``, 0.12 to 0.4 ns over the corners). The datasheets
+state no rule on unknown inputs, which the models do not check.
+
+``make -f checks.mk sram-usage`` runs a bench of one two-port and one single-port macro
+(``tests/cases/sram_usage_tb.sv``) in the sign-off simulator and in the project's four-state simulator. One case
+uses the macros as the datasheets allow: both ports reading one word at one edge, a read of a word beside a write
+of another, and two changes of the BIST enable with a free cycle on each side. Seven cases each break one rule.
+The bench raises the second port's clock from a process that the first clock's edge starts, which orders the two
+edges within one time step. The two-state simulator loses port A's write when port B's clock follows it that way,
+so it runs with port B first only, and the four-state simulator runs both orders.
+
+================  =======================================  =================================================
+Case              Two states, port B first                 Four states, each order
+================  =======================================  =================================================
+legal             passes                                   passes
+a_write_b_read    fails, port B reads ``fffffffa``         fails, port B reads X
+b_write_a_read    fails, port A reads ``fffffff9``         fails, port A reads X
+both_write        fails, the word holds ``fffffffa``       fails, the word holds X
+delay_a           fails (``A_DLY at 0``, both macros)      fails
+delay_b           fails (``B_DLY at 0``)                   fails
+bist_before       fails, 5 ns after an access              fails
+bist_after        fails, 3 ns before an access             fails
+================  =======================================  =================================================
+
+Each failing case must end with a non-zero exit and the model's message, and a conflict's message must name the
+port whose edge came second (port A with port B first, port B with port A first). In two states a conflict case
+also runs with ``+verilator+error+limit+10``, past the error, so that the bench can show that the read did not
+give the old word.
+
+The fault bench changed the BIST enable in the cycle after an access, which the new check reports. It now
+leaves two free cycles on each side of each change, and its six cases give the figures of the table above.
+
+Usage in the design
+-------------------
+
+With the new models, ``make -f checks.mk sram-models`` on the RTL of release 1.1 (commit ``7555abb`` with the
+new models) failed five runs, every one on the BIST enable rule and none on a conflict or a delay pin:
+
+=================================  ==============================================================================
+Run                                Report
+=================================  ==============================================================================
+lane ``clear stripe=1 seed=1``     line buffer port A: ``A_BIST_EN`` changed 0.000 ns after an access (address 157)
+lane ``clear stripe=3 seed=2``     line buffer port A: 0.000 ns after an access (address 171)
+lane ``bist stripe=1 seed=1``      strip buffer 0: 1.370 ns after an access (address 498)
+lane ``bist stripe=2 seed=2``      line buffer port A: 1.370 ns after an access (address 251)
+top ``faults``                     lane 0 strip buffer 0: 1.370 ns after an access (address 268)
+=================================  ==============================================================================
+
+A clear that the lane's contract allows during traffic raised ``A_BIST_EN`` at the edge of a functional access,
+and a reset in the middle of a test (the lane bench's ``bist`` runs and the top's ``faults`` run) dropped it
+1.37 ns after a BIST access, since ``bist_mode`` is reset at once. Each SRAM wrapper now keeps the rule itself
+(``glm_sram_bist_select``): ``A_BIST_EN`` follows ``bist_mode`` one edge later from a register without reset,
+functional accesses are held off while either is high and for one edge after, and BIST accesses wait until the
+enable has been high for a whole cycle. The top's controller already left seven idle cycles on each side, so its
+whole tests were never affected. On the fixed RTL the check passes at both levels:
+
+::
+
+    sram models: PASS, 12 runs of glm_lane_tb with identical output and 84 identical SRAM digests (1.6 min, 4 threads)
+    sram models: PASS, 9 runs of glm_tb with identical output and 252 identical SRAM digests (6.0 min, 4 threads)
+
+Identical digests of every SRAM's pins on the kit's models and on the project's show that no run of either bench
+makes a conflicting access, leaves a delay pin low or moves the BIST enable next to an access, since any of these
+would fail the run on the project's models alone.
+
+Four-state checks
+-----------------
+
+The project's four-state checks on netlists and RTL (``scan-shift`` at both levels, ``reset-x`` and
+``bist-netlist``) took the kit's models until now. The four-state simulator compiles the project's models as they
+are, so ``CHECK_MODELS`` in ``checks.mk`` now names them, and the kit's SRAM models serve only as the reference of
+``sram-models``. The usage bench above shows that a conflict reads X there.
+
+On the project's models the lane's shift check failed with 137 usage errors, all on the BIST enable rule: while
+the chains shift, the BIST enable registers and the request registers take chain data, so ``A_BIST_EN`` moves
+beside random accesses at every shift edge. The wrappers now hold every access off while ``scan_en`` is high.
+After that, every four-state check passes on the routed netlists of the fixed RTL with no usage error in its
+log:
+
+::
+
+    scan shift: PASS, 5 chains of glm_lane (0.1 min)
+    scan shift: PASS, 24 chains of ninebark_glm (0.2 min)
+    reset x: PASS, power-on and three resets alone (0.0 min)
+    bist netlist: PASS, 28 of 28 SRAMs pass from the bus and from the TAP (0.1 min, log build/checks/bist_netlist/simulation.log)
