@@ -90,8 +90,9 @@ sram-fault:
 
 # Usage checks of the SRAM models on a bench of one two-port and one single-port macro, in the sign-off simulator
 # (two states, port B's edge first) and in the four-state one (both orders of the two clocks' events). The legal
-# case must pass. Every other case breaks one rule and must fail with the model's message, which for a conflict
-# names the port whose edge came second. A conflict must also leave the read without the old word: in two states
+# cases must pass, one of them on a clock that stays low for 20 cycles after its first edge. Every other case
+# breaks one rule and must fail with the model's message, which for a conflict names the port whose edge came
+# second. A conflict must also leave the read without the old word: in two states
 # the run goes on past the error to show it, and in four states the word must be all X.
 SRAM_USAGE_CASES := a_write_b_read=port.B.reads.and.port.A.writes.word.5=port.A.writes.and.port.B.reads.word.5 \
     b_write_a_read=port.B.writes.and.port.A.reads.word.6=port.A.reads.and.port.B.writes.word.6 \
@@ -101,11 +102,13 @@ SRAM_USAGE_OUT ?= $(CHECKS)/sram_usage
 
 # $(call sram_usage_runs,SIMULATOR,COMMAND,ORDERS,SPOILED): every case with each order
 sram_usage_runs = for order in $(3); do \
-	    log=$(SRAM_USAGE_OUT)/$(1).legal.$$order.log; \
-	    $(2) +case=legal +$$order > $$log 2>&1; code=$$?; \
-	    if [ $$code = 0 ] && grep -q "^sram usage test: PASS legal$$" $$log && ! grep -q "sram usage:" $$log; then \
-	        echo "sram usage: $(1) legal ($$order) passed"; \
-	    else echo "sram usage: $(1) legal ($$order) failed, see $$log"; failed=1; fi; \
+	    for legal in legal gated; do \
+	        log=$(SRAM_USAGE_OUT)/$(1).$$legal.$$order.log; \
+	        $(2) +case=$$legal +$$order > $$log 2>&1; code=$$?; \
+	        if [ $$code = 0 ] && grep -q "^sram usage test: PASS $$legal$$" $$log && ! grep -q "sram usage:" $$log; then \
+	            echo "sram usage: $(1) $$legal ($$order) passed"; \
+	        else echo "sram usage: $(1) $$legal ($$order) failed, see $$log"; failed=1; fi; \
+	    done; \
 	    for entry in $(SRAM_USAGE_CASES); do \
 	        name=$${entry%%=*}; messages=$${entry\#*=}; log=$(SRAM_USAGE_OUT)/$(1).$$name.$$order.log; \
 	        if [ $$order = a_first ]; then message=$${messages%%=*}; else message=$${messages\#*=}; fi; \
@@ -133,7 +136,7 @@ sram-usage:
 	@failed=0; \
 	$(call sram_usage_runs,verilator,$(SRAM_USAGE_OUT)/obj/bench,b_first,+verilator+error+limit+10); \
 	$(call sram_usage_runs,poppy,poppy sim -f $(SRAM_USAGE_OUT)/files.f --top sram_usage_tb -D FUNCTIONAL,a_first b_first,); \
-	if [ $$failed = 0 ]; then echo "sram usage: PASS, legal use passes and $(words $(SRAM_USAGE_CASES)) misuses fail"; \
+	if [ $$failed = 0 ]; then echo "sram usage: PASS, two legal cases pass and $(words $(SRAM_USAGE_CASES)) misuses fail"; \
 	else echo "sram usage: FAIL, see $(SRAM_USAGE_OUT)"; exit 1; fi
 
 # Flat timing of the top in every mode at both corners. Routed levels take the extracted parasitics, for

@@ -208,6 +208,9 @@ proc free_test_ports {} {
 set ::signoff_slow_capacitance 1.12
 set ::cell_max_capacitance 0.3
 set ::routed_setup_margin 0.4
+# Slews get the same allowance: a lane driver within the limit in the flow read 2.67 ns at sign-off, over the cells'
+# 2.507 ns limit.
+set ::routed_design_args {-slew_margin 10}
 # The design's limit counts only where it is below a cell's own, so the cells' limits come back with one far
 # above them. Reports are written with those.
 proc limit_routed_capacitance {{on 1}} {
@@ -230,7 +233,7 @@ proc repair_routed_layout {build hold_margin} {
         $setup_slack $hold_slack $over_capacitance]
     if {$setup_slack < $::routed_setup_margin || $hold_slack < 0.0 || $over_capacitance > 0} {
         foreach inst [instances_named FILLER_*] { odb::dbInst_destroy $inst }
-        repair_routed_timing -hold_margin $hold_margin -setup_margin $::routed_setup_margin
+        repair_routed_timing -hold_margin $hold_margin -setup_margin $::routed_setup_margin -design_args $::routed_design_args
         filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         if {[info exists ::fill_run]} { trim_fill FILLER_ $::fill_run }
     }

@@ -166,6 +166,23 @@ module sram_usage_tb;
       $fatal(1, "sram usage test: give +a_first or +b_first");
     end
 
+    // A gated clock: an access at the first edge, the BIST enable changing a whole cycle later while the clock
+    // stays low for 20 cycles, then a BIST read. The first two rising edges are 22 cycles apart here.
+    if (case_name == "gated") begin
+      write_a(8'd5, 32'h0000_0005);
+      idle();
+      #(PERIOD_NS / 2.0 * 1ns);
+      bist = 1'b1;
+      #(20.0 * PERIOD_NS * 1ns);
+      edge_both();
+      a_enable = 1'b1;
+      a_read = 1'b1;
+      a_address = 8'd5;
+      edge_both();
+      expect_word("port A BIST read of word 5", a_dout, 32'h0000_0005);
+      idle();
+    end
+
     // Words 5 and 6 of both macros hold known data
     write_a(8'd5, 32'h0000_0005);
     write_a(8'd6, 32'h0000_0006);
@@ -173,6 +190,9 @@ module sram_usage_tb;
     edge_both();
 
     case (case_name)
+      "gated": begin
+      end
+
       // Legal use, which no check may report: both ports read one word at one edge, one port writes a word
       // that the other reads at the next edge, and BIST_EN changes with a free cycle on both sides.
       "legal": begin
