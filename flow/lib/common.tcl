@@ -208,16 +208,19 @@ proc free_test_ports {} {
 set ::signoff_slow_capacitance 1.12
 set ::cell_max_capacitance 0.3
 set ::routed_setup_margin 0.4
-# Slews get the same allowance: a lane driver within the limit in the flow read 2.67 ns at sign-off, over the cells'
-# 2.507 ns limit.
-set ::routed_design_args {-slew_margin 10}
+# Slews get the same allowance: a lane driver within the cells' 2.507 ns limit in the flow read 2.765 ns at
+# sign-off. The routed limit counts only where it is tighter than a level's own (the top's 0.8 ns).
+set ::cell_max_transition 2.507
 # The design's limit counts only where it is below a cell's own, so the cells' limits come back with one far
 # above them. Reports are written with those.
 proc limit_routed_capacitance {{on 1}} {
+    set own [expr {[info exists ::design_max_transition] ? $::design_max_transition : 10.0}]
     if {$on} {
         set_max_capacitance [expr {$::cell_max_capacitance / $::signoff_slow_capacitance}] [current_design]
+        set_max_transition [expr {min($own, $::cell_max_transition / $::signoff_slow_capacitance)}] [current_design]
     } else {
         set_max_capacitance 10.0 [current_design]
+        set_max_transition $own [current_design]
     }
 }
 
@@ -229,11 +232,12 @@ proc repair_routed_layout {build hold_margin} {
     set setup_slack [sta::worst_slack -max]
     set hold_slack [sta::worst_slack -min]
     set over_capacitance [sta::max_capacitance_violation_count]
-    puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d drivers over the routed capacitance limit" \
-        $setup_slack $hold_slack $over_capacitance]
-    if {$setup_slack < $::routed_setup_margin || $hold_slack < 0.0 || $over_capacitance > 0} {
+    set over_slew [sta::max_slew_violation_count]
+    puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d drivers over the routed capacitance limit, %d pins over the routed slew limit" \
+        $setup_slack $hold_slack $over_capacitance $over_slew]
+    if {$setup_slack < $::routed_setup_margin || $hold_slack < 0.0 || $over_capacitance > 0 || $over_slew > 0} {
         foreach inst [instances_named FILLER_*] { odb::dbInst_destroy $inst }
-        repair_routed_timing -hold_margin $hold_margin -setup_margin $::routed_setup_margin -design_args $::routed_design_args
+        repair_routed_timing -hold_margin $hold_margin -setup_margin $::routed_setup_margin
         filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         if {[info exists ::fill_run]} { trim_fill FILLER_ $::fill_run }
     }

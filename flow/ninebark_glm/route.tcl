@@ -9,7 +9,8 @@ set diode [[ord::get_db] findMaster sg13g2_antennanp]
 # The new buffers lengthen the reset paths across the die, so setup repair follows at once. Set at
 # placement instead, the target also reshaped the placement, which missed setup by 0.6 ns and overflowed
 # the west strip.
-set_max_transition 0.8 [current_design]
+set ::design_max_transition 0.8
+set_max_transition $::design_max_transition [current_design]
 
 # Pixel reset tree
 # The pixel reset reaches 1,695 registers over the whole die. Placement repair strings its buffers into
