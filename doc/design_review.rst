@@ -355,7 +355,9 @@ Changes made after the plan was fixed are listed here in the same form.
        error, in either order of the two clocks' events, and the read gives X (the inverted old word in two
        states). No run of the unchanged design makes such an access.
      - ``make -f checks.mk sram-usage``: cases ``a_write_b_read``, ``b_write_a_read`` and ``both_write`` fail in
-       both orders; ``sram-models`` at both levels, every run with identical pin digests on the kit's models
+       both orders; ``sram-models`` at both levels, every run with identical pin digests on the kit's models.
+       The lane bench's ``test=bist,stripe=1,seed=1`` fails on mutant 17 applied by hand (record
+       ``glm_lane_mutants``, fifth attempt)
    * - SU-2
      - No SRAM model checked the ``*_DLY`` pins, which every datasheet asks to be tied to 1.
      - minor
@@ -371,5 +373,6 @@ Changes made after the plan was fixed are listed here in the same form.
      - Each SRAM wrapper keeps the rule itself. ``A_BIST_EN`` follows ``bist_mode`` one edge later from a register
        without reset, functional accesses are held off while either is high and for one edge after, BIST
        accesses until the enable has been high for a whole cycle, and every access while ``scan_en`` is high.
-     - ``sram-usage`` cases ``bist_before`` and ``bist_after`` fail; the five runs pass on the fixed RTL and fail
-       on the former one (run record ``sram_models``, usage in the design); ``scan-shift`` on the project's models
+     - ``sram-usage`` cases ``bist_before`` and ``bist_after`` fail, and ``gated`` passes on a clock that stays
+       low after its first edge; the five runs pass on the fixed RTL and fail on the former one (run record
+       ``sram_models``, usage in the design); ``scan-shift`` on the project's models

@@ -279,7 +279,8 @@ Scan uses 24 chains, one clock domain each. The project's scan shift check passe
      - 114
 
 Shift runs at 20 MHz with ``scan_en`` high. ``scan_en`` is also the test enable of every clock gate, at the top
-and in the lanes, so the gates are open while it is high. ``test_mode`` is high during manufacturing test and only
+and in the lanes, so the gates are open while it is high, and it holds every SRAM access off, so the SRAMs'
+contents survive shifting. ``test_mode`` is high during manufacturing test and only
 bypasses the release registers of each lane's reset, in the top's reset pipelines and in the lane, so that shifting
 cannot reset a lane. Both must be held low in functional use.
 

@@ -193,16 +193,19 @@ names the macro instance, the port, the address and the time, and fails the run.
   memory enable high.
 - BIST enable: no edge with ``*_MEN`` or ``*_BIST_MEN`` high less than one cycle before or after ``*_BIST_EN``
   changes between 0 and 1. The macros see only their gated clocks, so the rule is judged in time, with the
-  cycle taken as the shortest interval between rising edges of the port's clock seen so far.
+  cycle taken as the shortest of the intervals between rising edges of the port's clock and twice its high
+  times seen so far.
 
 Two rules are not shown by the pins in a functional simulation and are left to sign-off's timing: setup and hold
 of every input, and the minimum clock pulse width (``tCKH``, 0.12 to 0.4 ns over the corners). The datasheets
 state no rule on unknown inputs, which the models do not check.
 
 ``make -f checks.mk sram-usage`` runs a bench of one two-port and one single-port macro
-(``tests/cases/sram_usage_tb.sv``) in the sign-off simulator and in the project's four-state simulator. One case
-uses the macros as the datasheets allow: both ports reading one word at one edge, a read of a word beside a write
-of another, and two changes of the BIST enable with a free cycle on each side. Seven cases each break one rule.
+(``tests/cases/sram_usage_tb.sv``) in the sign-off simulator and in the project's four-state simulator. Two cases
+use the macros as the datasheets allow. In ``legal`` both ports read one word at one edge, one port reads a word
+beside a write of another, and the BIST enable changes twice with a free cycle on each side. In ``gated`` the
+clock rises once with an access, the BIST enable changes a whole cycle later, and the clock stays low for 20
+cycles before a BIST read. Seven cases each break one rule.
 The bench raises the second port's clock from a process that the first clock's edge starts, which orders the two
 edges within one time step. The two-state simulator loses port A's write when port B's clock follows it that way,
 so it runs with port B first only, and the four-state simulator runs both orders.
@@ -211,6 +214,7 @@ so it runs with port B first only, and the four-state simulator runs both orders
 Case              Two states, port B first                 Four states, each order
 ================  =======================================  =================================================
 legal             passes                                   passes
+gated             passes                                   passes
 a_write_b_read    fails, port B reads ``fffffffa``         fails, port B reads X
 b_write_a_read    fails, port A reads ``fffffff9``         fails, port A reads X
 both_write        fails, the word holds ``fffffffa``       fails, the word holds X
@@ -260,6 +264,12 @@ whole tests were never affected. On the fixed RTL the check passes at both level
 Identical digests of every SRAM's pins on the kit's models and on the project's show that no run of either bench
 makes a conflicting access, leaves a delay pin low or moves the BIST enable next to an access, since any of these
 would fail the run on the project's models alone.
+
+The first form of the BIST enable check took the cycle from rising edges alone. The top's gate simulation in
+sign-off, which starts the netlists from random values, then failed every run: a line buffer's gated clock rose
+at 4 ns with a random access, its BIST enable settled at 12 ns, and the clock next rose at 2,316 ns, so the check
+judged the legal 8 ns against a cycle of 2,312 ns. Twice the high time gives the cycle from the first pulse. The
+case ``gated`` repeats that sequence, and it fails on the first form of the check.
 
 Four-state checks
 -----------------
