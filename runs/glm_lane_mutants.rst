@@ -1,8 +1,9 @@
 Lane mutants against tests through the ports
 ============================================
 
-The lane's sign-off is open on its mutant score alone: 23 of the 30 mutants of the main draw are caught, against
-the 26 that sign-off asks for, while the control draw passes with 14 of 20. The lane is tested only through the
+The lane's sign-off was open on its mutant score alone until release 1.2, whose check passes with 27 of 30 (last
+section). At first 23 of the 30 mutants of the main draw were caught, against the 26 that sign-off asks for, while
+the control draw passed with 14 of 20. The lane is tested only through the
 top's ports, so we took each of the 13 survivors back to the RTL, looked for a port sequence that brings its change
 to an output, and tried three groups of tests built for them.
 
@@ -214,3 +215,68 @@ five main-draw survivors change no output under any sequence that the lane's por
 can lift the score, and the ``glm_lane:mutants`` row of ``signoff/pending`` keeps the new figure. At the top, the
 new ``faults`` run raised the score from 27 to 28 of 30 (19 of 20 in control, ``build/so_top_func``).
 
+
+Fifth attempt: SRAM usage checks (release 1.2)
+----------------------------------------------
+
+Two survivors of the fourth attempt, 17 and 18, sat in the SRAM wrappers, and 17 was called "power only". Read
+against the two-port macro's datasheet, 17 (``~bist_write`` held at 1 in ``bist_req & ~bist_write`` of the line
+buffer) makes port B read every word that port A writes at the same edge of a BIST test, which the macro leaves
+undefined. The SRAM models now report such a conflict and other breaks of the datasheets' usage rules (record
+``sram_models``). The same checks found that the released wrappers moved ``A_BIST_EN`` next to accesses on a
+clear, a reset in mid-test and in scan shift, and the wrappers were fixed (review row SU-3). No RTL changed for a
+mutant.
+
+The fix adds the BIST selection (``glm_sram_bist_select``) and gates the wrappers' requests. It was written so
+that every expression of the wrappers that the former draw held keeps its text, but the new expressions enter
+the candidates, so the draw is not the same: four mutants of the main draw and three of the control draw now sit
+in the new selection logic or the gated requests, and 17 and 18 are no longer drawn. Both were therefore run by
+hand on the lane bench, with the mutation written into a copy of the wrapper and the project's SRAM models:
+
+- 17: ``test=bist,stripe=1,seed=1`` fails with ``sram usage: ... port B reads and port A writes word 0 at
+  28764.000 ns``, while ``test=workload`` passes, as the mutation touches only BIST reads. The conflict check
+  catches it.
+- 18 (the 256x48 wrapper's clock gate enable held at 1): ``test=bist,stripe=1,seed=1``, ``test=workload``,
+  ``test=clear,stripe=1,seed=1`` and ``test=reset,stripe=2,seed=1`` pass. The extra edges come with every enable
+  low, which breaks no usage rule, so this one still shows only in power.
+
+Verdicts are from the lane's whole sign-off in the clean clone of release 1.2 (commit ``b2e164a``,
+``build/signoff/glm_lane/mutants/mutants.csv``), which agree verdict for verdict with the run on commit
+``91b3699`` before the last model and flow changes. The score is 27 of 30 (90 %) in the main draw and 15 of 20 in
+the control draw, so the check passes and ``signoff/pending`` holds no row. Mutants 20, 90, 101 and 111 were
+replaced after a proof that they change no output. No survivor has such a proof: "no run" below means that no
+run of the lane bench failed, and what follows it is from reading the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - No.
+     - Draw
+     - Verdict
+   * - 0
+     - main
+     - No run. As in the fourth attempt, the strip buffer's prefetch takes its candidates in another order, which
+       by reading changes the order of internal fetches and no output.
+   * - 10
+     - main
+     - No run, with clears of 5 to 1,000 cycles. By reading, stage 4 of the solver is emptied by the second cycle
+       of a clear, so only a clear of one cycle, which the lane's ports exclude, could show it.
+   * - 23
+     - main
+     - No run. The flatness threshold of a strip is loaded on every beat but line 7's instead of on line 7's,
+       from the same configuration set, which by reading gives the same value at the time it is used.
+   * - 91, 95, 98
+     - control
+     - No run, as in the fourth attempt (the corrector's next-frame flag, extra loads of the first fit entry that
+       are always overwritten, and the strip buffer's route register without reset).
+   * - 96
+     - control
+     - No run. A strip buffer's BIST accesses are let through before its BIST enable has been high a whole cycle.
+       By reading, that matters only for ``bist_valid`` within three cycles of a rise of ``bist_mode``, which the
+       lane's ports exclude, and the lane bench keeps to that rule.
+   * - 100
+     - control
+     - No run. A moment-bank flush write waits for any pending modify instead of one to its own address. By
+       reading this delays the write without changing it; whether a delay can ever reach the next read of that
+       word was not settled.
