@@ -16,6 +16,9 @@ set_max_transition $::design_max_transition [current_design]
 # The pixel reset reaches 1,695 registers over the whole die. Placement repair strings its buffers into
 # chains up to 38 deep, whose recovery paths missed by 0.49 ns, so its repair buffers are taken out and the
 # tree is built again here with the long nets.
+# The tree crosses the die like a clock trunk and keeps to the clock's layers. On the lower layers its
+# recovery paths to the west edge read 0.2 ns worse at sign-off than here and missed by 0.2 ns; on Metal3 to
+# Metal5 sign-off gave the top +1.08 ns.
 set tree {}
 set nets [list [[$block findBTerm rst_pix_n] getNet]]
 while {[llength $nets] > 0} {
@@ -34,14 +37,16 @@ while {[llength $nets] > 0} {
 }
 puts "reset tree: [llength $tree] repair buffers removed"
 if {[llength $tree] > 0} { remove_buffers {*}$tree }
+set_net_routing -layers Metal3-Metal5 [[[$block findBTerm rst_pix_n] getNet] getName]
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup
 # One pass can end far short when its last steps lengthen the reset paths again. With a lane view whose reset
-# pin asks 0.57 ns more setup, it ended at -1.95 ns on the pixel reset, and a second pass closed it.
+# pin asks 0.57 ns more setup, it ended at -1.95 ns on the pixel reset, and a second pass closed it. The
+# second pass aims 0.5 ns beyond, since sign-off reads these paths later than the flow does.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin 0.5
 detailed_placement
 
 # Lane boundary diodes
