@@ -20,6 +20,21 @@ KIT_SRAM_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral
     $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/verilog/$(memory).v)
 CHECK_MODELS := $(CELL_MODELS) $(SRAM_MODELS)
 
+.PHONY: checks scan-shift reset-x bist-netlist bist-netlist-fault flat-timing clock-tree static-drop current-density \
+    ir-report cell-breakdown sram-models sram-fault sram-usage
+
+checks:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=glm_lane
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=ninebark_glm
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x bist-netlist flat-timing
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=glm_lane
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=ninebark_glm
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-report
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/ninebark_glm.json
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/glm_lane.json
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-fault
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-usage
+
 # Scan shift through every chain of the latest layout of LEVEL; the top takes the lane's netlist along
 scan_netlist = mkdir -p $(CHECKS)/$(1)/scan && LEVEL=$(1) BUILD_ROOT=$(BUILD_ROOT) CHECK_OUT=$(CHECKS)/$(1)/scan \
     $(CHECK_LAYOUT) -log $(CHECKS)/$(1)/scan/netlist.log scripts/scan_shift.tcl > /dev/null || \
