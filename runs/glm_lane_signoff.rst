@@ -327,3 +327,31 @@ Two runs judged the lane of release 1.1, both on the layout of the eighth run.
 Both read the eighth run's figures (setup +0.471 ns, hold +0.079 ns, 70.31 mW, 25 of 30 and 16 of 20 mutants with
 the same survivors). The clone has no locked limits beside it, so its lock check does not apply, and its record
 check only wrote figures. The mutant score is still the lane's one open item, and a release allows none.
+
+Release 1.2
+-----------
+
+The SRAM wrappers changed (BIST enable timing and scan gating, record ``sram_models``) and routed repair now holds
+slews to the cells' limit over sign-off's capacitance factor, so the lane was laid out again. A whole run on commit
+``91b3699`` failed electrical on one driver (``_46229_/Y`` at 2.668 ns against 2.507 ns) and listed the mutant row
+of ``signoff/pending`` as no longer needed. On the fixed flow, ``make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` on a clean clone of commit ``a671e58`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS glm_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+=======================  =====================  =====================
+Figure                   Release 1.1            Release 1.2
+=======================  =====================  =====================
+setup, hold              +0.471 ns, +0.079 ns   +0.247 ns, +0.062 ns
+power in the window      70.31 mW               70.76 mW
+static drop              0.053 %                0.046 %
+lines, branches          99.9 %, 99.4 %         99.9 %, 99.4 %
+mutants, all and control 25 of 30, 16 of 20     27 of 30, 15 of 20
+synthesized cells        35,643                 35,642
+=======================  =====================  =====================
+
+The clone's netlists, DEF, GDS, LEF and Liberty views of the lane equal the build's byte for byte (``cmp``). The
+release bar ``signoff run signoff/glm_lane.toml -j 5 --release`` ran on the build after the clone's figures were
+copied into ``runs/signoff.csv``; its verdict is in the README.

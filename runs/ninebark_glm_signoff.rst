@@ -362,3 +362,32 @@ top netlist, DEF and GDS were byte for byte the build's:
             rebuilt, faults, record
 
 Both read the ninth run's figures. The levels item fails because the lane's report is OPEN on its mutant score.
+
+Release 1.2
+-----------
+
+The top was laid out again on the new lane views. The lane's reset pin asks 0.57 ns more setup, and the route
+stage's reset repair first ended at -1.95 ns, then, with a second pass, at +0.022 ns in the flow, which
+sign-off read as -0.198 ns on the recovery path from ``rst_pix_n`` to ``u_result_merge`` (continuous integration's
+layout check). With the rebuilt reset tree on Metal3 to Metal5 the flow read +0.581 ns and sign-off +1.082 ns.
+A gate simulation from random values first failed on the SRAM models' BIST enable check, which took the random
+level at time 0 and a gated clock's first long gap for real (record ``sram_models``); both were corrected in the
+models. ``make signoff`` on a clean clone of commit ``a671e58`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS ninebark_glm: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+=======================  =====================  =====================
+Figure                   Release 1.1            Release 1.2
+=======================  =====================  =====================
+setup, hold              +1.302 ns, +0.110 ns   +1.082 ns, +0.116 ns
+power                    301.4 mW               303.3 mW
+static drop              0.789 %                0.795 %
+mutants, all and control 28 of 30, 19 of 20     28 of 30, 19 of 20
+lines, branches          99.8 %, 99.4 %         99.8 %, 99.4 %
+=======================  =====================  =====================
+
+Survivors at the top are 12 and 25 of the main draw and 99 of the control draw. The release bar
+``signoff run signoff/ninebark_glm.toml -j 6 --release`` ran on the build with the clone's lane report and
+figures; its verdict is in the README.
