@@ -9,8 +9,9 @@ section "Lane ports", and a bench of its own checks it there.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``. The layouts of releases 1.0 and 1.1 are
-the same byte for byte: the lane of the seventh whole sign-off run of ``glm_lane_signoff`` (commit ``3cb1cbc``) and
+``make handoff`` writes the views of both levels into ``build/handoff/``. Release 1.2 has new layouts of both
+levels, those of the whole sign-off runs in the clean clone of commit ``a671e58``, after the SRAM wrappers changed.
+The layouts of releases 1.0 and 1.1 were the same byte for byte: the lane of the seventh whole sign-off run of ``glm_lane_signoff`` (commit ``3cb1cbc``) and
 the top of the eighth run of ``ninebark_glm_signoff`` (commit ``6482939``), with the routed clock tree repair of
 record ``ninebark_glm_clock``.
 
@@ -139,14 +140,14 @@ pair).
      - Value
      - Run
    * - power of the unit at 1.2 V
-     - 301.4 mW, so about 0.25 A in each rail (0.31 A at 1.25 times)
-     - ``ninebark_glm_signoff``, ninth
+     - 303.3 mW, so about 0.25 A in each rail (0.32 A at 1.25 times)
+     - ``ninebark_glm_signoff``, release 1.2
    * - drop in the top
-     - VDD 0.789%, VSS 0.736% (9.5 mV on VDD)
-     - ``ninebark_glm_signoff``, ninth
+     - 0.795% (9.5 mV)
+     - ``ninebark_glm_signoff``, release 1.2
    * - drop in the lane
-     - 0.053% at 70.3 mW a lane, the lane bench's workload
-     - ``glm_lane_signoff``, eighth
+     - 0.046% at 70.8 mW a lane, the lane bench's workload
+     - ``glm_lane_signoff``, release 1.2
    * - worst path from a tap to a lane cell
      - 0.83%, against 1.6%
      - record ``ninebark_glm_ir125``, release 1.1
