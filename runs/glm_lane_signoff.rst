@@ -354,4 +354,12 @@ synthesized cells        35,643                 35,642
 
 The clone's netlists, DEF, GDS, LEF and Liberty views of the lane equal the build's byte for byte (``cmp``). The
 release bar ``signoff run signoff/glm_lane.toml -j 5 --release`` ran on the build after the clone's figures were
-copied into ``runs/signoff.csv``; its verdict is in the README.
+copied into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS glm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's clock tree check on the clone's lane reads 0.514 ns of skew at the slow corner and 0.322 ns at the
+fast one, over the 0.3 ns target that release 1.1 met (0.293 and 0.158 ns). Sign-off has no bound on it, and the
+tree was not rebuilt for this release.

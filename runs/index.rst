@@ -112,6 +112,8 @@ levels)
 ``make signoff``, clean clone of   sign-off     +0.471,  0       +0.079,       n/a             0      both levels; every
 ``404e572`` (OPEN: mutants;                     +1.302           +0.110                               own check passes
 OPEN: levels)
+``make signoff``, clean clone of   sign-off     +0.247,  0       +0.062,       n/a             0      both levels PASS;
+``a671e58`` (PASS: both levels)                 +1.082           +0.116                               own checks after
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records
