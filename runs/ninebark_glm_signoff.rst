@@ -390,4 +390,11 @@ lines, branches          99.8 %, 99.4 %         99.8 %, 99.4 %
 
 Survivors at the top are 12 and 25 of the main draw and 99 of the control draw. The release bar
 ``signoff run signoff/ninebark_glm.toml -j 6 --release`` ran on the build with the clone's lane report and
-figures; its verdict is in the README.
+figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS ninebark_glm: 31 passed; not applicable: frozen, rebuilt, faults
+
+The project's clock tree check reads 0.314 ns of skew on the whole pixel clock at the slow corner and 0.367 ns
+at the fast one, over the 0.3 ns target that release 1.1 met.
