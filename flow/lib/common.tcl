@@ -251,3 +251,33 @@ proc repair_routed_layout {build hold_margin} {
     puts "eco: $markers router markers"
     if {$markers > 0} { finish_route }
 }
+
+# Clock trunks held near their estimated length
+# The tree builder balances on wires that run straight between its cells, but routed round macros a trunk
+# can come out twice as long and clock a whole branch late. Clock nets that drive tree cells over more than
+# min_span um are held within a quarter of their span, with a little slack, which also has the router take
+# them first.
+proc hold_clock_trunks {{min_span 100.0}} {
+    set held 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set trunk 0
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            lappend xs $x
+            lappend ys $y
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|slgcp)} $master]} { set trunk 1 }
+        }
+        if {!$trunk || [llength $xs] < 2} continue
+        set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        if {$span < $min_span} continue
+        set_net_routing -max_length [expr {round(1.25 * $span + 20.0)}] [$net getName]
+        incr held
+    }
+    puts "route: $held clock trunk nets held near their estimated length"
+}
