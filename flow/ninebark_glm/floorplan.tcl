@@ -80,12 +80,27 @@ hold_in_region link_west [instances_named {*link_12.u_west1*}] [list $core_margi
     [expr {$west_x - $lane_halo}] [expr {$lane2_pins + $link_strip_length / 2}]]
 
 # Pixel stream pins
-# On the east edge of the east arm, facing the receiver, centred on the arm with clock and reset among them
-set stream_pins [list {*}[ports_with_prefix s_axis_pix_tdata] s_axis_pix_tvalid s_axis_pix_tlast s_axis_pix_tuser]
-set stream_pins [linsert $stream_pins [expr {[llength $stream_pins] / 2}] clk_pix rst_pix_n]
-set arm_middle [expr {($notch_y + $die_height) / 2}]
-set start [snap [expr {$arm_middle - [llength $stream_pins] * $pin_pitch / 2}] 0.42]
-place_pin_row $stream_pins east $start $pin_pitch Metal3 $pin_size_horizontal
+# On the notch's north edge, facing the receiver, from 40 um east of the inside corner. Stripes 3 and 2 come
+# first from the west, because the south chain turns west to u_lane3 just above the corner, then clock, reset
+# and framing, then stripes 1 and 0 of the north chain. This edge lies inside the die's bounding box, so the
+# pins are placed at their locations without forcing them out to the box, each standing on the edge.
+set stream_data [ports_with_prefix s_axis_pix_tdata]
+set stream_pins [list {*}[lreverse [lrange $stream_data 64 127]] clk_pix rst_pix_n s_axis_pix_tvalid s_axis_pix_tlast \
+    s_axis_pix_tuser {*}[lreverse [lrange $stream_data 0 63]]]
+set x [snap [expr {$notch_x + 40.0}] $vertical_pin_pitch]
+set y [expr {$notch_y + [lindex $pin_size_vertical 1] / 2}]
+foreach name $stream_pins {
+    place_pin -pin_name $name -layer Metal2 -location [list $x $y] -pin_size $pin_size_vertical
+    set x [expr {$x + $vertical_pin_pitch}]
+}
+
+# Input stage
+# Left to itself, the placer pulls the input stage up the arm toward the register file and u_lane1, 1.5 mm
+# from its pins. A region above the pins holds it there, so that the pin registers stand beside the pins
+# and the pipeline stages of both chains, not the pin paths, cover the distance to the lanes.
+set input_west [expr {$notch_x + 40.0}]
+hold_in_region input_stage [instances_named {u_input_stage.*}] \
+    [list $input_west [expr {$notch_y + $core_margin}] [expr {$input_west + 300.0}] [expr {$notch_y + 240.0}]]
 
 # Result pins
 # On the west edge halfway between the result outputs of stripes 0 and 2, beside the merge register in the
