@@ -204,14 +204,25 @@ if {$level eq "glm_lane"} {
     }
     result [expr {$pairs > 0 && [llength $unequal] == 0}] "$pairs facing link pin pairs at equal heights ([llength $unequal] not)"
 } else {
-    set notch_y [lindex [lsort -integer -unique [lmap point [die_points] { lindex $point 1 }]] 1]
-    foreach {prefixes edge} {{s_axis_pix_} east {m_axis_res_} west {ahb_ tck tms tdi tdo trst_n hclk hresetn irq} north} {
+    foreach {prefixes edge} {{m_axis_res_} west {ahb_ tck tms tdi tdo trst_n hclk hresetn irq} north} {
         set names [port_names $prefixes]
         set bad [lmap name $names { if {[on_edge $name $edge]} continue else { set name } }]
         result [expr {[llength $names] > 0 && [llength $bad] == 0}] "[llength $names] $prefixes pins on the $edge edge ([llength $bad] not)"
     }
-    set low [lmap name [port_names s_axis_pix_] { if {[lindex [pin_box $name] 1] > $notch_y} continue else { set name } }]
-    result [expr {[llength $low] == 0}] "pixel pins above the notch ([llength $low] not)"
+
+    # Pixel pins on the notch's north edge, inside the die
+    set notch_x [lindex [lsort -integer -unique [lmap point [die_points] { lindex $point 0 }]] 1]
+    set notch_y [lindex [lsort -integer -unique [lmap point [die_points] { lindex $point 1 }]] 1]
+    set names [port_names {s_axis_pix_ clk_pix rst_pix_n}]
+    set bad {}
+    foreach name $names {
+        lassign [pin_box $name] x1 y1 x2 y2
+        if {$x1 eq "" || $y1 != $notch_y || $x1 < $notch_x || $x2 > [$die xMax]} { lappend bad $name }
+    }
+    result [expr {[llength $names] > 0 && [llength $bad] == 0}] [format \
+        "%d pixel pins on the notch's north edge at y %.2f um, x %.2f to %.2f um (%d not%s)" \
+        [llength $names] [um $notch_y] [um $notch_x] [um [$die xMax]] [llength $bad] \
+        [expr {[llength $bad] ? ", such as [lindex $bad 0]" : ""}]]
 }
 
 # Routing layers
