@@ -60,9 +60,10 @@ has no shape in the notch, and its outline is drawn on prBoundary.boundary (189/
 abstract blocks only the L, so the receiver can be placed in the notch and wired to the pixel pins above it. The
 block keeps its cells 4.8 um inside every edge, and the lane array stands 52 um west of the notch.
 
-Signal pins are 1.0 um by 0.2 um on the die edge, on Metal3 at a 0.84 um pitch on the east and west edges, and on
-Metal2 at a 0.96 um pitch on the north edge. Coordinates are pin centres from the block's origin at its southwest
-corner.
+Signal pins are 1.0 um by 0.2 um on the die edge, on Metal3 at a 0.84 um pitch on the west edge, and on Metal2 at a
+0.96 um pitch on the north edge and on the notch's north edge. The pixel pins therefore stand inside the block's
+bounding box, on the L's inner edge at y = 1,460 um, and are reached from the notch. Coordinates are pin centres from
+the block's origin at its southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +72,8 @@ corner.
      - Edge and layer
      - Span (um)
    * - pixel stream, with ``clk_pix`` and ``rst_pix_n`` among them (133 pins)
-     - east edge above the notch, Metal3
-     - y 2,499.0 to 2,609.9
+     - notch's north edge, Metal2
+     - x 2,835.8 to 2,962.6
    * - results (83 pins)
      - west edge, Metal3
      - y 2,552.8 to 2,621.6

@@ -372,10 +372,15 @@ west strip to the west edge of ``u_lane2``, about 5 mm, with pipeline flops at t
 west end and beside ``u_lane2``. The horizontal channel, which the plan gave this link, has too few tracks for it
 beside the clock, reset and test wiring of the south lanes.
 
-Pixels enter on the edge above the notch, facing the receiver. Results leave on the west edge toward the packer, from
+Pixels enter on the edge above the notch, facing the receiver. Their pins stand on the notch's north edge from 40 um
+east of its inside corner, with stripes 3 and 2 nearest the corner, where the south chain turns west to ``u_lane3``,
+and stripes 1 and 0 beyond the clock, reset and framing pins. Results leave on the west edge toward the packer, from
 a strip 100 um wide that holds the merge register. AHB-Lite, the TAP and the test pins are on the north edge. The
-east arm above the notch holds the input stage along the notch edge, the register file and TAP under their north pins,
-the BIST controller, and the top's decap.
+east arm above the notch holds the input stage along the notch edge, in a 300 um by 235 um placement region over its
+pins, then the register file and TAP under their north pins, the BIST controller, and the top's decap. Without the
+region the placer draws the input stage up the arm toward the register file and ``u_lane1``, and some pin registers
+end up 1.5 mm from their pins. Held beside the pins, the input stage leaves the way to the lanes to the chains'
+pipeline flops.
 
 Lane
 ~~~~
