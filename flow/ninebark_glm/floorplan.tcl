@@ -80,10 +80,11 @@ hold_in_region link_west [instances_named {*link_12.u_west1*}] [list $core_margi
     [expr {$west_x - $lane_halo}] [expr {$lane2_pins + $link_strip_length / 2}]]
 
 # Pixel stream pins
-# On the notch's north edge, facing the receiver, from 40 um east of the inside corner. Stripes 3 and 2 come
-# first from the west, because the south chain turns west to u_lane3 just above the corner, then clock, reset
-# and framing, then stripes 1 and 0 of the north chain. This edge lies inside the die's bounding box, so the
-# pins are placed at their locations without forcing them out to the box, each standing on the edge.
+# On the notch's north edge, facing the receiver, from 40 um east of the inside corner, which leaves the corner
+# to the wires that turn around it. Stripes 3 and 2 take the west end, because the south chain turns west to
+# u_lane3 just above the corner. Clock, reset and framing follow, then stripes 1 and 0 of the north chain.
+# This edge lies inside the die's bounding box, so each pin is placed at its location, standing on the edge,
+# and not forced out to the box.
 set stream_data [ports_with_prefix s_axis_pix_tdata]
 set stream_pins [list {*}[lreverse [lrange $stream_data 64 127]] clk_pix rst_pix_n s_axis_pix_tvalid s_axis_pix_tlast \
     s_axis_pix_tuser {*}[lreverse [lrange $stream_data 0 63]]]
