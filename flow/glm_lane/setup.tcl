@@ -35,6 +35,9 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # The SRAM inputs need 0.8 to 1.1 ns of hold at the slow corner, and the fast corner with its own SRAM view
 # leaves little margin, so hold is repaired 0.1 ns beyond the limit.
 set hold_margin 0.1
+# Routed setup is aimed 0.1 ns beyond the flow's usual margin. The worst path ends in a 180 fF wire from the
+# strip buffer's address logic, which the flow read at +0.407 ns and sign-off at +0.190 ns.
+set ::routed_setup_margin 0.5
 
 # Routing
 # Global routing capacity cut by layer, most on Metal2, where the cell pins crowd the tracks
