@@ -18,7 +18,7 @@ set bus_clock [at_mean_arrival hclk]
 set tap_clock [at_mean_arrival tck]
 
 # Pixel stream
-# The source abuts the east edge above the notch and takes 2.8 ns of the cycle.
+# The source abuts the notch edge below the pins and takes 2.8 ns of the cycle.
 set_input_delay {*}$pixel_clock -max 2.8 [get_ports s_axis_pix_*]
 set_input_delay {*}$pixel_clock -min 0.0 [get_ports s_axis_pix_*]
 
