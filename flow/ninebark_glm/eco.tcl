@@ -6,6 +6,7 @@
 repair_clock_tree -max_skew 0.2
 
 # Timing and router markers
+set_opt_config -area_per_period 10
 repair_routed_layout $build $hold_margin
 
 # Antennas

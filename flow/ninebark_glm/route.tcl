@@ -3,6 +3,11 @@
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
+# Price of speed
+# The east arm is mostly empty, and the repair of the pixel reset across the die stopped where 1 % of the
+# period cost 2.4 % of area (RSZ-9933). Area counts for little here, so repairs may spend ten times more.
+set_opt_config -area_per_period 10
+
 # Long top nets
 # The cells' own limit of 2.5 ns let size-1 and size-2 buffers drive wires across the die at over 1.6 ns.
 # With the tree built and every cell in place, those wires are buffered to a tenth of the clock period.
@@ -101,3 +106,8 @@ trim_fill DECAP_ $decap_run
 global_connect
 detailed_placement
 check_placement
+
+# Clock trunks
+# The lanes close Metal1 to Metal5 over most of the die, so a trunk whose estimate runs across a lane is
+# routed round it through the channels.
+hold_clock_trunks
