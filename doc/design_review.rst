@@ -376,3 +376,25 @@ Changes made after the plan was fixed are listed here in the same form.
      - ``sram-usage`` cases ``bist_before`` and ``bist_after`` fail, and ``gated`` passes on a clock that stays
        low after its first edge; the five runs pass on the fixed RTL and fail on the former one (run record
        ``sram_models``, usage in the design); ``scan-shift`` on the project's models
+   * - PN-1
+     - The requirements put the pixel stream on the edge above the notch, facing the receiver, which sits in the
+       notch. The pins stood on the die's east edge at y = 2,499 to 2,610 um, about 1,040 um above the notch and
+       facing away from it, while the specification and the integration notes described the notch edge.
+     - serious
+     - The 133 pins, with ``clk_pix`` and ``rst_pix_n``, stand on the notch's north edge on Metal2, placed from
+       the outline, and the input stage is held in a region above them. The floorplan check requires them there.
+       The pixel reset now crosses the die from the notch's inside corner, so the top's repairs may spend more
+       area for period and aim further beyond zero.
+     - the floorplan check fails on the east-edge placement and passes on the new one; run
+       ``ninebark_glm_signoff``, release 1.3: pixel inputs +3.384 ns setup and +0.179 ns hold, the top's
+       abstract with the pins on the L's inner edge
+   * - CT-3
+     - Release 1.2 laid both levels out again with the same clock settings and missed the 0.3 ns skew bound:
+       lane 0.514 ns slow and 0.322 ns fast, the top's pixel clock 0.314 and 0.367 ns. In the lane a clock trunk
+       ran round the 512x32 block at twice its estimated length and clocked the south half 0.25 ns late. At the
+       top the lanes came later with the lane's larger insertion, and ``u_lane3`` two levels ahead of the others.
+     - serious
+     - Clock trunks are held near their estimated length at both levels. The top's clock stage puts buffers
+       ahead of a lane clock pin that sees the clock more than 0.08 ns before the latest lane pin.
+     - records ``glm_lane_clock`` and ``ninebark_glm_clock``, release 1.3; clock tree check on the release's
+       sign-off extraction: lane 0.204 and 0.118 ns, top 0.222 and 0.169 ns

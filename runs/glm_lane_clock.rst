@@ -198,3 +198,78 @@ aimed at 0.2 ns instead of 0.3 (in a throwaway checkout) gave 0.317 ns slow and 
 setup from +1.244 to +0.680 ns, so it was not kept. The miss stands in ``signoff/pending`` as ``clock-tree``. Flat
 timing of the same layouts puts the mean of the top's registers between 0.127 ns before and 0.102 ns after the mean
 of each lane's at the slow corner.
+
+Release 1.3: clock trunks round the strip buffer block
+------------------------------------------------------
+
+Release 1.2 laid the lane out again with the same clock settings, and the clock tree check of its clean clone read
+0.514 ns at the slow corner and 0.322 ns at the fast one. The tree was listed cell by cell on sign-off's extraction
+of release 1.1 and 1.2 (``scripts/clock_paths.tcl``, summed up by ``scripts/clock_paths.py``), and on the clock
+stage's own placement estimate of release 1.2.
+
+==============  ===================================================================================================
+Corner, release Earliest and latest register (arrival, tree level, clock gate, distance from the gate)
+==============  ===================================================================================================
+slow, 1.1       1.567 ns ``u_fit.u_solve`` divider, level 9, ungated. 1.859 ns ``u_classifier.late_line[0]``,
+                level 8, gate ``clockgate$_389`` at level 6 with 2 buffers below it, 476 um from the gate
+slow, 1.2       1.441 ns ``u_fit.u_queued_flat_th.q[11]``, level 8, its own gate 20 um away. 1.955 ns
+                ``u_classifier.late_grad_ref[6]``, level 9, gate ``clockgate$_398`` at level 7 with 2 buffers
+                below it, 443 um from the gate
+fast, 1.1       0.712 ns and 0.870 ns, the same two registers as at the slow corner
+fast, 1.2       0.624 ns and 0.946 ns, the same two registers as at the slow corner
+==============  ===================================================================================================
+
+The ends are single registers, but the spread lies between halves of the ungated tree. The four 512x32
+memories in the middle close Metal1 to Metal4 over 843 by 383 um and leave a 10 um channel between their columns.
+In release 1.2 the builder put the first branch point north of the block, at (685, 1117) um, with one of its three
+branches south of it at (571, 595) um. The estimate runs that net straight across the block. Routed, it went round
+the block's west end to x = 16 um and came out 2,573 um long against a span of 1,377 um. The south branch then
+came 0.15 ns late at its first buffer and 0.25 ns late at the next level, so the moment unit (2,327 sinks, mean
+1.830 ns), the strip buffer (1.791 ns) and the corrector (1.710 ns) came late, while the north branch came
+0.04 ns early, with the fit engine's 4,142 sinks at 1.618 ns. On the placement estimate the same tree spread only
+0.158 ns (1.533 to 1.691 ns), and each level's inputs lay within 0.07 ns of each other. In release 1.1 the same
+net was routed through the channel, within its estimate. The latest register adds 0.2 ns of its own:
+``clockgate$_398`` drives registers 443 um away through a net routed at 1,154 um against a span of 519 um.
+
+The worst setup path of release 1.2 ran from ``u_strip_buffer.word[1]`` to ``u_strip_buffer.request_addr[0][8]``
+at +0.247 ns. Its launch register sat in the late south half, clocked 0.201 ns after the capture register with
+derates, and 0.082 ns of that stayed after reconvergence pessimism. The same endpoint had +0.771 ns in release 1.1,
+from ``u_sequencer.wr_mem[0]``. So skew took 0.082 ns of the 0.224 ns that setup lost, and a longer data path took
+the rest (6.92 ns from clock to data, ending in a 180 fF wire).
+
+Fix
+~~~
+
+The route stage now holds every clock net that drives tree cells over more than 100 um near its estimated length
+(``hold_clock_trunks`` in the flow library, called from ``flow/glm_lane/route.tcl``). Each such net is allowed
+1.25 times its span plus 20 um, and the router takes these nets first, through the channel. 409 nets are held. The
+tree, its cells and its placement are unchanged. The routed setup margin of the lane goes from 0.4 to 0.5 ns, since
+the flow read the worst path's 180 fF wire 0.22 ns better than sign-off (+0.407 ns against +0.190 ns in the first
+trial). A try of the routed tree repair in the ECO stage (``repair_clock_tree -max_skew 0.2``) was run before this
+and left the spread at 0.446 ns on the flow's extraction (0.469 ns before), so it was not kept.
+
+After the change the trunk into the south half is 1,515 um long against its span of 1,377 um, the net of
+``clockgate$_398`` is 817 um long, and each level's inputs lie within 0.13 ns of each other again. The remaining ends
+are the classifier's spread gates at the late end and ``u_fit.u_queued_flat_th`` at the early end.
+
+Results on the lane's whole sign-off run of release 1.3 (record ``glm_lane_signoff``), against the release 1.2
+clone. Skew is the project's clock tree check on each run's extraction, and power the sign-off power check's
+instance listing.
+
+==================================  ========================  ========================
+Figure                              Release 1.2               Release 1.3
+==================================  ========================  ========================
+skew, slow corner                   0.514 ns (1.441 to        0.204 ns (1.453 to
+                                    1.955 ns)                 1.657 ns)
+skew, fast corner                   0.322 ns                  0.118 ns
+margin to the 0.3 ns bound          none                      0.096 ns slow, 0.182 ns
+                                                              fast
+setup slack, slow corner            +0.247 ns                 +0.352 ns
+hold slack, fast corner             +0.062 ns                 +0.098 ns
+clock buffers, clock gates          2,213, 1,051              2,213, 1,051
+hold buffers                        1,965                     1,794
+clock buffers' and gates' power     12.17 and 3.35 mW         12.16 and 3.35 mW
+lane power at the workload          70.76 mW                  70.69 mW
+==================================  ========================  ========================
+
+The margin kept after routing is 0.096 ns at the slow corner. The run gives ``SIGNOFF PASS`` with 29 checks.

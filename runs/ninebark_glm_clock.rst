@@ -68,3 +68,57 @@ The whole sign-off of this layout is a run of its own (``ninebark_glm_signoff``)
 check electrical limits, antennas, DRC or the clocks item. The fast corner keeps 31 ps to the bound and the slow
 corner 67 ps. A bound under 0.2 ns was not tried, since the lanes' own pins already spread by 0.17 ns at the slow
 corner.
+
+Release 1.3: pins at the notch, lane pins balanced
+--------------------------------------------------
+
+Release 1.2 missed the bound at both corners on its clean clone: 0.314 ns slow and 0.367 ns fast. The tree was
+listed cell by cell on sign-off's extraction of releases 1.1 and 1.2 (``scripts/clock_paths.tcl``).
+
+==============  ===================================================================================================
+Corner, release Earliest and latest sink (arrival with a lane's longest view insertion, tree level)
+==============  ===================================================================================================
+slow, 1.1       ``u_input_stage.in_data[124]`` and ``g_stripe2.u_lane2/clk_pix``, 0.233 ns apart
+slow, 1.2       3.243 ns ``u_input_stage.line[0]``, level 22 behind ``clockgate$_50``, 15 um from it. 3.557 ns
+                ``u_lane0/clk_pix``, pin at 1.713 ns on level 10, 666 um from its leaf buffer
+fast, 1.1       ``u_input_stage.in_data[124]`` and ``u_lane0/clk_pix``, 0.269 ns apart
+fast, 1.2       1.436 ns ``u_input_stage.line[0]``. 1.803 ns ``u_lane0/clk_pix``, pin at 0.817 ns
+==============  ===================================================================================================
+
+Two parts of the tree set these figures. The lanes count at their view's longest insertion, which grew with the
+lane's own spread from 1.859 to 1.955 ns at the slow corner (record ``glm_lane_clock``, release 1.3), so every
+lane came 0.1 ns later against the top's registers. Among the lanes, ``u_lane3``'s branch has eight levels and the
+others ten, and its pin sees the clock 0.21 to 0.26 ns ahead of the others at the slow corner (1.452 against 1.655
+to 1.713 ns). At the fast corner the lanes come last, 0.07 to 0.2 ns after the latest register.
+
+With the pixel pins on the notch's north edge the tree's root moved to the notch's inside corner. Built again, the
+builder left ``u_lane3``, the lane nearest the root, two levels shallower than the others, 0.22 ns ahead of them on
+its own placement estimate. It reports that tree as within its aim, so a tighter ``-max_skew`` (0.2 ns) only
+moved the spread to the registers (0.345 ns slow on the flow's extraction) and was not kept.
+
+Fix
+~~~
+
+- Lane pins: after the tree, the clock stage puts ``sg13g2_buf_8`` cells ahead of any lane clock pin that
+  sees the clock more than 0.08 ns before the latest lane pin at the slow corner, and legalises them. Two
+  buffers went ahead of ``u_lane3``, and the four pins then lie within 0.065 ns on the estimate.
+- Trunks: the route stage holds the clock nets that drive tree cells near their estimated length, as in the lane.
+- Repair: the east arm is mostly empty, and setup repair had stopped where 1 % of the period cost 2.4 % of area,
+  with the pixel reset's recovery into the west corridor at +0.163 ns by sign-off. Repairs at the route and ECO
+  stages may now spend ten times more area for period. The routed setup margin is 1.2 ns and the hold margin
+  0.13 ns, since sign-off read the top's worst setup 0.09 ns and the pixel inputs' hold 3 ps under the flow.
+
+Each step was judged on sign-off's extraction (``signoff run ... --only parasitics,slack`` and the clock tree check)
+on a build of its own:
+
+==========================================  =================  ==============  ===============
+Top built on the new lane views             Skew slow / fast   Setup (ns)      Hold (ns)
+==========================================  =================  ==============  ===============
+pins at the notch, tree as in release 1.2   0.315 / 0.152      +0.163          +0.125
+with held trunks                            0.275 / 0.172      +0.285          +0.125
+with held trunks and repair price           0.275 / 0.152 (1)  +0.999          +0.125
+as above and lane pins balanced             0.225 / 0.163      +1.053          +0.097
+as above, margins 1.2 and 0.13 ns           0.222 / 0.169      +1.273          +0.118
+==========================================  =================  ==============  ===============
+
+(1) Skew on the flow's own extraction, setup and hold on sign-off's.
