@@ -25,11 +25,11 @@ Levels, clocks and modes
    * - lane, hardened
      - ``glm_lane``
      - ``u_lane0`` to ``u_lane3``, stripe index = number
-     - 46,800 cells, 7 SRAMs
+     - 46,300 cells, 7 SRAMs
    * - top
      - ``ninebark_glm``
      -
-     - 8,641 cells besides the lanes
+     - 8,923 cells besides the lanes
 
 ``LANES`` on ``ninebark_glm`` sets the number of stripes (planned 4, accepted 2 to 4). The swath is 256 × ``LANES``
 columns and the throughput scales with it. The lane has no parameters, because every copy is the same hardened
@@ -39,7 +39,7 @@ Size
 ~~~~
 
 The first plan estimated 25,000 cells a lane and 22,000 at the top, about 122,000 in all. As built, the unit
-places 195,973 cells and 28 SRAMs. The lane count stays at four, because 1.0 Gpixel/s at 125 MHz needs eight
+places 194,151 cells and 28 SRAMs. The lane count stays at four, because 1.0 Gpixel/s at 125 MHz needs eight
 pixels a cycle and each lane takes two. The table counts placed cells of the routed levels by the step of the flow
 that added them (``make -f checks.mk cell-breakdown``, on the layouts of the sign-off runs named in the README).
 
@@ -50,32 +50,32 @@ that added them (``make -f checks.mk cell-breakdown``, on the layouts of the sig
      - Lane
      - Top
    * - synthesized logic, scan flops swapped in
-     - 35,601
-     - 3,964
+     - 35,069
+     - 3,938
    * - setup repair
-     - 6,442
-     - 1,619
+     - 6,426
+     - 1,751
    * - clock tree
-     - 2,160
-     - 511
+     - 2,213
+     - 502
    * - hold repair
-     - 1,814
-     - 218
+     - 1,794
+     - 146
    * - port and electrical repair buffers
-     - 809
-     - 963
+     - 801
+     - 1,224
    * - antenna diodes
-     - 7
-     - 1,366
+     - 4
+     - 1,362
    * - placed
-     - 46,833
-     - 8,641
+     - 46,307
+     - 8,923
 
-The lane's logic is 42% above the estimate, mostly in the fit engine and the moment unit, whose arithmetic and
+The lane's logic is 40% above the estimate, mostly in the fit engine and the moment unit, whose arithmetic and
 registers came out larger than planned. About a quarter of the lane's placed cells are buffers that layout adds:
-setup repair, the clock tree under about 1,050 clock gates, and hold buffers. Of the hold buffers, 544 sit on the
-SRAMs' inputs, which need up to 0.36 ns of hold at the fast corner, and 523 on scan inputs, where neighbours on a
-chain see the tree's skew. The top's own logic is far below the estimate of 22,000. Its antenna diodes guard the
+setup repair, the clock tree under about 1,050 clock gates, and hold buffers. On the layout of record
+``glm_lane_clock`` (release 1.1), 544 of the hold buffers sat on the SRAMs' inputs, which need up to 0.36 ns of
+hold at the fast corner, and 523 on scan inputs, where neighbours on a chain see the tree's skew. The top's own logic is far below the estimate of 22,000. Its antenna diodes guard the
 long wires into the lanes' inputs.
 
 .. list-table::

@@ -208,7 +208,7 @@ of release 1.1 and 1.2 (``scripts/clock_paths.tcl``, summed up by ``scripts/cloc
 stage's own placement estimate of release 1.2.
 
 ==============  ===================================================================================================
-Corner, release Earliest and latest register (arrival, tree level, clock gate, distance from the gate)
+Case            Earliest and latest register (arrival, tree level, clock gate, distance from the gate)
 ==============  ===================================================================================================
 slow, 1.1       1.567 ns ``u_fit.u_solve`` divider, level 9, ungated. 1.859 ns ``u_classifier.late_line[0]``,
                 level 8, gate ``clockgate$_389`` at level 6 with 2 buffers below it, 476 um from the gate

@@ -348,7 +348,7 @@ setup, hold              +0.471 ns, +0.079 ns   +0.247 ns, +0.062 ns
 power in the window      70.31 mW               70.76 mW
 static drop              0.053 %                0.046 %
 lines, branches          99.9 %, 99.4 %         99.9 %, 99.4 %
-mutants, all and control 25 of 30, 16 of 20     27 of 30, 15 of 20
+mutants, all, control    25 of 30, 16 of 20     27 of 30, 15 of 20
 synthesized cells        35,643                 35,642
 =======================  =====================  =====================
 
@@ -363,3 +363,29 @@ copied into ``runs/signoff.csv``:
 The project's clock tree check on the clone's lane reads 0.514 ns of skew at the slow corner and 0.322 ns at the
 fast one, over the 0.3 ns target that release 1.1 met (0.293 and 0.158 ns). Sign-off has no bound on it, and the
 tree was not rebuilt for this release.
+
+Release 1.3
+-----------
+
+The route stage holds the clock trunks near their estimated length, and routed setup is aimed at 0.5 ns (record
+``glm_lane_clock``, release 1.3). ``signoff run signoff/glm_lane.toml -j 8 --record`` on the build of commit
+``95c9e10`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS glm_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=======================  =====================  =====================
+Figure                   Release 1.2            Release 1.3
+=======================  =====================  =====================
+setup, hold              +0.247 ns, +0.062 ns   +0.352 ns, +0.098 ns
+power in the window      70.76 mW               70.69 mW
+static drop              0.046 %                0.045 %
+clock skew (own check)   0.514 ns, 0.322 ns     0.204 ns, 0.118 ns
+lines, branches          99.9 %, 99.4 %         99.9 %, 99.4 %
+mutants, all, control    27 of 30, 15 of 20     27 of 30, 15 of 20
+synthesized cells        35,642                 35,642
+=======================  =====================  =====================
+
+The lock check compared the locked limits (``0 of 2 locked files are missing or changed``). The mutant draw and its
+survivors (main 0, 10 and 23; control 91, 95, 96, 98 and 100) are those of release 1.2, since the RTL is unchanged.

@@ -114,6 +114,15 @@ levels)
 OPEN: levels)
 ``make signoff``, clean clone of   sign-off     +0.247,  0       +0.062,       n/a             0      both levels PASS;
 ``a671e58`` (PASS: both levels)                 +1.082           +0.116                               own checks after
+``glm_lane_clock``, clock trunks   GDS, timing  +0.352   0       +0.098        0               0      lane skew 0.204 ns
+held (parasitics and slack only)                                                                      slow, 0.118 ns fast
+``ninebark_glm_clock``, pins at    GDS, timing  +1.273   0       +0.118        0               0      top skew 0.222 ns
+the notch, lane pins balanced                                                                         slow, 0.169 ns fast
+(five trial builds)
+``glm_lane_signoff``, release 1.3  sign-off     +0.352   0       +0.098        n/a             0      2.33 mm2 die, 70.7 mW
+(PASS)
+``ninebark_glm_signoff``, release  sign-off     +1.273   0       +0.118        n/a             0      17.0 mm2 die, 303 mW
+1.3 (PASS)
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records

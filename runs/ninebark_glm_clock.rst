@@ -76,7 +76,7 @@ Release 1.2 missed the bound at both corners on its clean clone: 0.314 ns slow a
 listed cell by cell on sign-off's extraction of releases 1.1 and 1.2 (``scripts/clock_paths.tcl``).
 
 ==============  ===================================================================================================
-Corner, release Earliest and latest sink (arrival with a lane's longest view insertion, tree level)
+Case            Earliest and latest sink (arrival with a lane's longest view insertion, tree level)
 ==============  ===================================================================================================
 slow, 1.1       ``u_input_stage.in_data[124]`` and ``g_stripe2.u_lane2/clk_pix``, 0.233 ns apart
 slow, 1.2       3.243 ns ``u_input_stage.line[0]``, level 22 behind ``clockgate$_50``, 15 um from it. 3.557 ns
@@ -122,3 +122,30 @@ as above, margins 1.2 and 0.13 ns           0.222 / 0.169      +1.273          +
 ==========================================  =================  ==============  ===============
 
 (1) Skew on the flow's own extraction, setup and hold on sign-off's.
+
+Results on the top's whole sign-off run of release 1.3 (record ``ninebark_glm_signoff``), against the release 1.2
+clone, with the lane of release 1.3 in the release 1.3 column:
+
+==================================  ========================  ========================
+Figure                              Release 1.2               Release 1.3
+==================================  ========================  ========================
+pixel clock skew, slow corner       0.314 ns (3.243 to        0.222 ns (2.642 to
+                                    3.557 ns)                 2.864 ns)
+pixel clock skew, fast corner       0.367 ns                  0.169 ns
+margin to the 0.3 ns bound          none                      0.078 ns slow, 0.131 ns
+                                                              fast
+setup slack, slow corner            +1.082 ns                 +1.273 ns
+hold slack, fast corner             +0.116 ns                 +0.118 ns
+pixel inputs, setup slow and hold   +2.506 ns, +0.130 ns      +3.384 ns, +0.179 ns
+fast
+clock buffers                       530                       506, with the lane
+                                                              pins' two
+clock gates                         72                        72
+hold buffers                        198                       146
+clock buffers' power (top cells)    6.62 mW                   6.35 mW
+unit power at the workload          303.3 mW                  302.7 mW
+==================================  ========================  ========================
+
+``hclk`` and ``tck`` stay within 0.052 ns. The run gives ``SIGNOFF PASS`` with 30 checks. Its DRC is clean although
+the flow's router reports 133 markers, one a pixel pin, where each pin's shape meets the notch: the router counts
+the notch as an obstruction (DRT-9950), and no wire can mend that.

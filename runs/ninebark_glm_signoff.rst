@@ -384,7 +384,7 @@ Figure                   Release 1.1            Release 1.2
 setup, hold              +1.302 ns, +0.110 ns   +1.082 ns, +0.116 ns
 power                    301.4 mW               303.3 mW
 static drop              0.789 %                0.795 %
-mutants, all and control 28 of 30, 19 of 20     28 of 30, 19 of 20
+mutants, all, control    28 of 30, 19 of 20     28 of 30, 19 of 20
 lines, branches          99.8 %, 99.4 %         99.8 %, 99.4 %
 =======================  =====================  =====================
 
@@ -398,3 +398,31 @@ figures:
 
 The project's clock tree check reads 0.314 ns of skew on the whole pixel clock at the slow corner and 0.367 ns
 at the fast one, over the 0.3 ns target that release 1.1 met.
+
+Release 1.3
+-----------
+
+The pixel pins stand on the notch's north edge, the input stage in a region above them, and the clock stage
+balances the lane pins (record ``ninebark_glm_clock``, release 1.3). With the lane of release 1.3 signed off,
+``signoff run signoff/ninebark_glm.toml -j 12 --record`` on the build of commit ``95c9e10`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS ninebark_glm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=======================  =====================  =====================
+Figure                   Release 1.2            Release 1.3
+=======================  =====================  =====================
+setup, hold              +1.082 ns, +0.116 ns   +1.273 ns, +0.118 ns
+pixel inputs             +2.506 ns, +0.130 ns   +3.384 ns, +0.179 ns
+power                    303.3 mW               302.7 mW
+static drop              0.795 %                0.807 %
+clock skew (own check)   0.314 ns, 0.367 ns     0.222 ns, 0.169 ns
+mutants, all, control    28 of 30, 19 of 20     28 of 30, 19 of 20
+lines, branches          99.8 %, 99.4 %         99.8 %, 99.4 %
+=======================  =====================  =====================
+
+The worst setup path lies inside the input stage, from ``u_input_stage.beat[1]`` to ``error_count[14]``
+(+1.273 ns), and the reset's worst recovery, from ``rst_pix_n`` into the north pipe, is +1.876 ns. Sign-off raised nothing about pins on the L's inner
+edge: its routing check reads 0 violations and 0 shorts. The flow's router marks each pixel pin where its shape
+meets the notch (133 markers, DRT-9950), which sign-off's DRC does not.
