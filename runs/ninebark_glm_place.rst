@@ -105,3 +105,40 @@ What failed or was not checked
 - The decap of the east arm is not placed yet. It goes in ahead of detailed routing, once the clock
   tree and timing repair have taken their room.
 - Hold, routing, IR drop and antennas are not judged at this stage.
+
+Release 1.3: pixel pins at the notch
+------------------------------------
+
+The pixel pins, with ``clk_pix`` and ``rst_pix_n``, moved from the east edge (y = 2,499 to 2,610 um) to the
+notch's north edge, which faces the receiver in the notch. They stand on Metal2 at a 0.96 um pitch from 40 um east
+of the notch's inside corner (x = 2,835.8 to 2,962.6 um): stripes 3 and 2 nearest the corner, where the south chain
+turns west to ``u_lane3``, then the clock, reset and framing pins, then stripes 1 and 0. The pin shapes span
+y = 1,460 to 1,461 um, inside the die, and the floorplan places them from the outline's corner.
+
+Without a region the placer drew the input stage up the arm toward the register file and ``u_lane1`` (cells at
+y = 1,516 to 3,625 um, pin registers up to 1,500 um from their pins). A 300 by 235 um region above the pins now
+holds all 558 of its cells, including the 131 pin registers. The figures below are from a build on the lane views
+of release 1.2, placed and routed with the pins moved, against the build of release 1.2, both read from the flow's
+reports and the flow's own timing:
+
+==========================================  ======================  ======================
+Figure                                      East edge (1.2)         Notch edge
+==========================================  ======================  ======================
+placement setup, hold                       -1.484, +0.300 ns       +0.194, +0.288 ns
+pixel inputs at placement, setup slow       +2.161 ns               +4.216 ns
+global route setup, hold                    +0.247, +0.034 ns       +0.567, +0.087 ns
+congestion markers within 300 um of the     0                       2 (excess 1)
+notch's inside corner
+detailed route wire length                  1,405,198 um            1,542,671 um
+==========================================  ======================  ======================
+
+The wire grows by 10 %, mostly where the north chain and the register wiring run from the notch up the arm. On the
+released top (release 1.3 lane views and clock changes), global routing leaves 1,772 gcell edges over the adjusted
+capacity, all with free tracks, against 1,100 in release 1.2, and its tightest area is the west strip at
+(101, 1,771) um, 137 % of what detailed routing can fill (105 % in release 1.2), not the notch's corner. The
+floorplan check (``make check LEVEL=ninebark_glm``) now asks for the pixel pins on the notch's north edge within its
+span. On the placement of release 1.2 it fails with ``FAIL 133 pixel pins on the notch's north edge at y 1460.00
+um, x 2796.00 to 4660.00 um (133 not, such as clk_pix)``, and it passes on the new one. Sign-off's routing check
+reads no violation at the pins; the flow's router marks each pin where it meets the notch (record
+``ninebark_glm_clock``, release 1.3). The timing of the released layout is in record ``ninebark_glm_signoff``,
+release 1.3.
