@@ -389,3 +389,15 @@ synthesized cells        35,642                 35,642
 
 The lock check compared the locked limits (``0 of 2 locked files are missing or changed``). The mutant draw and its
 survivors (main 0, 10 and 23; control 91, 95, 96, 98 and 100) are those of release 1.2, since the RTL is unchanged.
+
+The release bar ran in ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` on a clean clone of the
+release commit ``f13c6c0``, with the locked limits beside it. Its lane layout equals the build's byte for byte
+(DEF, GDS, slow Liberty view):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS glm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   clock tree: PASS glm_lane slow clk_pix, insertion 1.453 to 1.657 ns, skew 0.204 ns (bound 0.300)
+   clock tree: PASS glm_lane fast clk_pix, insertion 0.628 to 0.746 ns, skew 0.118 ns (bound 0.300)

@@ -123,6 +123,9 @@ the notch, lane pins balanced                                                   
 (PASS)
 ``ninebark_glm_signoff``, release  sign-off     +1.273   0       +0.118        n/a             0      17.0 mm2 die, 303 mW
 1.3 (PASS)
+``make signoff --release``, clean  sign-off     +0.352,  0       +0.098,       n/a             0      both levels PASS,
+clone of ``f13c6c0`` (PASS)                     +1.273           +0.118                               lock compared; every
+                                                                                                      own check passes
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records

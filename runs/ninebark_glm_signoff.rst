@@ -426,3 +426,17 @@ The worst setup path lies inside the input stage, from ``u_input_stage.beat[1]``
 (+1.273 ns), and the reset's worst recovery, from ``rst_pix_n`` into the north pipe, is +1.876 ns. Sign-off raised nothing about pins on the L's inner
 edge: its routing check reads 0 violations and 0 shorts. The flow's router marks each pixel pin where its shape
 meets the notch (133 markers, DRT-9950), which sign-off's DRC does not.
+
+The release bar ran in the same ``make signoff`` on a clean clone of the release commit ``f13c6c0``, after the
+lane's, on a top layout equal to the build's byte for byte (DEF, GDS). ``make signoff`` then ran every own check
+and exited 0:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ninebark_glm: 31 passed; not applicable: frozen, rebuilt, faults
+   clock tree: PASS ninebark_glm slow clk_pix, insertion 2.642 to 2.864 ns, skew 0.222 ns (bound 0.300)
+   clock tree: PASS ninebark_glm fast clk_pix, insertion 1.169 to 1.338 ns, skew 0.169 ns (bound 0.300)
+   static drop: PASS, VDD VSS of both levels and from tap to lane cell within 2% at 1.25 times the runs' power
+   current density: PASS, VDD VSS within 70% of the limit at 1.25 times the run's current
