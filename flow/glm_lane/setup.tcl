@@ -32,12 +32,16 @@ set place_density 0.62
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Clock tree and repair
-# The SRAM inputs need 0.8 to 1.1 ns of hold at the slow corner, and the fast corner with its own SRAM view
-# leaves little margin, so hold is repaired 0.1 ns beyond the limit.
+# Hold is repaired 0.1 ns beyond the limit at the ends that miss it, and nothing is kept in hand elsewhere.
 set hold_margin 0.1
-# Routed setup is aimed 0.1 ns beyond the flow's usual margin. The worst path ends in a 180 fF wire from the
-# strip buffer's address logic, which the flow read at +0.407 ns and sign-off at +0.190 ns.
-set ::routed_setup_margin 0.5
+
+# Scan enable and test mode are held by case analysis in every mode and switch only between cycles of the
+# 50 ns shift clock. The flow times them free so that their trees are built and hold is repaired, and gives
+# their setup six cycles of the 8 ns clock.
+set ::flow_exceptions {
+    set_multicycle_path -setup 6 -from [get_ports {scan_en test_mode}]
+    set_multicycle_path -hold 5 -from [get_ports {scan_en test_mode}]
+}
 
 # Routing
 # Global routing capacity cut by layer, most on Metal2, where the cell pins crowd the tracks

@@ -189,6 +189,35 @@ proc fill_span {prefix left right y orient} {
     return $count
 }
 
+# Constant inputs
+# Synthesis leaves each constant as one tie cell with up to a thousand loads, some behind buffers of its own,
+# and repairs would carry the constant across the die through them. The buffers are removed, and the
+# placement repairs give the loads tie cells of their own beside them.
+proc remove_constant_buffers {} {
+    set buffers {}
+    set nets {}
+    foreach tie [instances_of sg13g2_tie*] {
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+    }
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} continue
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_inv* $master]} { error "floorplan: constant net [$net getName] drives an inverter" }
+            if {![string match sg13g2_buf* $master]} continue
+            lappend buffers [$inst getName]
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+    puts "floorplan: [llength $buffers] buffers removed from constant nets"
+    if {[llength $buffers] > 0} { remove_buffers {*}$buffers }
+}
+
 # Test ports in the flow
 # The flow times scan_en and test_mode free, so that shift paths get hold repair, and sign-off's modes hold
 # them by case analysis. Paths that exist only with both free can be listed by a level in ::flow_exceptions,
@@ -199,45 +228,87 @@ proc free_test_ports {} {
     if {[info exists ::flow_exceptions]} { uplevel #0 $::flow_exceptions }
 }
 
-# Margins of the routed stages against sign-off's extraction
-# Sign-off extracts the slow corner at 1.12 times the capacitance of the extraction rules (0.88 times at the
-# fast corner), and the flow's extraction gives the rules' own values at both. Routed repair therefore keeps
-# every driver within the cells' default capacitance limit of 0.3 pF divided by that factor. Setup is aimed
-# beyond zero by more than the two readings differ: on the lane's worst path, whose flop drives a 480 um net,
-# the flow read +0.156 ns and sign-off -0.164 ns, since the larger load slows that net and the clock buffers.
-set ::signoff_slow_capacitance 1.12
-set ::cell_max_capacitance 0.3
+# Extraction as sign-off reads it
+# Sign-off extracts with the kit's cut resistances, ten times the technology LEF's, and reads the slow corner
+# at 1.12 times the rules' capacitance and the fast corner at 0.88 times. On the lane of release 1.3 the
+# flow's own extraction read setup 0.12 ns better than sign-off on average and up to 0.5 ns on single
+# endpoints; with these values the two agree within 0.06 ns at the slow corner and 0.01 ns at the fast one.
+# A copy of the rules with the corner's capacitance is written into the build folder.
+set ::corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+proc use_signoff_extraction {build corner} {
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    set factor [dict get $::corner_capacitance $corner]
+    set source [open $::platform_dir/IHP_rcx_patterns.rules]
+    set rules $build/extraction_$corner.rules
+    set target [open $rules w]
+    set resistance_table 0
+    while {[gets $source line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        if {[lindex $words 0] eq "Metal"} { set resistance_table [expr {"RESOVER" in $words}] }
+        if {!$resistance_table && [llength $words] == 4 && [string is double -strict [lindex $words 0]]} {
+            lassign $words distance coupling fringe resistance
+            set line [format "%s %g %g %s" $distance [expr {$coupling * $factor}] [expr {$fringe * $factor}] $resistance]
+        }
+        puts $target $line
+    }
+    close $source
+    close $target
+    set_extraction_rules_file $rules
+    return $rules
+}
+
+# Margins and limits of the routed stages
+# The routed stages time on sign-off's extraction, so the cells' own capacitance and slew limits hold as they
+# are, and setup is aimed a little over the 0.32 ns that the lane keeps at sign-off. A level can set its own.
 set ::routed_setup_margin 0.4
-# Slews get the same allowance: a lane driver within the cells' 2.507 ns limit in the flow read 2.765 ns at
-# sign-off. The routed limit counts only where it is tighter than a level's own (the top's 0.8 ns).
+set ::cell_max_capacitance 0.3
 set ::cell_max_transition 2.507
 # The design's limit counts only where it is below a cell's own, so the cells' limits come back with one far
 # above them. Reports are written with those.
 proc limit_routed_capacitance {{on 1}} {
     set own [expr {[info exists ::design_max_transition] ? $::design_max_transition : 10.0}]
     if {$on} {
-        set_max_capacitance [expr {$::cell_max_capacitance / $::signoff_slow_capacitance}] [current_design]
-        set_max_transition [expr {min($own, $::cell_max_transition / $::signoff_slow_capacitance)}] [current_design]
+        set_max_capacitance $::cell_max_capacitance [current_design]
+        set_max_transition [expr {min($own, $::cell_max_transition)}] [current_design]
     } else {
         set_max_capacitance 10.0 [current_design]
         set_max_transition $own [current_design]
     }
 }
 
+# Routed repair at both corners
+# One extraction serves both corners of a session, so setup and limits are repaired on the slow corner's
+# capacitance, and hold then on the fast corner's. Timed on the slow corner's, hold at the SRAM inputs read up
+# to 0.07 ns better than at sign-off.
+proc repair_routed_corners {build hold_margin {route_args {}}} {
+    use_signoff_extraction $build slow
+    repair_routed_timing -skip_hold -setup_margin $::routed_setup_margin -route_args $route_args
+    use_signoff_extraction $build fast
+    repair_routed_timing -hold_margin $hold_margin -hold_args -hold_missed_only -setup_margin 0.0 -route_args $route_args
+    use_signoff_extraction $build slow
+    extract_parasitics -for_timing
+}
+
 # Routed repair of an ECO: setup misses within the routed margin, hold misses at either corner and
-# capacitance over the routed limit are repaired on the extracted wires and routed again, with the clock
-# stage's hold margin, and router markers are cleared.
+# capacitance over the routed limit are repaired on the extracted wires and routed again, and router markers
+# are cleared.
 proc repair_routed_layout {build hold_margin} {
     limit_routed_capacitance
-    set setup_slack [sta::worst_slack -max]
+    use_signoff_extraction $build fast
+    extract_parasitics -for_timing
     set hold_slack [sta::worst_slack -min]
+    use_signoff_extraction $build slow
+    extract_parasitics -for_timing
+    set setup_slack [sta::worst_slack -max]
     set over_capacitance [sta::max_capacitance_violation_count]
     set over_slew [sta::max_slew_violation_count]
     puts [format "eco: worst setup %.3f ns, worst hold %.3f ns, %d drivers over the routed capacitance limit, %d pins over the routed slew limit" \
         $setup_slack $hold_slack $over_capacitance $over_slew]
     if {$setup_slack < $::routed_setup_margin || $hold_slack < 0.0 || $over_capacitance > 0 || $over_slew > 0} {
         foreach inst [instances_named FILLER_*] { odb::dbInst_destroy $inst }
-        repair_routed_timing -hold_margin $hold_margin -setup_margin $::routed_setup_margin
+        repair_routed_corners $build $hold_margin
         filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
         if {[info exists ::fill_run]} { trim_fill FILLER_ $::fill_run }
     }

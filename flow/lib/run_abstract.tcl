@@ -13,14 +13,12 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# The cuts take the kit's resistances, and the timer reads the extraction back from SPEF. Timed straight from
-# extract_parasitics -for_timing, the fast view gave the lane's hold checks 0.07 ns less clock insertion than
-# the same extraction read back from SPEF, so the top's hold into the lane was too optimistic.
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+# Each view takes its corner's capacitance and the kit's cut resistances, as sign-off extracts them. The timer
+# reads the extraction back from SPEF: timed straight from extract_parasitics -for_timing, the fast view gave
+# the lane's hold checks 0.07 ns less clock insertion than the same extraction read back from SPEF, so the
+# top's hold into the lane was too optimistic.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file [use_signoff_extraction $build $corner]
 write_spef $build/abstract_$corner.spef
 read_spef $build/abstract_$corner.spef
 

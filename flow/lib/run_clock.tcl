@@ -1,5 +1,6 @@
 # Clock stage
 source flow/lib/common.tcl
+source flow/lib/scan.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
 read_kit {slow fast} $macros $blocks
@@ -11,6 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 free_test_ports
 
 source flow/$::env(LEVEL)/clock.tcl
+order_chains_by_clock
 
 # Port budgets follow the tree, so the constraints are read again once it stands.
 set ::clock_tree_built 1
@@ -18,7 +20,7 @@ read_sdc $sdc
 free_test_ports
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -10,7 +10,7 @@ source $::platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 free_test_ports
-set_extraction_rules_file $::platform_dir/IHP_rcx_patterns.rules
+use_signoff_extraction $build slow
 extract_parasitics -for_timing
 
 source flow/$::env(LEVEL)/eco.tcl

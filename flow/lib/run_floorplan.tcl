@@ -10,6 +10,7 @@ read_sdc $sdc
 source $::platform_dir/setRC.tcl
 
 swap_scan_flops
+remove_constant_buffers
 source flow/$::env(LEVEL)/floorplan.tcl
 source flow/$::env(LEVEL)/pdn.tcl
 check_power_grid -net VDD

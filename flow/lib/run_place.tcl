@@ -21,7 +21,10 @@ stitch_scan_chains $scan_chain_list $scan_max_flops $scan_skip_patterns $scan_la
 
 # Port buffers, timing-driven placement and repair
 buffer_ports
-global_placement -density $place_density -timing_driven -incremental
+# The timing-driven placer buffers and sizes on rough places and keeps what it adds, which in the lane grew a
+# tree of 136 buffers on the tie-high net. It only weights nets by timing here, and repair_design buffers on
+# legal places and gives constant loads tie cells of their own.
+global_placement -density $place_density -timing_driven -incremental -keep_resize_below_overflow 0
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -29,9 +29,8 @@ check_placement
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Repair on extracted wires
-set_extraction_rules_file $::platform_dir/IHP_rcx_patterns.rules
 limit_routed_capacitance
-repair_routed_timing -hold_margin $hold_margin -setup_margin $::routed_setup_margin -route_args [list -output_drc $build/reports/route_drc.rpt]
+repair_routed_corners $build $hold_margin [list -output_drc $build/reports/route_drc.rpt]
 limit_routed_capacitance 0
 
 # Fill

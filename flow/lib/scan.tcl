@@ -182,17 +182,122 @@ proc move_off_end {order patterns} {
     concat [lreplace $order $index $index] [list $last]
 }
 
-# The scan output port joins the last flop's output net, and buffer_ports later gives it its own buffer.
+# The scan output port joins the last flop's output net, and buffer_ports later gives it its own buffer. The
+# tie cell that held the port low goes too, once nothing else hangs on its net.
 proc connect_scan_output {order scan_out} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $scan_out]
     set old_net [$bterm getNet]
-    foreach iterm [$old_net getITerms] {
-        set tie [$iterm getInst]
-        $iterm disconnect
-        if {[string match sg13g2_tie* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
-    }
     $bterm disconnect
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} { odb::dbNet_destroy $old_net }
+    set loads [lmap iterm [$old_net getITerms] { if {[$iterm isOutputSignal]} continue else { set iterm } }]
+    if {[llength $loads] == 0 && [llength [$old_net getBTerms]] == 0} {
+        foreach iterm [$old_net getITerms] {
+            set tie [$iterm getInst]
+            $iterm disconnect
+            if {[string match sg13g2_tie* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+        }
+        odb::dbNet_destroy $old_net
+    }
     $bterm connect [[[lindex $order end] findITerm Q] getNet]
+}
+
+# Chains ordered by the clock tree
+# Stitched before the tree stands, neighbours on a chain often hang on different leaves, and each such step
+# of the shift path sees the skew between two leaves at the fast corner, which took about 700 hold buffers in
+# the lane. Once the tree is built, the flops of each chain are taken leaf by leaf: the leaves in the order in
+# which the chain first reaches them, and within a leaf in the chain's own order, so that the chain's route
+# over the die stays about as it was. The first and last flop of each chain stay, and so do its scan ports.
+# Buffers and inverters left without a load by the new stitching are removed.
+proc scan_predecessor {inst} {
+    set net [[$inst findITerm SCD] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        if {[llength [$net getBTerms]] > 0} { return "port" }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} { return "" }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[dict exists $::scan_twins $master] || $master in [dict values $::scan_twins]} { return $cell }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} { return "" }
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}
+
+proc order_chains_by_clock {} {
+    set block [ord::get_db_block]
+    set twins [dict values $::scan_twins]
+    set next {}
+    set firsts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $twins} continue
+        set before [scan_predecessor $inst]
+        if {$before eq ""} continue
+        if {$before eq "port"} { lappend firsts $inst } else { dict set next $before $inst }
+    }
+    set moved 0
+    set chains 0
+    set leaves_before 0
+    set leaves_after 0
+    set old_nets {}
+    foreach first $firsts {
+        set chain [list $first]
+        while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
+        incr chains
+        if {[llength $chain] < 4} continue
+        # Falling-edge flops lead a chain and keep their places; so do the first and the last flop.
+        set head 1
+        while {$head < [llength $chain] - 1 && [clock_domain [lindex $chain $head]] ne [clock_domain [lindex $chain end]]} {
+            incr head
+        }
+        set middle [lrange $chain $head end-1]
+        set groups {}
+        foreach inst $middle { dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst }
+        set order [concat [lrange $chain 0 [expr {$head - 1}]] {*}[dict values $groups] [list [lindex $chain end]]]
+        set previous ""
+        foreach inst $chain {
+            set leaf [[$inst findITerm CLK] getNet]
+            if {$leaf ne $previous} { incr leaves_before }
+            set previous $leaf
+        }
+        set previous ""
+        foreach inst $order {
+            set leaf [[$inst findITerm CLK] getNet]
+            if {$leaf ne $previous} { incr leaves_after }
+            set previous $leaf
+        }
+        for {set index 1} {$index < [llength $order]} {incr index} {
+            set inst [lindex $order $index]
+            set want [[[lindex $order [expr {$index - 1}]] findITerm Q] getNet]
+            set scd [$inst findITerm SCD]
+            set have [$scd getNet]
+            if {$have eq $want} continue
+            $scd disconnect
+            $scd connect $want
+            lappend old_nets $have
+            incr moved
+        }
+    }
+    # Buffers and inverters that now drive nothing
+    set removed 0
+    while {[llength $old_nets] > 0} {
+        set net [lindex $old_nets 0]
+        set old_nets [lrange $old_nets 1 end]
+        if {[llength [$net getBTerms]] > 0} continue
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads > 0} continue
+        if {$driver ne "" && [regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            incr removed
+            if {$input ne "NULL"} { lappend old_nets $input }
+        }
+        if {$driver eq "" || [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+    }
+    puts "scan: $chains chains ordered by clock leaf, $moved scan inputs moved, $removed buffers left without a load removed, leaf changes along the chains $leaves_before -> $leaves_after"
 }

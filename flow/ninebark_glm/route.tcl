@@ -1,11 +1,11 @@
 # Top steps ahead of routing
 
 set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
 # Price of speed
-# The east arm is mostly empty, and the repair of the pixel reset across the die stopped where 1 % of the
-# period cost 2.4 % of area (RSZ-9933). Area counts for little here, so repairs may spend ten times more.
+# The east arm is mostly empty, and the repair of the pixel reset across the die stops where 1 % of the period
+# costs 2.6 % of area (RSZ-9933), 0.3 ns short of the routed margin. Area counts for little here, so repairs
+# may spend ten times more.
 set_opt_config -area_per_period 10
 
 # Long top nets
@@ -53,37 +53,6 @@ repair_timing -setup
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.5
 detailed_placement
-
-# Lane boundary diodes
-# Long wires across the lane's edge are the ones most likely to break an antenna rule, so one diode goes
-# beside every lane input pin and beside every gate that a lane output drives, ahead of the router's own
-# repair.
-proc add_diode {net x y} {
-    set name "lane_diode_[incr ::diode_count]"
-    set inst [odb::dbInst_create [ord::get_db_block] $::diode $name]
-    $inst setLocation [expr {max(0, $x - [$::diode getWidth] / 2)}] [expr {max(0, $y - [$::diode getHeight] / 2)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-}
-set ::diode_count 0
-foreach lane [instances_of glm_lane] {
-    foreach iterm [$lane getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            if {$found} { add_diode $net $x $y }
-        } else {
-            foreach load [$net getITerms] {
-                if {[$load getInst] eq $lane || ![$load isInputSignal]} continue
-                if {[[[$load getInst] getMaster] isBlock]} continue
-                lassign [[$load getInst] getLocation] x y
-                add_diode $net $x $y
-            }
-        }
-    }
-}
-puts "route: $::diode_count antenna diodes at the lane boundary"
 
 # East arm decap
 # The arm holds the top's logic on a third of its rows. Decap cells go into the gaps of those rows, near

@@ -40,18 +40,22 @@ set place_density 0.55
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Clock tree and repair
-# Hold is repaired 0.13 ns beyond the limit at both corners, since the lane views carry the SRAM input paths
-# only as setup and hold arcs of their pins, and sign-off read the pixel inputs' hold a little under the flow.
-set hold_margin 0.13
-# Routed setup is aimed beyond the flow's usual margin. With the pixel pins at the notch, the reset crosses the
-# die from its southeast inside corner, and the flow read the top's worst paths 0.09 ns better than sign-off.
-set ::routed_setup_margin 1.2
+# Hold is repaired 0.1 ns beyond the limit at the ends that miss it. The lane views carry the SRAM input paths
+# only as setup and hold arcs of their pins.
+set hold_margin 0.1
+# The routed stages time on sign-off's extraction, so routed setup is aimed 0.1 ns over the 0.5 ns that the
+# top keeps at sign-off.
+set ::routed_setup_margin 0.6
 # With test_mode free, the reset pin also reaches each lane's reset pin through the test bypass mux, within
 # one 8 ns cycle from a 2 ns input delay and through the whole die. That path is live only in shift mode,
 # where sign-off times it at the 50 ns shift clock, so the flow leaves out its setup check and keeps its hold check.
+# Scan enable and test mode themselves are held by case analysis in every mode and switch only between
+# cycles of the 50 ns shift clock, so their setup gets six cycles of the 8 ns clock.
 set ::flow_exceptions {
     set_false_path -setup -from [get_ports rst_pix_n] \
         -to [get_pins -of_objects [get_cells -filter "ref_name == glm_lane" *] -filter "name == rst_n"]
+    set_multicycle_path -setup 6 -from [get_ports {scan_en test_mode}]
+    set_multicycle_path -hold 5 -from [get_ports {scan_en test_mode}]
 }
 
 # Routing
