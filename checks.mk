@@ -1,5 +1,5 @@
-# The project's own checks beside sign-off: scan shift, reset, memory BIST, flat timing, clock tree, static drop,
-# current density and the SRAM models
+# The project's own checks beside sign-off: scan shift, reset, memory BIST, flat timing, clock tree, constant nets,
+# static drop, current density and the SRAM models
 
 include tools/checks.mk
 
@@ -20,8 +20,12 @@ KIT_SRAM_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral
     $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/verilog/$(memory).v)
 CHECK_MODELS := $(CELL_MODELS) $(SRAM_MODELS)
 
-.PHONY: checks scan-shift reset-x bist-netlist bist-netlist-fault flat-timing clock-tree static-drop current-density \
-    ir-report cell-breakdown sram-models sram-fault sram-usage
+# Layout views of the kit's cells and SRAMs
+CELL_LEFS := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/lef/$(memory).lef)
+
+.PHONY: checks scan-shift reset-x bist-netlist bist-netlist-fault flat-timing clock-tree constant-nets static-drop \
+    current-density ir-report cell-breakdown sram-models sram-fault sram-usage
 
 checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=glm_lane
@@ -29,6 +33,8 @@ checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x bist-netlist flat-timing
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=glm_lane
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=ninebark_glm
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constant-nets LEVEL=glm_lane
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constant-nets LEVEL=ninebark_glm
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-report
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/ninebark_glm.json
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/glm_lane.json
@@ -181,15 +187,22 @@ clock-tree:
 	$(call clock_tree_session,fast,fast_1p32V_m40C); [ $$status -eq 0 ] || failed=1; \
 	exit $$failed
 
+# Tie cells of the routed LEVEL: none may drive a repeater, directly or down a tree of them, and each stands
+# within CONSTANT_MAX_DISTANCE um of its loads. The top reads the lane's abstract for the lane pins' places.
+CONSTANT_DEF ?= $(BUILD_ROOT)/$(LEVEL)/final.def
+CONSTANT_LANE_LEF ?= $(BUILD_ROOT)/glm_lane/glm_lane.lef
+CONSTANT_MAX_DISTANCE ?= 25
+constant-nets:
+	python3 scripts/constant_nets.py $(CONSTANT_DEF) --max-distance $(CONSTANT_MAX_DISTANCE) \
+	    --lefs $(CELL_LEFS) $(if $(filter ninebark_glm,$(LEVEL)),$(CONSTANT_LANE_LEF))
+
 # Current density of the supply nets from the sign-off IR run of LEVEL
 IR_RUN ?= $(BUILD_ROOT)/signoff/$(LEVEL)/ir
 IR_DEF ?= $(BUILD_ROOT)/$(LEVEL)/final.def
 current-density:
 	python3 scripts/current_density.py --def $(IR_DEF) --currents $(IR_RUN) \
 	    --tech-lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
-	    --cell-lefs $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	        $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/lef/$(memory).lef) \
-	        $(wildcard $(BUILD_ROOT)/glm_lane/glm_lane.lef)
+	    --cell-lefs $(CELL_LEFS) $(wildcard $(BUILD_ROOT)/glm_lane/glm_lane.lef)
 
 # Static drop of both levels and from tap to lane cell, from the sign-off IR runs, at 1.25 times their power
 LANE_IR_RUN ?= $(BUILD_ROOT)/signoff/glm_lane/ir

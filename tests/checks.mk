@@ -6,11 +6,12 @@ NEGATIVE_TESTS := check-scan-shift-fails check-scan-enable-fails check-reset-x-f
     check-current-density-missing-fails check-current-density-unplaced-fails check-current-density-layout-fails \
     check-static-drop-over-fails check-static-drop-number-fails check-static-drop-missing-fails \
     check-static-drop-other-run-fails check-sram-models-fault-fails check-sram-models-damaged-fails \
-    check-sram-fault-kit-fails check-sram-fault-match-fails
+    check-sram-fault-kit-fails check-sram-fault-match-fails check-constant-nets-buffer-fails \
+    check-constant-nets-distance-fails check-constant-nets-section-fails
 
-.PHONY: negative-tests check-current-density-case check-static-drop-case $(NEGATIVE_TESTS)
+.PHONY: negative-tests check-current-density-case check-static-drop-case check-constant-nets-case $(NEGATIVE_TESTS)
 
-negative-tests: check-current-density-case check-static-drop-case $(NEGATIVE_TESTS)
+negative-tests: check-current-density-case check-static-drop-case check-constant-nets-case $(NEGATIVE_TESTS)
 	@echo "$(words $(NEGATIVE_TESTS)) damaged inputs, each failed as expected"
 
 # $(call expect_failure,COMMAND,LOG,MESSAGE): the command must fail, and its output must hold the message
@@ -193,5 +194,32 @@ check-sram-fault-match-fails: $(TEST_RUNS)/unmatched_sram/sram_fault.sv
 	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-fault \
 	    SRAM_MODELS="$< $(filter-out %/sram_fault.sv,$(SRAM_MODELS))" \
 	    SRAM_FAULT_OUT=$(TEST_RUNS)/sram_fault_unmatched,$(TEST_RUNS)/sram_fault_unmatched.log,other failed)
+
+# Constant nets of two small hand-made layouts
+CONSTANT_CASE := tests/cases/constant_nets
+constant_nets_case = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constant-nets LEVEL=glm_lane \
+    CONSTANT_DEF=$(CONSTANT_CASE)/$(1)
+
+# $(call constant_nets_fails,CASE,LOG,MESSAGE): the case must fail with the message
+constant_nets_fails = $(call expect_failure,$(call constant_nets_case,$(1)),$(TEST_RUNS)/$(2).log,$(3))
+
+# The far tie alone passes a limit of 150 um, which also shows that its wiring is not read as connections
+check-constant-nets-case:
+	$(call constant_nets_case,far_tie.def) CONSTANT_MAX_DISTANCE=150
+
+# A tie-low cell driving a buffer that drives two flip-flops
+check-constant-nets-buffer-fails:
+	@$(call constant_nets_fails,buffered.def,constant_buffer,buffered constant net tie_low from tie low_tie: 1 repeater)
+
+# A tie-high cell 100 um from the reset pin it holds
+check-constant-nets-distance-fails:
+	@$(call constant_nets_fails,far_tie.def,constant_distance,high_tie stands farther than 25 um from its load: 100.32 um)
+
+# The buffered layout without its NETS section
+check-constant-nets-section-fails:
+	@mkdir -p $(TEST_RUNS)
+	@sed '/^NETS /,/^END NETS/d' $(CONSTANT_CASE)/buffered.def > $(TEST_RUNS)/no_nets.def
+	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constant-nets \
+	    CONSTANT_DEF=$(TEST_RUNS)/no_nets.def,$(TEST_RUNS)/constant_section.log,no NETS section)
 
 FORCE:
