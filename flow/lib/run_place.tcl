@@ -32,6 +32,12 @@ detailed_placement
 # Setup repair on legal places, where the wire estimate holds
 estimate_parasitics -placement
 repair_timing -setup
+
+# Tie cells beside their loads
+# The repairs share a tie cell among loads up to 300 um apart. Each constant load gets a tie cell of its own,
+# and the repairs that follow no longer merge them.
+repair_tie_fanout -separation 1.0 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 1.0 [get_lib_pins */sg13g2_tiehi/L_HI]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
