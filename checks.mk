@@ -229,8 +229,11 @@ ir-report:
 	echo "IR report in $(IR_REPORT)"; \
 	exit $$failed
 
-# Placed cells of the routed LEVEL by the flow step that added them
+# Placed cells of the routed LEVEL by the flow step that added them. BREAKDOWN_FLAGS=--detail also gives the repair
+# trees by driver, the hold chains by end, the clock tree's sinks and the added cells by unit.
+BREAKDOWN_DEF ?= $(BUILD_ROOT)/$(LEVEL)/final.def
+BREAKDOWN_FLAGS ?=
 cell-breakdown:
-	python3 scripts/cell_breakdown.py $(BUILD_ROOT)/$(LEVEL)/final.def
+	python3 scripts/cell_breakdown.py $(BREAKDOWN_FLAGS) $(BREAKDOWN_DEF)
 
 include tests/checks.mk
