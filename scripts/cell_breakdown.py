@@ -73,6 +73,8 @@ def cell_step(name, master):
         return "antenna diodes"
     if "tap" in master:
         return "well taps"
+    if master.startswith("sg13g2_tie"):
+        return "tie cells"
     return next((label for label, pattern in STEPS if pattern.match(name)), SYNTHESIZED)
 
 
@@ -509,7 +511,7 @@ def report_units(design):
         unit = unit_of(design, end[0]) if end else "no load"
         table[unit][design.steps[cell]] += 1
 
-    steps = [label for label, _ in STEPS] + ["antenna diodes", "well taps"]
+    steps = [label for label, _ in STEPS] + ["antenna diodes", "tie cells", "well taps"]
     steps = [step for step in steps if any(counts[step] for counts in table.values())]
     rows = [[unit] + [counts[step] for step in steps] + [sum(counts.values())]
             for unit, counts in sorted(table.items(), key=lambda item: -sum(item[1].values()))]
