@@ -1,6 +1,5 @@
 # Clock stage
 source flow/lib/common.tcl
-source flow/lib/scan.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
 read_kit {slow fast} $macros $blocks
@@ -12,7 +11,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 free_test_ports
 
 source flow/$::env(LEVEL)/clock.tcl
-order_chains_by_clock
 
 # Port budgets follow the tree, so the constraints are read again once it stands.
 set ::clock_tree_built 1

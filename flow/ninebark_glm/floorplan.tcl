@@ -99,8 +99,17 @@ foreach name $stream_pins {
 # Left to itself, the placer pulls the input stage up the arm toward the register file and u_lane1, 1.5 mm
 # from its pins. A region above the pins holds it there, so that the pin registers stand beside the pins
 # and the pipeline stages of both chains, not the pin paths, cover the distance to the lanes.
+# Clock gates that serve only the input stage stand there too: placed by their enables, one ended 0.6 ns of
+# wire away from its registers, which came 0.84 ns after the mean of the port registers.
+set input_stage [instances_named {u_input_stage.*}]
+foreach gate [instances_of sg13g2_slgcp_*] {
+    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { [$iterm getInst] getName } else continue
+    }]
+    if {[llength $loads] > 0 && [llength [lsearch -all -inline -not $loads {u_input_stage.*}]] == 0} { lappend input_stage $gate }
+}
 set input_west [expr {$notch_x + 40.0}]
-hold_in_region input_stage [instances_named {u_input_stage.*}] \
+hold_in_region input_stage $input_stage \
     [list $input_west [expr {$notch_y + $core_margin}] [expr {$input_west + 300.0}] [expr {$notch_y + 240.0}]]
 
 # Result pins
