@@ -7,6 +7,31 @@ clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
 set_propagated_clock [all_clocks]
 
+# Clock buffers of the input stage
+# New cells join no region, so the placer moved the buffer under an input stage clock gate 630 um out of the
+# region, and its registers came 0.7 ns late. Clock buffers whose loads all stand in the region join it.
+set region_group [[ord::get_db_block] findGroup input_stage]
+set members [lmap inst [$region_group getInsts] { $inst getName }]
+set joined 0
+for {set round 0} {$round < 8} {incr round} {
+    set added 0
+    foreach buffer [instances_named clkbuf_*] {
+        if {[$buffer getGroup] ne "NULL"} continue
+        set loads [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { [$iterm getInst] getName } else continue
+        }]
+        if {[llength $loads] == 0} continue
+        if {[llength [lmap load $loads { if {$load in $members} continue else { set load } }]] > 0} continue
+        $region_group addInst $buffer
+        lappend members [$buffer getName]
+        incr added
+    }
+    incr joined $added
+    if {$added == 0} break
+}
+detailed_placement
+puts "clock: $joined clock buffers join the input stage region"
+
 # Lane clock pins
 # The check of the whole pixel clock counts each lane at its pin plus its view's longest insertion, so the
 # four pins should see the clock together. The builder left the lane nearest the root two levels shallower,
