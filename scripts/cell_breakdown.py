@@ -10,7 +10,7 @@ import sys
 
 # Instance names that the layout steps give their cells
 STEPS = (
-    ("clock tree", re.compile(r"clkbuf_|clkload|lane_clock_delay")),
+    ("clock tree", re.compile(r"clkbuf_|clkload|lane_clock_delay|gate_clock_delay")),
     ("hold repair", re.compile(r"hold\d")),
     ("setup repair", re.compile(r"rebuffer\d|split\d|clone\d|gate_sizing")),
     ("electrical repair", re.compile(r"fanout\d|load_slew\d|max_cap\d|max_length\d|wire\d")),

@@ -40,9 +40,10 @@ set place_density 0.55
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Clock tree and repair
-# Hold is repaired 0.1 ns beyond the limit at the ends that miss it. The lane views carry the SRAM input paths
-# only as setup and hold arcs of their pins.
-set hold_margin 0.1
+# Hold is repaired 0.14 ns beyond the limit at the ends that miss it. Sign-off read the pixel inputs' hold
+# 0.04 ns under the flow (+0.063 ns against +0.101 ns at s_axis_pix_tdata[8]), and the lane views carry the SRAM
+# input paths only as setup and hold arcs of their pins.
+set hold_margin 0.14
 # The routed stages time on sign-off's extraction, so routed setup is aimed 0.1 ns over the 0.5 ns that the
 # top keeps at sign-off.
 set ::routed_setup_margin 0.6
