@@ -189,11 +189,11 @@ clock-tree:
 
 # Tie cells of the routed LEVEL: none may drive a repeater, directly or down a tree of them, and each stands
 # within CONSTANT_MAX_DISTANCE um of its loads. The top reads the lane's abstract for the lane pins' places.
-# The SRAMs' placement halo keeps tie cells up to 37 um from some of their pins, and the 25 um channels between
-# lanes keep them up to 57 um from some lane pins.
+# The SRAMs' placement halo keeps tie cells up to 41 um from some of their pins, and the 25 um channels between
+# the lanes, full of repeaters, keep them up to 62 um from some lane pins.
 CONSTANT_DEF ?= $(BUILD_ROOT)/$(LEVEL)/final.def
 CONSTANT_LANE_LEF ?= $(BUILD_ROOT)/glm_lane/glm_lane.lef
-CONSTANT_MAX_DISTANCE ?= 60
+CONSTANT_MAX_DISTANCE ?= 80
 constant-nets:
 	python3 scripts/constant_nets.py $(CONSTANT_DEF) --max-distance $(CONSTANT_MAX_DISTANCE) \
 	    --lefs $(CELL_LEFS) $(if $(filter ninebark_glm,$(LEVEL)),$(CONSTANT_LANE_LEF))

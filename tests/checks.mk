@@ -213,7 +213,7 @@ check-constant-nets-buffer-fails:
 
 # A tie-high cell 100 um from the reset pin it holds
 check-constant-nets-distance-fails:
-	@$(call constant_nets_fails,far_tie.def,constant_distance,high_tie stands farther than 60 um from its load: 100.32 um)
+	@$(call constant_nets_fails,far_tie.def,constant_distance,high_tie stands farther than 80 um from its load: 100.32 um)
 
 # The buffered layout without its NETS section
 check-constant-nets-section-fails:
