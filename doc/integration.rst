@@ -9,9 +9,10 @@ section "Lane ports", and a bench of its own checks it there.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``. Release 1.3 has new layouts of both
-levels, those of the whole sign-off runs at commit ``95c9e10``: the lane with its clock trunks held near their
-estimated length, and the top with the pixel pins on the notch's north edge and its lane clock pins balanced.
+``make handoff`` writes the views of both levels into ``build/handoff/``. Release 1.4 has new layouts of both
+levels, those of the whole sign-off runs at commit ``eb6454b``, with fewer repair cells, a tie cell beside each
+constant load and, at the top, no blanket antenna diodes at the lane pins. Pins, outlines and the power grid are
+those of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -139,20 +140,20 @@ pair).
      - Value
      - Run
    * - power of the unit at 1.2 V
-     - 302.7 mW, so about 0.25 A in each rail (0.32 A at 1.25 times)
-     - ``ninebark_glm_signoff``, release 1.3
+     - 303.4 mW, so about 0.25 A in each rail (0.32 A at 1.25 times)
+     - ``ninebark_glm_signoff``, release 1.4
    * - drop in the top
-     - 0.807% (9.7 mV)
-     - ``ninebark_glm_signoff``, release 1.3
+     - 0.810% (9.7 mV)
+     - ``ninebark_glm_signoff``, release 1.4
    * - drop in the lane
-     - 0.045% at 70.7 mW a lane, the lane bench's workload
-     - ``glm_lane_signoff``, release 1.3
+     - 0.056% at 70.8 mW a lane, the lane bench's workload
+     - ``glm_lane_signoff``, release 1.4
    * - worst path from a tap to a lane cell
-     - 0.85%, against 1.6%
-     - ``make -f checks.mk ir-report`` on the sign-off runs of release 1.3
+     - 0.87%, against 1.6%
+     - ``make -f checks.mk ir-report`` on the sign-off runs of release 1.4
    * - worst current density at 1.25 times the power
-     - 46.0% of the technology limit, against 70%, on the lane's TopMetal1 supply pin beside the west taps
-     - ``make -f checks.mk ir-report`` on the sign-off runs of release 1.3
+     - 46.1% of the technology limit, against 70%, on the lane's TopMetal1 supply pin beside the west taps
+     - ``make -f checks.mk ir-report`` on the sign-off runs of release 1.4
 
 Clocks and modes
 ----------------
@@ -167,21 +168,21 @@ Clocks and modes
    * - ``clk_pix``
      - 8 ns
      - 0.25 ns, 0.05 ns
-     - 2.73, 1.75 and 1.21 ns
+     - 2.73, 1.77 and 1.22 ns
    * - ``hclk``
      - 20 ns
      - 0.25 ns, 0.05 ns
-     - 0.97, 0.63 and 0.44 ns
+     - 1.08, 0.68 and 0.45 ns
    * - ``tck``
      - 100 ns
      - 0.25 ns, 0.05 ns
-     - 0.91, 0.59 and 0.41 ns
+     - 0.93, 0.61 and 0.42 ns
 
 The three clocks are asynchronous to each other, and the block has no clock dividers, muxes or generated clocks.
 Every crossing is a two-stage synchronizer or a handshake whose data is held until it is acknowledged, and the
 constraints bound each crossing path to 8 ns with no hold check. The insertion delays are sign-off's mean arrival
-at the top's registers in the release 1.3 run. The pixel clock's skew over the whole unit, each lane counted at its
-clock pin plus its view's longest insertion delay, is 0.222 ns at the slow corner and 0.169 ns at the fast corner
+at the top's registers in the release 1.4 run. The pixel clock's skew over the whole unit, each lane counted at its
+clock pin plus its view's longest insertion delay, is 0.236 ns at the slow corner and 0.187 ns at the fast corner
 by the project's clock tree check, within the specification's 0.3 ns.
 
 .. list-table::
@@ -238,11 +239,12 @@ a reference pin on each delay. Inputs are driven by ``sg13g2_buf_4`` and outputs
      - 2.0 ns and 0 ns
 
 Each Liberty view is written in a session that has loaded only its own corner, because with several corners loaded
-the fast view took the slow clock-to-output. The session extracts the routed level, writes the SPEF and reads it
-back, since timing straight from the extraction gave the lane's tree 0.07 ns less insertion than the same wires
+the fast view took the slow clock-to-output. The session extracts the routed level with the kit's cut resistances
+and the corner's capacitance as sign-off reads it (1.12 times the rules at the slow corner, 0.88 at the fast),
+writes the SPEF and reads it back, since timing straight from the extraction gave the lane's tree 0.07 ns less insertion than the same wires
 read back. The views hold no derates and no driving cells, so the chip puts its own drivers and 5% of on-chip
-variation on their arcs. Timed flat on the layouts of release 1.3, the top's hold into a lane is +0.267 ns at worst
-at the fast corner, while the lane's view gives +0.209 ns on the same edge, so the view is on the safe side
+variation on their arcs. Timed flat on the layouts of release 1.4, the top's hold into a lane is +0.291 ns at worst
+at the fast corner, while the lane's view gives +0.214 ns on the same edge, so the view is on the safe side
 (``make -f checks.mk flat-timing`` on the sign-off runs' extraction). The top's own views were written in the same way and were not compared with a flat run of the chip.
 
 Resets

@@ -25,11 +25,11 @@ Levels, clocks and modes
    * - lane, hardened
      - ``glm_lane``
      - ``u_lane0`` to ``u_lane3``, stripe index = number
-     - 46,300 cells, 7 SRAMs
+     - 45,600 cells, 7 SRAMs
    * - top
      - ``ninebark_glm``
      -
-     - 8,923 cells besides the lanes
+     - 7,374 cells besides the lanes
 
 ``LANES`` on ``ninebark_glm`` sets the number of stripes (planned 4, accepted 2 to 4). The swath is 256 × ``LANES``
 columns and the throughput scales with it. The lane has no parameters, because every copy is the same hardened
@@ -39,7 +39,7 @@ Size
 ~~~~
 
 The first plan estimated 25,000 cells a lane and 22,000 at the top, about 122,000 in all. As built, the unit
-places 194,151 cells and 28 SRAMs. The lane count stays at four, because 1.0 Gpixel/s at 125 MHz needs eight
+places 189,886 cells and 28 SRAMs. The lane count stays at four, because 1.0 Gpixel/s at 125 MHz needs eight
 pixels a cycle and each lane takes two. The table counts placed cells of the routed levels by the step of the flow
 that added them (``make -f checks.mk cell-breakdown``, on the layouts of the sign-off runs named in the README).
 
@@ -50,33 +50,37 @@ that added them (``make -f checks.mk cell-breakdown``, on the layouts of the sig
      - Lane
      - Top
    * - synthesized logic, scan flops swapped in
-     - 35,069
-     - 3,938
+     - 34,746
+     - 3,523
    * - setup repair
-     - 6,426
-     - 1,751
-   * - clock tree
-     - 2,213
-     - 502
-   * - hold repair
-     - 1,794
-     - 146
+     - 1,979
+     - 924
    * - port and electrical repair buffers
-     - 801
-     - 1,224
+     - 4,847
+     - 2,043
+   * - clock tree
+     - 2,224
+     - 510
+   * - tie cells, one for each constant load
+     - 1,195
+     - 266
+   * - hold repair
+     - 626
+     - 70
    * - antenna diodes
-     - 4
-     - 1,362
+     - 11
+     - 38
    * - placed
-     - 46,307
-     - 8,923
+     - 45,628
+     - 7,374
 
 The lane's logic is 40% above the estimate, mostly in the fit engine and the moment unit, whose arithmetic and
-registers came out larger than planned. About a quarter of the lane's placed cells are buffers that layout adds:
-setup repair, the clock tree under about 1,050 clock gates, and hold buffers. On the layout of record
-``glm_lane_clock`` (release 1.1), 544 of the hold buffers sat on the SRAMs' inputs, which need up to 0.36 ns of
-hold at the fast corner, and 523 on scan inputs, where neighbours on a chain see the tree's skew. The top's own logic is far below the estimate of 22,000. Its antenna diodes guard the
-long wires into the lanes' inputs.
+registers came out larger than planned. About a fifth of the lane's placed cells are buffers that layout adds.
+Most of them are fanout trees, because the kit's cells take a fanout of at most 8: the scan enable and the lane
+reset, with 10,378 and 8,797 loads, take 1,816 and 1,562 buffers. The names of the setup and electrical repairs
+only tell which step last rebuilt a tree. The clock tree has one buffer under each of about 1,000 small clock
+gates, and 480 of the hold cells sit on the SRAMs' inputs, most of them delay cells (record ``recovery``). The
+top's own logic is far below the estimate of 22,000.
 
 .. list-table::
    :header-rows: 1

@@ -401,3 +401,29 @@ release commit ``f13c6c0``, with the locked limits beside it. Its lane layout eq
    SIGNOFF PASS glm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
    clock tree: PASS glm_lane slow clk_pix, insertion 1.453 to 1.657 ns, skew 0.204 ns (bound 0.300)
    clock tree: PASS glm_lane fast clk_pix, insertion 0.628 to 0.746 ns, skew 0.118 ns (bound 0.300)
+
+Release 1.4
+-----------
+
+The routed stages time on sign-off's extraction, hold is repaired only where it misses, and each constant load
+has its own tie cell (record ``recovery``). ``signoff run signoff/glm_lane.toml -j 10 --record`` on the build of
+commit ``eb6454b`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS glm_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=======================  =====================  =====================
+Figure                   Release 1.3            Release 1.4
+=======================  =====================  =====================
+setup, hold              +0.352 ns, +0.098 ns   +0.590 ns, +0.099 ns
+power in the window      70.69 mW               70.82 mW
+static drop              0.045 %                0.056 %
+clock skew (own check)   0.204 ns, 0.118 ns     0.178 ns, 0.135 ns
+placed cells             46,307                 45,628
+lines, branches          99.9 %, 99.4 %         99.9 %, 99.4 %
+mutants, all, control    27 of 30, 15 of 20     27 of 30, 15 of 20
+synthesized cells        35,642                 35,642
+=======================  =====================  =====================
+
+The lock check compared the locked limits and the locked testbench. The wire grew from 3.18 to 3.25 m.

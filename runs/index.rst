@@ -126,6 +126,12 @@ the notch, lane pins balanced                                                   
 ``make signoff --release``, clean  sign-off     +0.352,  0       +0.098,       n/a             0      both levels PASS,
 clone of ``f13c6c0`` (PASS)                     +1.273           +0.118                               lock compared; every
                                                                                                       own check passes
+``recovery``, lane trials 1 to 18  sign-off     +0.431   0       +0.097        n/a             n/a    45,102 cells,
+(trial 5)                          slack                                                              70.13 mW
+``glm_lane_signoff``, release 1.4  sign-off     +0.590   0       +0.099        n/a             0      45,628 cells,
+(PASS)                                                                                                70.8 mW
+``ninebark_glm_signoff``, release  sign-off     +1.004   0       +0.121        n/a             0      7,374 cells, 303 mW
+1.4 (PASS)
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records
@@ -150,4 +156,6 @@ Records
 - ``ninebark_glm_handoff.rst``: the hand-off views of both levels, the top's abstract cut to its notched outline.
 - ``sram_models.rst``: the project's SRAM models against the kit's, the faults that they take, and their checks of
   the datasheets' usage rules.
+- ``recovery.rst``: the cells that layout added at both levels by cause, the flow against sign-off's extraction,
+  the fixes of release 1.4 and their trials.
 - ``signoff.csv``: the figures that the sign-off runs recorded.

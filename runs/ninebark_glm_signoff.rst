@@ -440,3 +440,33 @@ and exited 0:
    clock tree: PASS ninebark_glm fast clk_pix, insertion 1.169 to 1.338 ns, skew 0.169 ns (bound 0.300)
    static drop: PASS, VDD VSS of both levels and from tap to lane cell within 2% at 1.25 times the runs' power
    current density: PASS, VDD VSS within 70% of the limit at 1.25 times the run's current
+
+Release 1.4
+-----------
+
+The top drops its blanket antenna diodes, keeps hold 0.14 ns in hand, and holds the clock gates and buffers of the
+input stage in its region (record ``recovery``). With the lane of release 1.4 signed off,
+``signoff run signoff/ninebark_glm.toml -j 14 --record`` on the build of commit ``eb6454b`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS ninebark_glm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=======================  =====================  =====================
+Figure                   Release 1.3            Release 1.4
+=======================  =====================  =====================
+setup, hold              +1.273 ns, +0.118 ns   +1.004 ns, +0.121 ns
+pixel inputs             +3.384 ns, +0.179 ns   +3.070 ns, +0.147 ns
+power                    302.7 mW               303.4 mW
+static drop              0.807 %                0.810 %
+clock skew (own check)   0.222 ns, 0.169 ns     0.236 ns, 0.187 ns
+placed cells             8,923                  7,374
+mutants, all, control    28 of 30, 19 of 20     28 of 30, 19 of 20
+lines, branches          99.8 %, 99.4 %         99.8 %, 99.4 %
+=======================  =====================  =====================
+
+The worst setup path is the pixel reset's recovery into the result merge (``rst_pix_n`` to
+``u_result_merge.res_data[22]``, +1.004 ns), and the worst hold end is inside the input stage
+(``active_set[46]`` to ``active_set[51]``, +0.121 ns). The pixel input figures are the sign-off extraction timed in
+the layout tool's timer, which read the same +0.063 ns as sign-off on a trial layout. Before the input stage's
+clock gates and buffers stood in its region, the same run failed its port skew check (0.84 ns, at most 0.5 ns).
