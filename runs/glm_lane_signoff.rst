@@ -427,3 +427,16 @@ synthesized cells        35,642                 35,642
 =======================  =====================  =====================
 
 The lock check compared the locked limits and the locked testbench. The wire grew from 3.18 to 3.25 m.
+
+The release bar ran in ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` on a clean clone of the
+release commit ``948c0fa``, with the locked limits and testbench beside it. Its lane layout equals the build's byte
+for byte (DEF, GDS, slow Liberty view):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS glm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   clock tree: PASS glm_lane slow clk_pix, insertion 1.553 to 1.731 ns, skew 0.178 ns (bound 0.300)
+   clock tree: PASS glm_lane fast clk_pix, insertion 0.674 to 0.809 ns, skew 0.135 ns (bound 0.300)
+   constant nets: PASS, 1195 constant nets, 1195 tie cells, 0 buffered constant nets, 0 repeaters carrying a constant

@@ -132,6 +132,9 @@ clone of ``f13c6c0`` (PASS)                     +1.273           +0.118         
 (PASS)                                                                                                70.8 mW
 ``ninebark_glm_signoff``, release  sign-off     +1.004   0       +0.121        n/a             0      7,374 cells, 303 mW
 1.4 (PASS)
+``make signoff --release``, clean  sign-off     +0.590,  0       +0.099,       n/a             0      both levels PASS,
+clone of ``948c0fa`` (PASS)                     +1.004           +0.121                               lock compared; every
+                                                                                                      own check passes
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records

@@ -470,3 +470,18 @@ The worst setup path is the pixel reset's recovery into the result merge (``rst_
 (``active_set[46]`` to ``active_set[51]``, +0.121 ns). The pixel input figures are the sign-off extraction timed in
 the layout tool's timer, which read the same +0.063 ns as sign-off on a trial layout. Before the input stage's
 clock gates and buffers stood in its region, the same run failed its port skew check (0.84 ns, at most 0.5 ns).
+
+The release bar ran in the same ``make signoff`` on a clean clone of the release commit ``948c0fa``, after the
+lane's, on a top layout equal to the build's byte for byte (DEF, GDS). ``make signoff`` then ran every own check
+and exited 0:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ninebark_glm: 31 passed; not applicable: frozen, rebuilt, faults
+   clock tree: PASS ninebark_glm slow clk_pix, insertion 2.651 to 2.887 ns, skew 0.236 ns (bound 0.300)
+   clock tree: PASS ninebark_glm fast clk_pix, insertion 1.167 to 1.354 ns, skew 0.187 ns (bound 0.300)
+   constant nets: PASS, 266 constant nets, 266 tie cells, 0 buffered constant nets, 0 repeaters carrying a constant
+   static drop: PASS, VDD VSS of both levels and from tap to lane cell within 2% at 1.25 times the runs' power
+   current density: PASS, VDD VSS within 70% of the limit at 1.25 times the run's current
