@@ -53,7 +53,7 @@ help:
 	@echo "  route      global and detailed routing, antennas, repair on extracted wires, fill (route.odb, .def)"
 	@echo "  eco        the level's ECO script on the routed database (final.odb, .def, .v)"
 	@echo "  gds        GDS of the final database with the kit's cells and SRAMs, and the lanes at the top"
-	@echo "  abstract   LEF and one Liberty view per corner, each in its own session, of the routed LEVEL"
+	@echo "  abstract   LEF, and one Liberty view per corner on sign-off's extraction, each in its own session"
 	@echo "  handoff    GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in $(BUILD_ROOT)/handoff"
 	@echo "  signoff    every level from a clean build to GDS, then the sign-off runs, lane then top"
 	@echo "  picture    PNG of the placed LEVEL, or of another stage with STAGE=final"
@@ -134,8 +134,14 @@ $(B)/final.gds: $(B)/gds.hash $(B)/final.odb
 	    -rd layouts="$(abspath $(LAYOUT_GDS) $(BLOCK_GDS))" > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
 	@tail -1 $(B)/logs/gds.log
 
-$(B)/abstract.done: $(B)/abstract.hash $(B)/final.odb
+# The views are timed on sign-off's extraction, which the parent reads too. Its parasitics item reads the
+# layouts in build/, as the sign-off configuration names them.
+$(B)/abstract.done: $(B)/abstract.hash $(B)/final.odb $(B)/final.gds
 	@echo "abstract $(LEVEL)"
+	@test "$(realpath $(B))" = "$(realpath build/$(LEVEL))" || \
+	    { echo "abstract: sign-off extracts the layouts in build/, not in $(B)"; exit 1; }
+	@signoff run signoff/$(LEVEL).toml --only parasitics -j $(THREADS) --out $(B)/signoff > $(B)/logs/parasitics.log 2>&1; \
+	    grep -q "^PASS  parasitics" $(B)/logs/parasitics.log || { tail -5 $(B)/logs/parasitics.log; exit 1; }
 	@for corner in slow typ fast; do \
 	    CORNER=$$corner $(call layout,abstract,$(B)) || { tail -20 $(B)/logs/abstract.log; exit 1; }; \
 	    cp $(B)/logs/abstract.log $(B)/logs/abstract_$$corner.log; \
@@ -152,11 +158,8 @@ gds: $(B)/final.gds
 abstract: $(B)/abstract.done
 
 # Hand-off views of both levels
-# The top's abstract is cut to its notched outline, which the layout tool writes as a rectangle.
-# SPEF comes from sign-off's own extraction at each corner, because the flow's extraction rules hold one
-# nominal model. The parasitics of a whole sign-off run are taken when they are newer than the level's DEF.
-# Otherwise sign-off's parasitics item runs alone into a folder of its own, which takes about five minutes
-# for the lane. That item reads the layouts under build/, as the sign-off configuration names them.
+# The top's abstract is cut to its notched outline, which the layout tool writes as a rectangle. SPEF is sign-off's
+# own extraction at each corner, which the abstract stage ran for the timing views.
 HANDOFF := $(BUILD_ROOT)/handoff
 LEVELS := glm_lane ninebark_glm
 MODES := func shift mbist
@@ -173,25 +176,12 @@ handoff:
 	    cp $(BUILD_ROOT)/$$level/$$level.lef $(HANDOFF)/; \
 	    for corner in slow typ fast; do cp $(BUILD_ROOT)/$$level/$${level}_$$corner.lib $(HANDOFF)/; done; \
 	    cp $(BUILD_ROOT)/$$level/final.v $(HANDOFF)/$$level.v; \
+	    for corner in $(CORNER_NAMES); do \
+	        cp $(BUILD_ROOT)/$$level/signoff/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; \
+	    done; \
 	done
 	@python3 flow/lib/outline_lef.py --def $(BUILD_ROOT)/ninebark_glm/final.def --lef $(BUILD_ROOT)/ninebark_glm/ninebark_glm.lef \
 	    --out $(HANDOFF)/ninebark_glm.lef
-	@for level in $(LEVELS); do \
-	    def=$(BUILD_ROOT)/$$level/final.def; \
-	    parasitics=$(BUILD_ROOT)/signoff/$$level/parasitics; \
-	    test $$parasitics/slow_1p08V_125C.spef -nt $$def || parasitics=$(BUILD_ROOT)/signoff/handoff_$$level/parasitics; \
-	    if ! test $$parasitics/slow_1p08V_125C.spef -nt $$def; then \
-	        test "$(realpath $(BUILD_ROOT))" = "$(realpath build)" || \
-	            { echo "handoff: sign-off extracts the layouts in build/, not in $(BUILD_ROOT)"; exit 1; }; \
-	        echo "parasitics $$level"; \
-	        mkdir -p $(BUILD_ROOT)/signoff && log=$(BUILD_ROOT)/signoff/handoff_$$level.log; \
-	        signoff run signoff/$$level.toml --only parasitics -j $(THREADS) --out $(BUILD_ROOT)/signoff/handoff_$$level \
-	            > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
-	        grep "^PASS  parasitics" $$log || { tail -5 $$log; exit 1; }; \
-	    fi; \
-	    echo "handoff: $$level parasitics from $$parasitics"; \
-	    for corner in $(CORNER_NAMES); do cp $$parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; done; \
-	done
 	@for level in $(LEVELS); do for mode in $(MODES); do \
 	    MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF)) LEVEL=$$level BUILD_DIR=$(BUILD_ROOT)/$$level \
 	    $(call layout,handoff,$(BUILD_ROOT)/$$level) || { tail -20 $(BUILD_ROOT)/$$level/logs/handoff.log; exit 1; }; \

@@ -13,14 +13,11 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# Each view takes its corner's capacitance and the kit's cut resistances, as sign-off extracts them. The timer
-# reads the extraction back from SPEF: timed straight from extract_parasitics -for_timing, the fast view gave
-# the lane's hold checks 0.07 ns less clock insertion than the same extraction read back from SPEF, so the
-# top's hold into the lane was too optimistic.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [use_signoff_extraction $build $corner]
-write_spef $build/abstract_$corner.spef
-read_spef $build/abstract_$corner.spef
+# Each view is timed on sign-off's extraction of its corner, which the parent reads too. The flow's own
+# extraction, even with sign-off's cut resistances and corner capacitance, gave the lane's outputs up to
+# 0.05 ns more clock-to-output than sign-off's at the slow corner.
+set condition [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+read_spef $build/signoff/parasitics/$condition.spef
 
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
 if {$corner eq "slow"} {
