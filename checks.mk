@@ -24,8 +24,8 @@ CHECK_MODELS := $(CELL_MODELS) $(SRAM_MODELS)
 CELL_LEFS := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/lef/$(memory).lef)
 
-.PHONY: checks scan-shift reset-x bist-netlist bist-netlist-fault flat-timing clock-tree constant-nets static-drop \
-    current-density ir-report cell-breakdown sram-models sram-fault sram-usage
+.PHONY: checks scan-shift reset-x bist-netlist bist-netlist-fault flat-timing clock-tree constant-nets view-timing \
+    static-drop current-density ir-report cell-breakdown sram-models sram-fault sram-usage
 
 checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=glm_lane
@@ -35,6 +35,8 @@ checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=ninebark_glm
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constant-nets LEVEL=glm_lane
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constant-nets LEVEL=ninebark_glm
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-timing LEVEL=glm_lane
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-timing LEVEL=ninebark_glm
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-report
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/ninebark_glm.json
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/glm_lane.json
@@ -197,6 +199,15 @@ CONSTANT_MAX_DISTANCE ?= 80
 constant-nets:
 	python3 scripts/constant_nets.py $(CONSTANT_DEF) --max-distance $(CONSTANT_MAX_DISTANCE) \
 	    --lefs $(CELL_LEFS) $(if $(filter ninebark_glm,$(LEVEL)),$(CONSTANT_LANE_LEF))
+
+# Timing view of LEVEL against its routed layout, port by port at every corner, both timed on the hand-off SPEF.
+# The top's layout reads the lane's views, as at sign-off.
+VIEWS ?= $(BUILD_ROOT)/handoff
+VIEW_CORNERS ?= slow typ fast
+VIEW_TIMING_OUT ?= $(CHECKS)/$(LEVEL)/view_timing
+view-timing:
+	python3 scripts/view_timing.py --level $(LEVEL) --views $(VIEWS) --corners $(VIEW_CORNERS) \
+	    $(if $(filter ninebark_glm,$(LEVEL)),--lane-views $(VIEWS)) --out $(VIEW_TIMING_OUT) --session '$(CHECK_TIMING)'
 
 # Current density of the supply nets from the sign-off IR run of LEVEL
 IR_RUN ?= $(BUILD_ROOT)/signoff/$(LEVEL)/ir

@@ -2,13 +2,13 @@
 """Flat timing of the top with the lanes' netlists, against the hierarchical run"""
 
 import argparse
-import os
-import shlex
-import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).parent))
+from sessions import env, run_session, tcl_words  # noqa: E402
 
 STAGES = ("final", "route", "clock", "place")
 DIFFERS_NS = 0.010
@@ -25,13 +25,6 @@ def latest_database(build, level):
     return None
 
 
-def run_session(command, script, log, environment):
-    with open(log, "w") as stream:
-        result = subprocess.run(command.format(script=script, log=shlex.quote(str(log))), shell=True,
-                                env=environment, stdout=stream, stderr=subprocess.STDOUT)
-    return result.returncode
-
-
 def read_result(path):
     """Lines of result.txt as Tcl lists of plain words and braced names"""
     found = {"worst": {}, "class": {}, "tns": {}, "latency": []}
@@ -46,28 +39,6 @@ def read_result(path):
         elif words[0] == "latency":
             found["latency"].append((words[1], words[2], int(words[3]), float(words[4]), float(words[5]), float(words[6])))
     return found
-
-
-def tcl_words(line):
-    words, index = [], 0
-    while index < len(line):
-        if line[index].isspace():
-            index += 1
-        elif line[index] == "{":
-            depth, end = 1, index + 1
-            while depth:
-                depth += {"{": 1, "}": -1}.get(line[end], 0)
-                end += 1
-            words.append(line[index + 1:end - 1])
-            index = end
-        else:
-            end = index
-            while end < len(line) and not line[end].isspace():
-                end += 1
-            words.append(line[index:end])
-            index = end
-    return words
-
 
 
 def corner_spef(folder, corner):
@@ -224,12 +195,6 @@ def main():
         return 1
     print(f"flat timing: PASS, {len(args.modes)} modes at {len(args.corners)} corners ({minutes:.1f} min)")
     return 0
-
-
-def env(**values):
-    environment = dict(os.environ)
-    environment.update(values)
-    return environment
 
 
 if __name__ == "__main__":

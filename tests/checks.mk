@@ -7,7 +7,8 @@ NEGATIVE_TESTS := check-scan-shift-fails check-scan-enable-fails check-reset-x-f
     check-static-drop-over-fails check-static-drop-number-fails check-static-drop-missing-fails \
     check-static-drop-other-run-fails check-sram-models-fault-fails check-sram-models-damaged-fails \
     check-sram-fault-kit-fails check-sram-fault-match-fails check-constant-nets-buffer-fails \
-    check-constant-nets-distance-fails check-constant-nets-section-fails
+    check-constant-nets-distance-fails check-constant-nets-section-fails check-view-timing-corner-fails \
+    check-view-timing-parasitics-fails
 
 .PHONY: negative-tests check-current-density-case check-static-drop-case check-constant-nets-case $(NEGATIVE_TESTS)
 
@@ -221,5 +222,24 @@ check-constant-nets-section-fails:
 	@sed '/^NETS /,/^END NETS/d' $(CONSTANT_CASE)/buffered.def > $(TEST_RUNS)/no_nets.def
 	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constant-nets \
 	    CONSTANT_DEF=$(TEST_RUNS)/no_nets.def,$(TEST_RUNS)/constant_section.log,no NETS section)
+
+# The lane's hand-off views in TEST_RUNS/CASE, linked one by one, so that a test can replace one of them
+linked_views = rm -rf $(TEST_RUNS)/$(1) && mkdir -p $(TEST_RUNS)/$(1) && \
+    for view in $(abspath $(VIEWS))/glm_lane*; do ln -s $$view $(TEST_RUNS)/$(1)/; done
+
+# The lane's fast view handed off as its slow one, the fault that one session for several corners makes
+check-view-timing-corner-fails:
+	@$(call linked_views,view_timing_corner)
+	@ln -sf $(abspath $(VIEWS))/glm_lane_fast.lib $(TEST_RUNS)/view_timing_corner/glm_lane_slow.lib
+	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-timing LEVEL=glm_lane \
+	    VIEWS=$(TEST_RUNS)/view_timing_corner VIEW_CORNERS=slow VIEW_TIMING_OUT=$(TEST_RUNS)/view_timing_corner/out,$(TEST_RUNS)/view_timing_corner.log,optimistic beyond 10 ps)
+
+# The lane's views without the slow corner's SPEF
+check-view-timing-parasitics-fails:
+	@$(call linked_views,view_timing_parasitics)
+	@rm $(TEST_RUNS)/view_timing_parasitics/glm_lane_slow_1p08V_125C.spef
+	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-timing LEVEL=glm_lane \
+	    VIEWS=$(TEST_RUNS)/view_timing_parasitics VIEW_CORNERS=slow \
+	    VIEW_TIMING_OUT=$(TEST_RUNS)/view_timing_parasitics/out,$(TEST_RUNS)/view_timing_parasitics.log,layout session at slow did not finish)
 
 FORCE:
