@@ -35,6 +35,8 @@ checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree LEVEL=ninebark_glm
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constant-nets LEVEL=glm_lane
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constant-nets LEVEL=ninebark_glm
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-ports LEVEL=glm_lane
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-ports LEVEL=ninebark_glm
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-report
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/ninebark_glm.json
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/glm_lane.json
@@ -197,6 +199,12 @@ CONSTANT_MAX_DISTANCE ?= 80
 constant-nets:
 	python3 scripts/constant_nets.py $(CONSTANT_DEF) --max-distance $(CONSTANT_MAX_DISTANCE) \
 	    --lefs $(CELL_LEFS) $(if $(filter ninebark_glm,$(LEVEL)),$(CONSTANT_LANE_LEF))
+
+# Ports of LEVEL in its hand-off LEF, Liberty views, netlist and SDC files, which must all agree
+HANDOFF_VIEWS ?= $(BUILD_ROOT)/handoff
+.PHONY: view-ports
+view-ports:
+	python3 scripts/view_ports.py --top $(LEVEL) --views $(HANDOFF_VIEWS)
 
 # Current density of the supply nets from the sign-off IR run of LEVEL
 IR_RUN ?= $(BUILD_ROOT)/signoff/$(LEVEL)/ir
