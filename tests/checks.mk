@@ -9,6 +9,10 @@ NEGATIVE_TESTS := check-scan-shift-fails check-scan-enable-fails check-reset-x-f
     check-sram-fault-kit-fails check-sram-fault-match-fails check-constant-nets-buffer-fails \
     check-constant-nets-distance-fails check-constant-nets-section-fails
 
+# Hand-off view ports
+NEGATIVE_TESTS += check-view-ports-renamed-fails check-view-ports-reversed-fails check-view-ports-unconstrained-fails
+.PHONY: check-view-ports-renamed-fails check-view-ports-reversed-fails check-view-ports-unconstrained-fails
+
 .PHONY: negative-tests check-current-density-case check-static-drop-case check-constant-nets-case $(NEGATIVE_TESTS)
 
 negative-tests: check-current-density-case check-static-drop-case check-constant-nets-case $(NEGATIVE_TESTS)
@@ -221,5 +225,36 @@ check-constant-nets-section-fails:
 	@sed '/^NETS /,/^END NETS/d' $(CONSTANT_CASE)/buffered.def > $(TEST_RUNS)/no_nets.def
 	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constant-nets \
 	    CONSTANT_DEF=$(TEST_RUNS)/no_nets.def,$(TEST_RUNS)/constant_section.log,no NETS section)
+
+# The lane's hand-off views in TEST_RUNS/CASE, all linked but VIEW, which is written through a sed script
+# $(call damaged_views,CASE,VIEW,SCRIPT): the script must change the view
+damaged_views = rm -rf $(TEST_RUNS)/$(1) && mkdir -p $(TEST_RUNS)/$(1) && \
+    for view in $(abspath $(HANDOFF_VIEWS))/glm_lane*; do \
+        [ "$$(basename $$view)" = $(2) ] || ln -s $$view $(TEST_RUNS)/$(1)/; \
+    done && \
+    sed '$(3)' $(HANDOFF_VIEWS)/$(2) > $(TEST_RUNS)/$(1)/$(2) && \
+    if cmp -s $(HANDOFF_VIEWS)/$(2) $(TEST_RUNS)/$(1)/$(2); then echo "$@: $(2) was left as it was"; exit 1; fi
+
+# $(call view_ports_fails,CASE,MESSAGE): the check on the views in TEST_RUNS/CASE must fail with the message
+view_ports_fails = $(call expect_failure,python3 scripts/view_ports.py --top glm_lane \
+    --views $(TEST_RUNS)/$(1),$(TEST_RUNS)/$(1).log,$(2))
+
+# The typical Liberty view with the pin edge_west named edge_wst
+RENAMED_PIN = s/^\( *\)pin("edge_west")/\1pin("edge_wst")/
+check-view-ports-renamed-fails:
+	@$(call damaged_views,view_ports_renamed,glm_lane_typ.lib,$(RENAMED_PIN))
+	@$(call view_ports_fails,view_ports_renamed,port edge_west: in .*; missing in glm_lane_typ.lib$$)
+
+# The netlist with nbr_w_in_data declared [0:23] in place of [23:0]
+REVERSED_BUS = s/^ input \[23:0\] nbr_w_in_data;$$/ input [0:23] nbr_w_in_data;/
+check-view-ports-reversed-fails:
+	@$(call damaged_views,view_ports_reversed,glm_lane.v,$(REVERSED_BUS))
+	@$(call view_ports_fails,view_ports_reversed,port nbr_w_in_data range: .*; \[0:23\] in glm_lane.v$$)
+
+# The functional constraints without the output delays of res_out_valid
+UNCONSTRAINED_OUTPUT = /^set_output_delay .* \[get_ports {res_out_valid}\]$$/d
+check-view-ports-unconstrained-fails:
+	@$(call damaged_views,view_ports_unconstrained,glm_lane_func.sdc,$(UNCONSTRAINED_OUTPUT))
+	@$(call view_ports_fails,view_ports_unconstrained,outputs without output delay: res_out_valid$$)
 
 FORCE:
