@@ -1,5 +1,5 @@
 # The project's own checks beside sign-off: scan shift, reset, memory BIST, flat timing, clock tree, constant nets,
-# static drop, current density and the SRAM models
+# the hand-off views, static drop, current density and the SRAM models
 
 include tools/checks.mk
 
@@ -25,7 +25,7 @@ CELL_LEFS := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/lef/$(memory).lef)
 
 .PHONY: checks scan-shift reset-x bist-netlist bist-netlist-fault flat-timing clock-tree constant-nets view-timing \
-    static-drop current-density ir-report cell-breakdown sram-models sram-fault sram-usage
+    view-ports static-drop current-density ir-report cell-breakdown sram-models sram-fault sram-usage
 
 checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=glm_lane
@@ -37,6 +37,8 @@ checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constant-nets LEVEL=ninebark_glm
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-timing LEVEL=glm_lane
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-timing LEVEL=ninebark_glm
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-ports LEVEL=glm_lane
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-ports LEVEL=ninebark_glm
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-report
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/ninebark_glm.json
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/glm_lane.json
@@ -208,6 +210,10 @@ VIEW_TIMING_OUT ?= $(CHECKS)/$(LEVEL)/view_timing
 view-timing:
 	python3 scripts/view_timing.py --level $(LEVEL) --views $(VIEWS) --corners $(VIEW_CORNERS) \
 	    $(if $(filter ninebark_glm,$(LEVEL)),--lane-views $(VIEWS)) --out $(VIEW_TIMING_OUT) --session '$(CHECK_TIMING)'
+
+# Ports of LEVEL in its hand-off LEF, Liberty views, netlist and SDC files, which must all agree
+view-ports:
+	python3 scripts/view_ports.py --top $(LEVEL) --views $(VIEWS)
 
 # Current density of the supply nets from the sign-off IR run of LEVEL
 IR_RUN ?= $(BUILD_ROOT)/signoff/$(LEVEL)/ir
