@@ -222,6 +222,34 @@ proc remove_constant_buffers {} {
 # The flow times scan_en and test_mode free, so that shift paths get hold repair, and sign-off's modes hold
 # them by case analysis. Paths that exist only with both free can be listed by a level in ::flow_exceptions,
 # a script run after the constraints.
+# Port buffers beside their pins
+# The placer pulls a port buffer towards its loads, which left up to 0.2 pF of wire between a pin and its
+# buffer. A parent's driver sees that wire as a lumped pin capacitance in the timing view and comes out slower
+# than on the real wire, so the view's hold at such a pin was optimistic. Each buffer goes to the core's edge
+# beside its pin, and the repair that follows buffers the wire behind it.
+proc place_port_buffers {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach term [$block getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$term getSigType] ne "SIGNAL"} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} continue
+        set inst [[lindex $iterms 0] getInst]
+        set master [$inst getMaster]
+        if {![string match sg13g2_buf_* [$master getName]]} continue
+        set pin [[lindex [$term getBPins] 0] getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+        set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+        set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "place: $moved port buffers beside their pins"
+}
+
 proc free_test_ports {} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
