@@ -102,6 +102,7 @@ def main():
     parser.add_argument("--optimism", type=float, default=0.010, help="largest optimism allowed, ns")
     parser.add_argument("--pessimism", type=float, default=0.050, help="pessimism listed beyond this, ns")
     parser.add_argument("--pessimism-share", type=float, default=0.05, help="or beyond this share of the arc")
+    parser.add_argument("--port-table", default="", help="reStructuredText table of the view's port timing, written here")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
@@ -242,6 +243,8 @@ def main():
                                   arrival + max(values)))
 
     report = write_report(level, args, rows, insertion, points, out)
+    if args.port_table:
+        Path(args.port_table).write_text(port_table(level, args.corners, rows))
     print(report)
     for failure in failures:
         print(f"view timing: {failure}")
@@ -332,6 +335,39 @@ def write_report(level, args, rows, insertion, points, out):
     text = "\n".join(lines)
     (out / "report.txt").write_text(text + "\n")
     return text
+
+
+def port_table(level, corners, rows):
+    """The view's own times at the notes' driver and load, the worst bit of each port, as a list table"""
+    worst = {}
+    clocks = {}
+    for corner, point, port, kind, _, clock, _, view_value, _ in rows:
+        if point != "notes" or view_value is None:
+            continue
+        clocks.setdefault(port.split("[")[0], set()).add(clock)
+        key = (port.split("[")[0], kind, corner)
+        if key not in worst or SENSE[kind] * (view_value - worst[key]) > 0:
+            worst[key] = view_value
+    names = sorted({key[0] for key in worst}, key=lambda name: (group_of(level, name), name))
+    lines = [f".. Written by scripts/view_timing.py --port-table from the hand-off views of {level}.",
+             "",
+             ".. list-table::",
+             "   :header-rows: 1",
+             "",
+             "   * - Port",
+             "     - Group",
+             "     - Clock"]
+    for kind, title in (("setup", "Setup"), ("hold", "Hold"), ("late", "Output latest"), ("early", "Output earliest")):
+        lines.append(f"     - {title}, ns ({', '.join(corners)})")
+    for name in names:
+        lines.append(f"   * - ``{name}``")
+        lines.append(f"     - {group_of(level, name)}")
+        lines.append(f"     - {', '.join(f'``{clock}``' for clock in sorted(clocks[name]))}")
+        for kind in SENSE:
+            values = [worst.get((name, kind, corner)) for corner in corners]
+            text = ", ".join("" if value is None else f"{value:.3f}" for value in values)
+            lines.append(f"     - {text}" if any(value is not None for value in values) else "     -")
+    return "\n".join(lines) + "\n"
 
 
 def wrapper(level, ports):
