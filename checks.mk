@@ -40,6 +40,7 @@ checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/glm_lane.json
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-fault
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-usage
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) abstract-layout
 
 # Scan shift through every chain of the latest layout of LEVEL; the top takes the lane's netlist along
 scan_netlist = mkdir -p $(CHECKS)/$(1)/scan && LEVEL=$(1) BUILD_ROOT=$(BUILD_ROOT) CHECK_OUT=$(CHECKS)/$(1)/scan \
@@ -236,5 +237,16 @@ BREAKDOWN_DEF ?= $(BUILD_ROOT)/$(LEVEL)/final.def
 BREAKDOWN_FLAGS ?=
 cell-breakdown:
 	python3 scripts/cell_breakdown.py $(BREAKDOWN_FLAGS) $(BREAKDOWN_DEF)
+
+# The top's hand-off abstract against its GDS: pins and labels, outline, obstructions over every drawn shape of
+# Metal1 to TopMetal2, nothing in the notch, and the pixel pins open to the notch
+.PHONY: abstract-layout
+ABSTRACT_LEF ?= $(BUILD_ROOT)/handoff/ninebark_glm.lef
+ABSTRACT_GDS ?= $(BUILD_ROOT)/handoff/ninebark_glm.gds
+ABSTRACT_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+abstract_layout = klayout -zz -r scripts/abstract_layout.py -rd lef=$(1) -rd gds=$(2) -rd layer_map=$(ABSTRACT_LAYER_MAP)
+
+abstract-layout:
+	@$(call abstract_layout,$(ABSTRACT_LEF),$(ABSTRACT_GDS))
 
 include tests/checks.mk

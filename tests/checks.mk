@@ -9,6 +9,9 @@ NEGATIVE_TESTS := check-scan-shift-fails check-scan-enable-fails check-reset-x-f
     check-sram-fault-kit-fails check-sram-fault-match-fails check-constant-nets-buffer-fails \
     check-constant-nets-distance-fails check-constant-nets-section-fails
 
+NEGATIVE_TESTS += check-abstract-layout-pin-fails check-abstract-layout-obstruction-fails \
+    check-abstract-layout-notch-fails
+
 .PHONY: negative-tests check-current-density-case check-static-drop-case check-constant-nets-case $(NEGATIVE_TESTS)
 
 negative-tests: check-current-density-case check-static-drop-case check-constant-nets-case $(NEGATIVE_TESTS)
@@ -221,5 +224,25 @@ check-constant-nets-section-fails:
 	@sed '/^NETS /,/^END NETS/d' $(CONSTANT_CASE)/buffered.def > $(TEST_RUNS)/no_nets.def
 	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constant-nets \
 	    CONSTANT_DEF=$(TEST_RUNS)/no_nets.def,$(TEST_RUNS)/constant_section.log,no NETS section)
+
+# The top's hand-off views, each with one fault: a pixel pin moved 0.5 um north, the first Metal3 obstruction
+# rectangle over drawn shapes removed, and a 10 um square of Metal1 in the middle of the notch
+ABSTRACT_FAULTS := $(TEST_RUNS)/abstract_layout
+$(ABSTRACT_FAULTS)/faults.done: $(ABSTRACT_LEF) $(ABSTRACT_GDS) scripts/abstract_layout_faults.py
+	@klayout -zz -r scripts/abstract_layout_faults.py -rd lef=$(ABSTRACT_LEF) -rd gds=$(ABSTRACT_GDS) \
+	    -rd layer_map=$(ABSTRACT_LAYER_MAP) -rd out=$(ABSTRACT_FAULTS) -rd pin=clk_pix -rd layer=Metal3
+	@touch $@
+
+# $(call abstract_layout_fails,LEF,GDS,MESSAGE): the check of the pair must fail with the message
+abstract_layout_fails = $(call expect_failure,$(call abstract_layout,$(1),$(2)),$(ABSTRACT_FAULTS)/$@.log,$(3))
+
+check-abstract-layout-pin-fails: $(ABSTRACT_FAULTS)/faults.done
+	@$(call abstract_layout_fails,$(ABSTRACT_FAULTS)/pin_moved.lef,$(ABSTRACT_GDS),pixel pin clk_pix at [0-9. ]*: south edge)
+
+check-abstract-layout-obstruction-fails: $(ABSTRACT_FAULTS)/faults.done
+	@$(call abstract_layout_fails,$(ABSTRACT_FAULTS)/obstruction_removed.lef,$(ABSTRACT_GDS),uncovered. largest on Metal3)
+
+check-abstract-layout-notch-fails: $(ABSTRACT_FAULTS)/faults.done
+	@$(call abstract_layout_fails,$(ABSTRACT_LEF),$(ABSTRACT_FAULTS)/notch_shape.gds,GDS 8/0 shape inside the notch)
 
 FORCE:
