@@ -25,7 +25,7 @@ CELL_LEFS := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(foreach memory,$(CHECK_MEMORIES),$(KIT_LIBS)/sg13g2_sram/lef/$(memory).lef)
 
 .PHONY: checks scan-shift reset-x bist-netlist bist-netlist-fault flat-timing clock-tree constant-nets view-timing \
-    view-ports static-drop current-density ir-report cell-breakdown sram-models sram-fault sram-usage
+    view-ports abstract-layout static-drop current-density ir-report cell-breakdown sram-models sram-fault sram-usage
 
 checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=glm_lane
@@ -39,6 +39,7 @@ checks:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-timing LEVEL=ninebark_glm
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-ports LEVEL=glm_lane
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-ports LEVEL=ninebark_glm
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) abstract-layout
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-report
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/ninebark_glm.json
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-models SRAM_DESIGN=designs/glm_lane.json
@@ -253,5 +254,15 @@ BREAKDOWN_DEF ?= $(BUILD_ROOT)/$(LEVEL)/final.def
 BREAKDOWN_FLAGS ?=
 cell-breakdown:
 	python3 scripts/cell_breakdown.py $(BREAKDOWN_FLAGS) $(BREAKDOWN_DEF)
+
+# The top's hand-off abstract against its GDS: pins and labels, outline, obstructions over every drawn shape of
+# Metal1 to TopMetal2, nothing in the notch, and the pixel pins open to the notch
+ABSTRACT_LEF ?= $(VIEWS)/ninebark_glm.lef
+ABSTRACT_GDS ?= $(VIEWS)/ninebark_glm.gds
+ABSTRACT_LAYER_MAP ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+abstract_layout = klayout -zz -r scripts/abstract_layout.py -rd lef=$(1) -rd gds=$(2) -rd layer_map=$(ABSTRACT_LAYER_MAP)
+
+abstract-layout:
+	@$(call abstract_layout,$(ABSTRACT_LEF),$(ABSTRACT_GDS))
 
 include tests/checks.mk
