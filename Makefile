@@ -39,7 +39,8 @@ STAGE_SCRIPTS_place := $(FLOW_LIB) flow/lib/run_place.tcl flow/$(LEVEL)/setup.tc
 STAGE_SCRIPTS_clock := $(FLOW_LIB) flow/lib/run_clock.tcl flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/clock.tcl
 STAGE_SCRIPTS_route := $(FLOW_LIB) flow/lib/run_route.tcl flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/route.tcl)
 STAGE_SCRIPTS_eco := $(FLOW_LIB) flow/lib/run_eco.tcl flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/eco.tcl
-STAGE_SCRIPTS_abstract := $(FLOW_LIB) flow/lib/run_abstract.tcl flow/$(LEVEL)/setup.tcl $(wildcard constraints/$(LEVEL)/*.sdc)
+STAGE_SCRIPTS_abstract := $(FLOW_LIB) flow/lib/run_abstract.tcl flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/abstract.tcl) \
+    $(wildcard constraints/$(LEVEL)/*.sdc)
 STAGE_SCRIPTS_gds := flow/lib/stream_gds.py $(BLOCK_GDS)
 
 .PHONY: help synth floorplan place clock route eco gds abstract handoff signoff picture check lane top all clean FORCE
@@ -189,7 +190,8 @@ handoff:
 	@ls $(HANDOFF)
 
 # Sign-off from a clean build
-# The lane's whole run comes first, because the top's run reads its report.
+# The lane's whole run comes first, because the top's run reads its report. The project's own checks then read
+# the hand-off views too.
 # SIGNOFF_FLAGS=--record writes the figures of both runs to the record.
 SIGNOFF_JOBS ?= 14
 SIGNOFF_FLAGS ?=
@@ -201,7 +203,8 @@ signoff:
 	@$(MAKE) --no-print-directory gds LEVEL=ninebark_glm
 	signoff run signoff/ninebark_glm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/ninebark_glm > $(BUILD_ROOT)/signoff_ninebark_glm.log 2>&1; \
 	    tail -1 $(BUILD_ROOT)/signoff_ninebark_glm.log
-	$(MAKE) --no-print-directory -f checks.mk checks BUILD_ROOT=$(BUILD_ROOT) \
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory -f checks.mk checks BUILD_ROOT=$(BUILD_ROOT) VIEWS=$(HANDOFF) \
 	    TOP_PARASITICS=$(BUILD_ROOT)/signoff/ninebark_glm/parasitics LANE_PARASITICS=$(BUILD_ROOT)/signoff/glm_lane/parasitics
 	@! grep -h -E "^SIGNOFF (FAIL|ERROR)" $(BUILD_ROOT)/signoff_glm_lane.log $(BUILD_ROOT)/signoff_ninebark_glm.log
 

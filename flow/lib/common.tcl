@@ -225,9 +225,10 @@ proc remove_constant_buffers {} {
 # Port buffers beside their pins
 # The placer pulls a port buffer towards its loads, which left up to 0.2 pF of wire between a pin and its
 # buffer. A parent's driver sees that wire as a lumped pin capacitance in the timing view and comes out slower
-# than on the real wire, so the view's hold at such a pin was optimistic. Each buffer goes to the core's edge
-# beside its pin, and the repair that follows buffers the wire behind it.
-proc place_port_buffers {} {
+# than on the real wire, so the view's hold at such a pin was optimistic. A buffer farther than max_distance um
+# from its pin goes to the core's edge beside it, and the repair that follows buffers the wire behind it. Moving
+# every port buffer disturbed the placement enough to take the lane's clock skew to 0.33 ns.
+proc place_port_buffers {max_distance} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set moved 0
@@ -242,12 +243,14 @@ proc place_port_buffers {} {
         set pin [[lindex [$term getBPins] 0] getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
         set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+        lassign [$inst getLocation] inst_x inst_y
+        if {abs($inst_x - $x) + abs($inst_y - $y) <= [dbu $max_distance]} continue
         set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
         set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
         $inst setLocation $x $y
         incr moved
     }
-    puts "place: $moved port buffers beside their pins"
+    puts "place: $moved port buffers moved beside their pins"
 }
 
 proc free_test_ports {} {

@@ -11,6 +11,9 @@ set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+if {[file exists flow/$::env(LEVEL)/abstract.tcl]} {
+    source flow/$::env(LEVEL)/abstract.tcl
+}
 
 # Parasitics
 # Each view is timed on sign-off's extraction of its corner, which the parent reads too. The flow's own

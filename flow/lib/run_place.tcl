@@ -25,7 +25,7 @@ buffer_ports
 # tree of 136 buffers on the tie-high net. It only weights nets by timing here, and repair_design buffers on
 # legal places and gives constant loads tie cells of their own.
 global_placement -density $place_density -timing_driven -incremental -keep_resize_below_overflow 0
-place_port_buffers
+place_port_buffers 100.0
 estimate_parasitics -placement
 repair_design
 detailed_placement
