@@ -204,13 +204,16 @@ constant-nets:
 	    --lefs $(CELL_LEFS) $(if $(filter ninebark_glm,$(LEVEL)),$(CONSTANT_LANE_LEF))
 
 # Timing view of LEVEL against its routed layout, port by port at every corner, both timed on the hand-off SPEF.
-# The top's layout reads the lane's views, as at sign-off.
+# The top's layout reads the lane's views, as at sign-off. VIEW_PORT_TABLE names a file for the view's own port
+# timing as a list table, which the integration notes include.
 VIEWS ?= $(BUILD_ROOT)/handoff
 VIEW_CORNERS ?= slow typ fast
 VIEW_TIMING_OUT ?= $(CHECKS)/$(LEVEL)/view_timing
+VIEW_PORT_TABLE ?=
 view-timing:
 	python3 scripts/view_timing.py --level $(LEVEL) --views $(VIEWS) --corners $(VIEW_CORNERS) \
-	    $(if $(filter ninebark_glm,$(LEVEL)),--lane-views $(VIEWS)) --out $(VIEW_TIMING_OUT) --session '$(CHECK_TIMING)'
+	    $(if $(filter ninebark_glm,$(LEVEL)),--lane-views $(VIEWS)) $(if $(VIEW_PORT_TABLE),--port-table $(VIEW_PORT_TABLE)) \
+	    --out $(VIEW_TIMING_OUT) --session '$(CHECK_TIMING)'
 
 # Ports of LEVEL in its hand-off LEF, Liberty views, netlist and SDC files, which must all agree
 view-ports:

@@ -9,10 +9,11 @@ section "Lane ports", and a bench of its own checks it there.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``. Release 1.4 has new layouts of both
-levels, those of the whole sign-off runs at commit ``eb6454b``, with fewer repair cells, a tie cell beside each
-constant load and, at the top, no blanket antenna diodes at the lane pins. Pins, outlines and the power grid are
-those of release 1.3.
+``make handoff`` writes the views of both levels into ``build/handoff/``. Release 1.5 has new layouts of both
+levels, those of the whole sign-off runs at commit ``c728ef7``: port buffers that had stood more than 100 um from
+their pins now stand beside them. Its views are timed on sign-off's own extraction, and the top's abstract opens
+the pixel pins to the notch. Pins, outlines and the power grid are those of release 1.4. Record ``views`` compares
+every view with the layout that it stands for.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ those of release 1.3.
    * - ``ninebark_glm.lef``, ``glm_lane.lef``
      - abstracts with pins, supply taps and obstructions
      - the flow's abstract stage. The top's obstructions are then cut to its notched outline, which is also given
-       on the OVERLAP layer.
+       on the OVERLAP layer, and kept 0.21 um clear of the pixel pins on the notch's edge.
    * - ``ninebark_glm_slow.lib``, ``_typ.lib``, ``_fast.lib``, and the same for ``glm_lane``
      - timing views at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and −40 C
      - the flow's abstract stage, one corner per session (see below)
@@ -39,16 +40,14 @@ those of release 1.3.
      - the flow's ECO stage
    * - ``ninebark_glm_CORNER.spef``, ``glm_lane_CORNER.spef``
      - parasitics at the slow, typical and fast corners
-     - sign-off's extraction of the whole runs above. When a level's layout is newer than its last whole run,
-       ``make handoff`` runs sign-off's parasitics check alone (``signoff run ... --only parasitics``) into
-       ``build/signoff/handoff_LEVEL`` and takes its SPEF instead.
+     - sign-off's extraction (``signoff run ... --only parasitics``), which the abstract stage runs on each level
+       for its timing views
    * - ``ninebark_glm_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``, and the same for ``glm_lane``
      - the constraints of each mode, written out whole with the port budgets resolved against the routed clock tree
      - one session a mode on the routed level
 
-For the views listed here, ``make handoff`` took the SPEF from those two whole runs. Run alone on the seventh
-runs' layouts (``build/signoff/handoff_glm_lane`` and ``handoff_ninebark_glm``), the parasitics check gave the
-same SPEF of both levels byte for byte, apart from the date line.
+The project's own checks hold the views to the layouts: ``make -f checks.mk view-timing``, ``view-ports`` and
+``abstract-layout`` (record ``views``).
 
 Outline and pins
 ----------------
@@ -140,20 +139,21 @@ pair).
      - Value
      - Run
    * - power of the unit at 1.2 V
-     - 303.4 mW, so about 0.25 A in each rail (0.32 A at 1.25 times)
-     - ``ninebark_glm_signoff``, release 1.4
+     - 304.2 mW, so about 0.25 A in each rail (0.32 A at 1.25 times)
+     - ``ninebark_glm_signoff``, release 1.5
    * - drop in the top
-     - 0.810% (9.7 mV)
-     - ``ninebark_glm_signoff``, release 1.4
+     - 0.811% (9.7 mV)
+     - ``ninebark_glm_signoff``, release 1.5
    * - drop in the lane
-     - 0.056% at 70.8 mW a lane, the lane bench's workload
-     - ``glm_lane_signoff``, release 1.4
+     - 0.053% at 70.9 mW a lane, the lane bench's workload
+     - ``glm_lane_signoff``, release 1.5
    * - worst path from a tap to a lane cell
-     - 0.87%, against 1.6%
-     - ``make -f checks.mk ir-report`` on the sign-off runs of release 1.4
+     - 0.85%, against 1.6%
+     - ``make -f checks.mk ir-report`` on the sign-off runs of release 1.5
    * - worst current density at 1.25 times the power
-     - 46.1% of the technology limit, against 70%, on the lane's TopMetal1 supply pin beside the west taps
-     - ``make -f checks.mk ir-report`` on the sign-off runs of release 1.4
+     - 47.4% of the technology limit, against 70%, on a cell's Metal1 supply pin in the top's east arm at
+       (3,070, 1,694) um
+     - ``make -f checks.mk ir-report`` on the sign-off runs of release 1.5
 
 Clocks and modes
 ----------------
@@ -164,26 +164,60 @@ Clocks and modes
    * - Clock
      - Period
      - Uncertainty, setup and hold
-     - Insertion delay at the top, slow, typical and fast
    * - ``clk_pix``
      - 8 ns
      - 0.25 ns, 0.05 ns
-     - 2.73, 1.77 and 1.22 ns
    * - ``hclk``
      - 20 ns
      - 0.25 ns, 0.05 ns
-     - 1.08, 0.68 and 0.45 ns
    * - ``tck``
      - 100 ns
      - 0.25 ns, 0.05 ns
-     - 0.93, 0.61 and 0.42 ns
 
 The three clocks are asynchronous to each other, and the block has no clock dividers, muxes or generated clocks.
 Every crossing is a two-stage synchronizer or a handshake whose data is held until it is acknowledged, and the
-constraints bound each crossing path to 8 ns with no hold check. The insertion delays are sign-off's mean arrival
-at the top's registers in the release 1.4 run. The pixel clock's skew over the whole unit, each lane counted at its
-clock pin plus its view's longest insertion delay, is 0.236 ns at the slow corner and 0.187 ns at the fast corner
-by the project's clock tree check, within the specification's 0.3 ns.
+constraints bound each crossing path to 8 ns with no hold check.
+
+The chip balances each clock pin by the insertion delay that the top's timing view gives, its shortest and longest
+tree path (``min_clock_tree_path`` and ``max_clock_tree_path``). The view holds each as a rise and a fall column,
+and the chip should take the larger. The table gives them from the input of an ``sg13g2_buf_4`` that drives the
+pin, beside the arrivals at the registers of the routed layout timed on sign-off's SPEF with no derate (record
+``views``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - View, shortest
+     - View, longest
+     - Layout, registers and lanes
+   * - ``clk_pix``, slow
+     - 2.81 ns
+     - 3.33 ns
+     - 2.80 to 3.22 ns on the clock's rise (3.32 ns on its fall)
+   * - ``clk_pix``, typical
+     - 1.87 ns
+     - 2.22 ns
+     - 1.84 to 2.12 ns
+   * - ``clk_pix``, fast
+     - 1.30 ns
+     - 1.55 ns
+     - 1.29 to 1.50 ns
+   * - ``hclk``, slow, typical, fast
+     - 0.98, 0.63 and 0.43 ns
+     - 1.03, 0.67 and 0.46 ns
+     - 0.98 to 1.00, 0.63 to 0.65 and 0.43 to 0.44 ns
+   * - ``tck``, slow, typical, fast
+     - 1.02, 0.66 and 0.45 ns
+     - 1.02, 0.66 and 0.45 ns
+     - 1.00 to 1.06, 0.64 to 0.68 and 0.44 to 0.46 ns
+
+For ``clk_pix`` the registers inside the lanes count, at each lane's clock pin plus the lane's own arrival. The
+view's shortest path ends at the earliest SRAM clock pin of a lane, and its longest at the latest register, at
+the top or in a lane. Clock gates are not counted. The view gives ``tck`` one figure, within the spread of its
+registers. The pixel clock's skew over the whole unit, each lane counted at its clock pin plus its view's longest
+insertion delay, is 0.232 ns at the slow corner and 0.187 ns at the fast corner by the project's clock tree
+check, within the specification's 0.3 ns.
 
 .. list-table::
    :header-rows: 1
@@ -239,13 +273,24 @@ a reference pin on each delay. Inputs are driven by ``sg13g2_buf_4`` and outputs
      - 2.0 ns and 0 ns
 
 Each Liberty view is written in a session that has loaded only its own corner, because with several corners loaded
-the fast view took the slow clock-to-output. The session extracts the routed level with the kit's cut resistances
-and the corner's capacitance as sign-off reads it (1.12 times the rules at the slow corner, 0.88 at the fast),
-writes the SPEF and reads it back, since timing straight from the extraction gave the lane's tree 0.07 ns less insertion than the same wires
-read back. The views hold no derates and no driving cells, so the chip puts its own drivers and 5% of on-chip
-variation on their arcs. Timed flat on the layouts of release 1.4, the top's hold into a lane is +0.291 ns at worst
-at the fast corner, while the lane's view gives +0.214 ns on the same edge, so the view is on the safe side
-(``make -f checks.mk flat-timing`` on the sign-off runs' extraction). The top's own views were written in the same way and were not compared with a flat run of the chip.
+the fast view took the slow clock-to-output, and is timed on sign-off's SPEF of that corner, the one handed off.
+The views hold no derates and no driving cells. Against the routed layout on the same SPEF, with an
+``sg13g2_buf_4`` on every input and 20 fF on every output, no arc of either level's view is more than 0.006 ns
+optimistic or 0.009 ns pessimistic at any corner (``make -f checks.mk view-timing``, record ``views``).
+
+A derate that the chip puts on cell and net delays does not reach the views' setup and hold arcs, which hold the
+block's clock tree and its paths from the pins. A chip that times with 5% of on-chip variation should therefore
+derate those checks too, or add 5% of the clock insertion above to each hold and setup requirement. Inside the
+unit the same gap made the top's hold into a lane read 0.039 ns better through the lane's view than flat at the
+fast corner (+0.169 ns against +0.130 ns on the worst path), which the top's hold margin of 0.14 ns covers.
+
+The ports' timing in the top's views, at the worst bit of each port, with an ``sg13g2_buf_4`` on every input and
+clock pin and 20 fF on every output, counted from the clock edge at the input of the clock pin's driver: the setup
+and hold requirements of each input, and the latest and earliest arrival of each output. The inputs that the
+functional mode holds constant or leaves unused (``scan_en``, ``test_mode``, ``ahb_hburst`` and ``ahb_hprot``) have
+no arc and are not listed.
+
+.. include:: port_timing.rst
 
 Resets
 ------

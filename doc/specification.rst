@@ -25,11 +25,11 @@ Levels, clocks and modes
    * - lane, hardened
      - ``glm_lane``
      - ``u_lane0`` to ``u_lane3``, stripe index = number
-     - 45,600 cells, 7 SRAMs
+     - 45,700 cells, 7 SRAMs
    * - top
      - ``ninebark_glm``
      -
-     - 7,374 cells besides the lanes
+     - 7,214 cells besides the lanes
 
 ``LANES`` on ``ninebark_glm`` sets the number of stripes (planned 4, accepted 2 to 4). The swath is 256 × ``LANES``
 columns and the throughput scales with it. The lane has no parameters, because every copy is the same hardened
@@ -50,36 +50,36 @@ that added them (``make -f checks.mk cell-breakdown``, on the layouts of the sig
      - Lane
      - Top
    * - synthesized logic, scan flops swapped in
-     - 34,746
-     - 3,523
+     - 34,810
+     - 3,521
    * - setup repair
-     - 1,979
-     - 924
+     - 1,911
+     - 1,017
    * - port and electrical repair buffers
-     - 4,847
-     - 2,043
+     - 4,942
+     - 1,783
    * - clock tree
-     - 2,224
-     - 510
+     - 2,249
+     - 556
    * - tie cells, one for each constant load
      - 1,195
      - 266
    * - hold repair
-     - 626
-     - 70
+     - 560
+     - 54
    * - antenna diodes
-     - 11
-     - 38
+     - 1
+     - 17
    * - placed
-     - 45,628
-     - 7,374
+     - 45,668
+     - 7,214
 
 The lane's logic is 40% above the estimate, mostly in the fit engine and the moment unit, whose arithmetic and
 registers came out larger than planned. About a fifth of the lane's placed cells are buffers that layout adds.
 Most of them are fanout trees, because the kit's cells take a fanout of at most 8: the scan enable and the lane
-reset, with 10,378 and 8,797 loads, take 1,816 and 1,562 buffers. The names of the setup and electrical repairs
+reset, with 10,368 and 8,797 loads, take 1,785 and 1,524 buffers. The names of the setup and electrical repairs
 only tell which step last rebuilt a tree. The clock tree has one buffer under each of about 1,000 small clock
-gates, and 480 of the hold cells sit on the SRAMs' inputs, most of them delay cells (record ``recovery``). The
+gates, and 477 of the 560 hold cells sit on the SRAMs' inputs, most of them delay cells (record ``recovery``). The
 top's own logic is far below the estimate of 22,000.
 
 .. list-table::

@@ -440,3 +440,31 @@ for byte (DEF, GDS, slow Liberty view):
    clock tree: PASS glm_lane slow clk_pix, insertion 1.553 to 1.731 ns, skew 0.178 ns (bound 0.300)
    clock tree: PASS glm_lane fast clk_pix, insertion 0.674 to 0.809 ns, skew 0.135 ns (bound 0.300)
    constant nets: PASS, 1195 constant nets, 1195 tie cells, 0 buffered constant nets, 0 repeaters carrying a constant
+
+Release 1.5
+-----------
+
+Port buffers that stood more than 100 um from their pins stand beside them, so that the timing view holds no long
+wire behind a pin (record ``views``). ``signoff run signoff/glm_lane.toml -j 7 --record`` on the build of commit
+``c728ef7`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS glm_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=======================  =====================  =====================
+Figure                   Release 1.4            Release 1.5
+=======================  =====================  =====================
+setup, hold              +0.590 ns, +0.099 ns   +0.505 ns, +0.097 ns
+power in the window      70.82 mW               70.90 mW
+static drop              0.056 %                0.053 %
+clock skew (own check)   0.178 ns, 0.135 ns     0.244 ns, 0.142 ns
+placed cells             45,628                 45,668
+lines, branches          99.9 %, 99.4 %         99.9 %, 99.4 %
+mutants, all, control    27 of 30, 15 of 20     27 of 30, 15 of 20
+synthesized cells        35,642                 35,642
+=======================  =====================  =====================
+
+The lock check compared the locked limits and the locked testbench. Moving 114 of the 415 port buffers changed
+the placement around them, and the clock tree built on it has 0.066 ns more skew at the slow corner, within the
+0.3 ns limit. The largest input pin capacitance of the lane's view fell from 0.113 to 0.024 pF.

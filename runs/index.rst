@@ -135,6 +135,12 @@ clone of ``f13c6c0`` (PASS)                     +1.273           +0.118         
 ``make signoff --release``, clean  sign-off     +0.590,  0       +0.099,       n/a             0      both levels PASS,
 clone of ``948c0fa`` (PASS)                     +1.004           +0.121                               lock compared; every
                                                                                                       own check passes
+``views``, the views of releases   view timing  n/a      n/a     n/a           n/a             n/a    optimistic 0.061 ns
+1.4 and 1.5 against their layouts                                                                     in 1.4, 0.006 ns now
+``glm_lane_signoff``, release 1.5  sign-off     +0.505   0       +0.097        n/a             0      45,668 cells,
+(PASS)                                                                                                70.9 mW
+``ninebark_glm_signoff``, release  sign-off     +1.173   0       +0.100        n/a             0      7,214 cells, 304 mW
+1.5 (PASS)
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records
@@ -161,4 +167,6 @@ Records
   the datasheets' usage rules.
 - ``recovery.rst``: the cells that layout added at both levels by cause, the flow against sign-off's extraction,
   the fixes of release 1.4 and their trials.
+- ``views.rst``: the hand-off views of both levels against their layouts, ports and abstract, the causes of their
+  differences and the fixes of release 1.5.
 - ``signoff.csv``: the figures that the sign-off runs recorded.

@@ -81,3 +81,9 @@ the seventh and the top of the eighth whole sign-off run (``build/handoff.log``)
     outline lef: build/handoff/ninebark_glm.lef, outline of 6 corners in 2 rectangles, 11 obstructions clipped
     handoff: glm_lane parasitics from build/signoff/glm_lane/parasitics
     handoff: ninebark_glm parasitics from build/signoff/ninebark_glm/parasitics
+
+Release 1.5
+-----------
+
+The views of release 1.5 are timed on sign-off's extraction, and the top's abstract keeps its obstructions clear of
+the pixel pins, which the cut above had left covered on Metal2 (record ``views``).

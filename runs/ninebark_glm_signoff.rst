@@ -485,3 +485,33 @@ and exited 0:
    constant nets: PASS, 266 constant nets, 266 tie cells, 0 buffered constant nets, 0 repeaters carrying a constant
    static drop: PASS, VDD VSS of both levels and from tap to lane cell within 2% at 1.25 times the runs' power
    current density: PASS, VDD VSS within 70% of the limit at 1.25 times the run's current
+
+Release 1.5
+-----------
+
+Port buffers that stood more than 100 um from their pins stand beside them, and the top is built on the lane views
+of release 1.5, which are timed on sign-off's extraction (record ``views``). With the lane of release 1.5 signed
+off, ``signoff run signoff/ninebark_glm.toml -j 14 --record`` on the build of commit ``c728ef7`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS ninebark_glm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=======================  =====================  =====================
+Figure                   Release 1.4            Release 1.5
+=======================  =====================  =====================
+setup, hold              +1.004 ns, +0.121 ns   +1.173 ns, +0.100 ns
+pixel inputs             +3.070 ns, +0.147 ns   +3.294 ns, +0.168 ns
+power                    303.4 mW               304.2 mW
+static drop              0.810 %                0.811 %
+clock skew (own check)   0.236 ns, 0.187 ns     0.232 ns, 0.187 ns
+placed cells             7,374                  7,214
+mutants, all, control    28 of 30, 19 of 20     28 of 30, 19 of 20
+lines, branches          99.8 %, 99.4 %         99.8 %, 99.4 %
+=======================  =====================  =====================
+
+The worst setup path is in the shift mode, from ``trst_n`` to the TAP's ``tdo`` register (+1.173 ns), and the
+worst hold end is inside the input stage (``active_set[58]`` to ``active_set[43]``, +0.100 ns). The pixel input
+figures are the sign-off extraction timed in the layout tool's timer, as for release 1.4, where the same session
+gives +3.070 ns and +0.147 ns. The pixel reset's recovery, whose port buffer now stands at its pin on the notch's
+edge, was the flow's worst setup path at +1.168 ns.
