@@ -468,3 +468,17 @@ synthesized cells        35,642                 35,642
 The lock check compared the locked limits and the locked testbench. Moving 114 of the 415 port buffers changed
 the placement around them, and the clock tree built on it has 0.066 ns more skew at the slow corner, within the
 0.3 ns limit. The largest input pin capacitance of the lane's view fell from 0.113 to 0.024 pF.
+
+The release bar ran in ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` on a clean clone of the
+release commit ``d88ee44``, with the locked limits and testbench beside it. Its lane layout equals the build's byte
+for byte (DEF, GDS, the three Liberty views and the LEF):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS glm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   clock tree: PASS glm_lane slow clk_pix, insertion 1.543 to 1.787 ns, skew 0.244 ns (bound 0.300)
+   clock tree: PASS glm_lane fast clk_pix, insertion 0.711 to 0.854 ns, skew 0.142 ns (bound 0.300)
+   view timing: PASS glm_lane, 7434 arcs at 3 corners, none optimistic beyond 10 ps at the notes' slew and load
+   view ports: PASS glm_lane, 5 views and 3 SDC files agree on 53 ports (18 buses, 416 bits) and 2 supplies

@@ -141,6 +141,9 @@ clone of ``948c0fa`` (PASS)                     +1.004           +0.121         
 (PASS)                                                                                                70.9 mW
 ``ninebark_glm_signoff``, release  sign-off     +1.173   0       +0.100        n/a             0      7,214 cells, 304 mW
 1.5 (PASS)
+``make signoff --release``, clean  sign-off     +0.505,  0       +0.097,       n/a             0      both levels PASS,
+clone of ``d88ee44`` (PASS)                     +1.173           +0.100                               lock compared; every
+                                                                                                      own check passes
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records

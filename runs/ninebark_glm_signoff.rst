@@ -513,5 +513,19 @@ lines, branches          99.8 %, 99.4 %         99.8 %, 99.4 %
 The worst setup path is in the shift mode, from ``trst_n`` to the TAP's ``tdo`` register (+1.173 ns), and the
 worst hold end is inside the input stage (``active_set[58]`` to ``active_set[43]``, +0.100 ns). The pixel input
 figures are the sign-off extraction timed in the layout tool's timer, as for release 1.4, where the same session
-gives +3.070 ns and +0.147 ns. The pixel reset's recovery, whose port buffer now stands at its pin on the notch's
-edge, was the flow's worst setup path at +1.168 ns.
+gives +3.070 ns and +0.147 ns.
+
+The release bar ran in ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` on a clean clone of the
+release commit ``d88ee44``, with the locked limits and testbench beside it. It ran after the lane's, on a top
+layout equal to the build's byte for byte (DEF, GDS, the three Liberty views and the cut LEF):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ninebark_glm: 31 passed; not applicable: frozen, rebuilt, faults
+   clock tree: PASS ninebark_glm slow clk_pix, insertion 2.990 to 3.222 ns, skew 0.232 ns (bound 0.300)
+   clock tree: PASS ninebark_glm fast clk_pix, insertion 1.314 to 1.501 ns, skew 0.187 ns (bound 0.300)
+   view timing: PASS ninebark_glm, 6372 arcs at 3 corners, none optimistic beyond 10 ps at the notes' slew and load
+   abstract layout: PASS, 377 pins compared, 7 layers compared, 0 shapes uncovered, 133 of 133 pixel pins on the
+   notch edge, 0 of 5 checks failed, 2 s
