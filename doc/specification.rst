@@ -238,8 +238,9 @@ and c, so one read and one write per cycle move the window down a line. Centre l
 arrives, pair j one cycle after pair j + 1 has arrived. The east guard of a line arrives with its beat 0, but the west
 guard only with beat 127, so column 0 of each line is labelled at the end of the next line and reaches the moment unit
 late. After the last beat of a frame, and after a stream error in the first line of a strip, the lane runs one
-internally timed line to label the last line with the replacement rule. A new frame may start during that line, and
-its writes use the other port and other words.
+internally timed line to label the last line with the replacement rule. New frames may start during that line, one
+after another when they are cut short. Their writes use the other port and reach each word after the line has read
+it, and they never overwrite the guard and column-0 bytes of the three lines that it still reads.
 
 Moment unit
 ~~~~~~~~~~~

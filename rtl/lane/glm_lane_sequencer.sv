@@ -4,7 +4,8 @@
 // line (the line above the arriving one). After the last beat of a frame, or an abort in the
 // first line of a strip, we run one internal line that labels the last line of the completed
 // strip with the missing bottom line replaced by the center line, in step with where the lost
-// beats would have been. A new frame may start meanwhile; it only writes during its line 0.
+// beats would have been. Frames may start meanwhile, several when they are cut short, and while
+// it runs they only write their line 0.
 module glm_lane_sequencer (
   input  logic        clk,
   input  logic        rst_n,
@@ -106,7 +107,6 @@ module glm_lane_sequencer (
   assign beat_line      = start ? 3'd0 : line;
   assign beat_first     = start | first_line;
   assign beat_second    = proceed & second_line;
-  assign beat_record    = (beat_col == 7'd0) ? last_record + 2'd1 : last_record;
   assign beat_line_end  = (beat_col == 7'd127);
   assign beat_strip_end = beat_line_end & (beat_line == 3'd7);
   assign beat_frame_end = proceed & in_eof;
@@ -122,6 +122,16 @@ module glm_lane_sequencer (
   assign internal_now       = internal_active | abort_internal;
   assign internal_now_phase = internal_active ? internal_col[1:0] : col[1:0];
   assign internal_now_rot   = internal_active ? internal_rot : frame_rot;
+
+  // Line record of the beat. The internal line reads three records up to its late column-0 pixel,
+  // five cycles after its last column, and a start writes its record four cycles after its beat.
+  // Every frame that starts until then takes the record after the bottom one, since a cut frame
+  // needs none afterwards. At an abort the bottom record is still last_record.
+  logic       record_hold;
+  logic [1:0] start_record;
+
+  assign start_record = (internal_active | record_hold) ? internal_bottom + 2'd1 : last_record + 2'd1;
+  assign beat_record  = start ? start_record : (beat_col == 7'd0) ? last_record + 2'd1 : last_record;
 
   // Configuration entry and buffer placement of a new frame.
   // The entry is reused when the previous frame ended without a completed strip.
@@ -196,6 +206,15 @@ module glm_lane_sequencer (
       if (beat_frame_end) begin
         frame_active <= 1'b0;
       end
+    end
+  end
+
+  // Record hold for the cycle after the internal line
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_hold <= 1'b0;
+    end else begin
+      record_hold <= internal_now & ~clear;
     end
   end
 
