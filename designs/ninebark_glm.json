@@ -94,7 +94,8 @@
       "+test=faults +sram_fault=u_lane2.u_strip_buffer.g_memory[1]:stuck1:5,u_lane1.u_moment.u_bank.g_bank[0]:lostwrite:77,u_lane3.u_classifier.u_line_buffer:stuck0:0:20000:76000",
       "+test=reset",
       "+test=stream",
-      "+test=edges"
+      "+test=edges",
+      "+test=crossings +hclk_ns=20.13"
     ]
   },
   "spec": "doc/specification.rst",
