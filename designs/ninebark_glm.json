@@ -7,7 +7,6 @@
     "rtl/common/glm_sram_2p256x32.sv",
     "rtl/common/glm_sram_bist_select.sv",
     "rtl/common/glm_sync_bit.sv",
-    "rtl/common/glm_sync_toggle.sv",
     "rtl/lane/glm_bist_check.sv",
     "rtl/lane/glm_classifier.sv",
     "rtl/lane/glm_corrector.sv",

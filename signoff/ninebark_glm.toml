@@ -75,8 +75,8 @@ reason = "AHB-Lite burst, protection and the sequential bit of htrans do not cha
 # Clock domain crossings of the register handshake, the BIST status and the pixel events
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.request", "u_bist_ctrl.busy", "u_bist_ctrl.done", "u_bist_ctrl.fail", "u_bist_ctrl.fail_bits", "u_bist_ctrl.refused", "u_bist_ctrl.tap_acknowledge", "u_input_stage.frame_active", "u_pixel_events.alive", "u_pixel_events.event_toggle", "u_regfile.acknowledge", "u_regfile.ready", "u_status_sync.reset_seen", "u_tap.start_request"]
-reason = "request and acknowledge levels, toggles and sticky status bits, each through a two-stage synchronizer"
+from = ["u_ahb_slave.arm_acknowledge", "u_ahb_slave.request", "u_bist_ctrl.busy", "u_bist_ctrl.done", "u_bist_ctrl.fail", "u_bist_ctrl.fail_bits", "u_bist_ctrl.refused", "u_bist_ctrl.tap_acknowledge", "u_input_stage.frame_active", "u_pixel_events.alive", "u_pixel_events.event_request", "u_regfile.acknowledge", "u_regfile.arm_request", "u_regfile.ready", "u_status_sync.event_acknowledge", "u_status_sync.reset_seen", "u_tap.start_request"]
+reason = "request and acknowledge levels and sticky status bits, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -3,7 +3,9 @@
 // its index and data in flops that no reset clears, raises the request, and waits with hreadyout
 // low for the synchronized acknowledge. A new request is raised only once the acknowledge of the
 // previous one is seen low, and the synchronizer of the acknowledge resets to 1 so that a
-// handshake cut by hresetn is always closed first.
+// handshake cut by hresetn is always closed first. After a pixel reset the pixel side asks to be
+// armed, and the arm acknowledge is given only once the pixel side is seen not ready and no
+// request is up.
 module glm_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,6 +34,8 @@ module glm_ahb_slave (
   input  logic        pix_acknowledge,
   input  logic [31:0] pix_read_data,
   input  logic        pix_ready,
+  input  logic        pix_arm_request,
+  output logic        arm_acknowledge,
 
   // status from the pixel domain
   input  logic        event_stream_error,
@@ -60,6 +64,8 @@ module glm_ahb_slave (
   state_t      state;
   logic        acknowledge_sync;
   logic        ready_sync;
+  logic        arm_sync;
+  logic        arm_seen;
 
   logic        transfer;
   logic [3:0]  index;
@@ -95,6 +101,27 @@ module glm_ahb_slave (
     .async_in (pix_ready),
     .sync_out (ready_sync)
   );
+
+  glm_sync_bit u_arm_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (pix_arm_request),
+    .sync_out (arm_sync)
+  );
+
+  // Arm acknowledge
+  // The arm request is taken one cycle later than the ready level, so the
+  // not-ready sample that gives the acknowledge was taken after the arm
+  // request rose, and cannot be one from before a second pixel reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_seen        <= 1'b0;
+      arm_acknowledge <= 1'b0;
+    end else begin
+      arm_seen        <= arm_sync;
+      arm_acknowledge <= arm_seen & (arm_acknowledge | (~ready_sync & ~request));
+    end
+  end
 
   // Address phase decode
   assign transfer     = hsel & hready & htrans[1] & ((state == IDLE) | (state == ERROR_SECOND));

@@ -1,7 +1,9 @@
 // Pixel-domain registers and the pixel side of the register handshake. A request from the bus
 // side is executed once, on the first cycle that its synchronized level is seen high, and the
-// acknowledge then follows the request level. After a reset the unit stays not ready until it
-// has seen the request low, so a request left high across the reset is never executed.
+// acknowledge then follows the request level. After a reset the unit stays not ready until the
+// bus side has acknowledged an arm request of its own, which the bus side does only once it has
+// seen the unit not ready and has dropped its request, so a request raised before the reset is
+// never executed.
 module glm_regfile #(
   parameter logic [114:0] SET_RESET = '0
 ) (
@@ -16,6 +18,8 @@ module glm_regfile #(
   output logic         acknowledge,
   output logic [31:0]  read_data,
   output logic         ready,
+  output logic         arm_request,
+  input  logic         arm_acknowledge,
 
   // configuration
   output logic [8:0]   shadow_strips_m1,
@@ -54,6 +58,8 @@ module glm_regfile #(
   localparam logic [3:0] BIST_FAIL     = 4'd14;
 
   logic        request_sync;
+  logic        arm_acknowledge_sync;
+  logic        arm;
   logic        execute;
   logic        write;
   logic [31:0] read_value;
@@ -69,16 +75,38 @@ module glm_regfile #(
     .sync_out (request_sync)
   );
 
+  // The acknowledge of an arm request left over from before the reset
+  // must fall before a new arm request rises, so it resets to 1 too.
+  glm_sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_arm_acknowledge_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (arm_acknowledge),
+    .sync_out (arm_acknowledge_sync)
+  );
+
+  // Arming after a reset
+  assign arm = arm_request & arm_acknowledge_sync & ~request_sync;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready       <= 1'b0;
+      arm_request <= 1'b0;
+    end else begin
+      ready       <= ready | arm;
+      arm_request <= (arm_request | (~ready & ~arm_acknowledge_sync)) & ~arm;
+    end
+  end
+
   // Handshake
   assign execute = ready & request_sync & ~acknowledge;
   assign write   = execute & held_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready       <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      ready       <= ready | ~request_sync;
       acknowledge <= ready & request_sync;
     end
   end
@@ -135,12 +163,11 @@ module glm_regfile #(
     endcase
   end
 
-  // The read data stays stable while the acknowledge is high, which is
-  // what the bus side samples after synchronizing the acknowledge.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else if (execute) begin
+  // The read data has no reset, so that a read whose acknowledge is already
+  // crossing when rst_pix_n is asserted still returns the value it read.
+  // It changes only at an execute, which waits for the next request.
+  always_ff @(posedge clk) begin
+    if (execute) begin
       read_data <= read_value;
     end
   end

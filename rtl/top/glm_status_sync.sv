@@ -1,21 +1,21 @@
 // Bus-clock side of the pixel-domain status: sticky events, reset-state handshake and live bits.
-// Right after hresetn the synchronizers still hold their reset values, so every event detector
-// waits until its flops hold real samples (four cycles) before it may report anything. Toggles
-// are also ignored while the pixel domain is seen in reset, which hides the toggle that a pixel
-// reset itself causes.
+// Every event arrives as a request level that is acknowledged here, and the rising request sets its
+// sticky bit. The pixel reset's own report waits four cycles after hresetn, until the synchronizer of
+// the reset-state flag holds real samples.
 module glm_status_sync (
   input  logic       clk,
   input  logic       rst_n,
 
   // from the pixel domain
   input  logic       pix_alive,
-  input  logic [2:0] pix_event_toggle,
+  input  logic [2:0] pix_event_request,
   input  logic       pix_frame_active,
   input  logic       pix_bist_busy,
   input  logic       pix_bist_fail,
 
   // to the pixel domain
   output logic       reset_seen,
+  output logic [2:0] event_acknowledge,
 
   // events and live bits
   output logic       stream_error,
@@ -31,8 +31,8 @@ module glm_status_sync (
   logic       settled;
   logic       alive_sync;
   logic       alive_previous;
-  logic       toggle_enable;
-  logic [2:0] toggle_pulse;
+  logic [2:0] request_sync;
+  logic [2:0] event_pulse;
 
   // Settling after hresetn
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,22 +65,29 @@ module glm_status_sync (
 
   assign pixel_reset = settled & alive_sync & ~alive_previous;
 
-  // Event toggles
-  assign toggle_enable = settled & alive_sync;
-
+  // Event requests
+  // A request still up from before hresetn is reported after the release.
   for (genvar i = 0; i < 3; i++) begin : g_event
-    glm_sync_toggle u_toggle (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .enable    (toggle_enable),
-      .toggle_in (pix_event_toggle[i]),
-      .pulse     (toggle_pulse[i])
+    glm_sync_bit u_request_sync (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .async_in (pix_event_request[i]),
+      .sync_out (request_sync[i])
     );
   end
 
-  assign stream_error = toggle_pulse[0];
-  assign bist_done    = toggle_pulse[1];
-  assign bist_refused = toggle_pulse[2];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_acknowledge <= '0;
+    end else begin
+      event_acknowledge <= request_sync;
+    end
+  end
+
+  assign event_pulse  = request_sync & ~event_acknowledge;
+  assign stream_error = event_pulse[0];
+  assign bist_done    = event_pulse[1];
+  assign bist_refused = event_pulse[2];
 
   // Live bits
   glm_sync_bit u_frame_active_sync (

@@ -191,6 +191,8 @@ module ninebark_glm #(
   logic         register_acknowledge;
   logic [31:0]  register_read_data;
   logic         pixel_ready;
+  logic         pixel_arm_request;
+  logic         pixel_arm_acknowledge;
 
   glm_regfile #(
     .SET_RESET (CONFIG_RESET)
@@ -204,6 +206,8 @@ module ninebark_glm #(
     .acknowledge      (register_acknowledge),
     .read_data        (register_read_data),
     .ready            (pixel_ready),
+    .arm_request      (pixel_arm_request),
+    .arm_acknowledge  (pixel_arm_acknowledge),
     .shadow_strips_m1 (shadow_strips_m1),
     .shadow_set       (shadow_set),
     .commit_pending   (commit_pending),
@@ -224,16 +228,18 @@ module ninebark_glm #(
 
   // Status events, pixel side
   logic         pixel_alive;
-  logic [2:0]   pixel_event_toggle;
+  logic [2:0]   pixel_event_request;
+  logic [2:0]   pixel_event_acknowledge;
   logic         pixel_reset_seen;
 
   glm_pixel_events u_pixel_events (
-    .clk          (clk_pix),
-    .rst_n        (rst_pix_n),
-    .reset_seen   (pixel_reset_seen),
-    .event_pulse  ({bist_refused_event, bist_done_event, stream_error}),
-    .alive        (pixel_alive),
-    .event_toggle (pixel_event_toggle)
+    .clk               (clk_pix),
+    .rst_n             (rst_pix_n),
+    .reset_seen        (pixel_reset_seen),
+    .event_pulse       ({bist_refused_event, bist_done_event, stream_error}),
+    .event_acknowledge (pixel_event_acknowledge),
+    .alive             (pixel_alive),
+    .event_request     (pixel_event_request)
   );
 
   // Status events, bus side
@@ -246,21 +252,22 @@ module ninebark_glm #(
   logic         status_bist_fail;
 
   glm_status_sync u_status_sync (
-    .clk              (hclk),
-    .rst_n            (hresetn),
-    .pix_alive        (pixel_alive),
-    .pix_event_toggle (pixel_event_toggle),
-    .pix_frame_active (frame_active),
-    .pix_bist_busy    (bist_busy),
-    .pix_bist_fail    (bist_fail),
-    .reset_seen       (pixel_reset_seen),
-    .stream_error     (event_stream_error),
-    .pixel_reset      (event_pixel_reset),
-    .bist_done        (event_bist_done),
-    .bist_refused     (event_bist_refused),
-    .frame_active     (status_frame_active),
-    .bist_busy        (status_bist_busy),
-    .bist_fail        (status_bist_fail)
+    .clk               (hclk),
+    .rst_n             (hresetn),
+    .pix_alive         (pixel_alive),
+    .pix_event_request (pixel_event_request),
+    .pix_frame_active  (frame_active),
+    .pix_bist_busy     (bist_busy),
+    .pix_bist_fail     (bist_fail),
+    .reset_seen        (pixel_reset_seen),
+    .event_acknowledge (pixel_event_acknowledge),
+    .stream_error      (event_stream_error),
+    .pixel_reset       (event_pixel_reset),
+    .bist_done         (event_bist_done),
+    .bist_refused      (event_bist_refused),
+    .frame_active      (status_frame_active),
+    .bist_busy         (status_bist_busy),
+    .bist_fail         (status_bist_fail)
   );
 
   // Register bus
@@ -285,6 +292,8 @@ module ninebark_glm #(
     .pix_acknowledge    (register_acknowledge),
     .pix_read_data      (register_read_data),
     .pix_ready          (pixel_ready),
+    .pix_arm_request    (pixel_arm_request),
+    .arm_acknowledge    (pixel_arm_acknowledge),
     .event_stream_error (event_stream_error),
     .event_pixel_reset  (event_pixel_reset),
     .event_bist_done    (event_bist_done),
