@@ -314,7 +314,7 @@ Scan uses 24 chains, one clock domain each. The project's scan shift check passe
      - Flops per chain
    * - 5k to 5k + 4, the five chains of lane k
      - ``clk_pix``
-     - 1,862
+     - 1,864 or 1,865
    * - 20 and 21
      - ``clk_pix``
      - 846 and 845
@@ -333,12 +333,12 @@ cannot reset a lane. Both must be held low in functional use.
 
 Memory BIST runs March C- on all 28 SRAMs in parallel. It is started by writing 1 to bit 0 of ``BIST_CTRL``
 (0x034), or by the TAP's ``BIST`` instruction (0b1000) with bit 0 set in Update-DR. A start is accepted only when no
-test runs, no frame is in progress and no beat has been accepted for 2,048 cycles, and is otherwise refused with
-REFUSED set. The test takes 5,242 cycles of ``clk_pix`` in the testbench, about 42 us. Its end sets DONE in
-``BIST_CTRL`` and ``STATUS.BIST_DONE``, which raises ``irq`` when ``IRQ_EN`` bit 2 is set. FAIL is then the OR of
-``BIST_FAIL`` (0x038), which has one bit per SRAM, bit 7k + i for SRAM i of lane k. Over the TAP, Capture-DR of the
-same instruction returns {BIST_FAIL, REFUSED, FAIL, DONE, BUSY} with BUSY in bit 0. Input beats are discarded while
-the test runs, and the next frame must start with ``tuser``.
+test runs, no frame is in progress and no beat has been taken into a frame for 2,048 cycles, and is otherwise
+refused with REFUSED set. DONE in ``BIST_CTRL`` rises 5,208 ``clk_pix`` cycles (41.7 us) after the cycle that
+accepts the start and sets ``STATUS.BIST_DONE``, which raises ``irq`` when ``IRQ_EN`` bit 2 is set. FAIL is then
+the OR of ``BIST_FAIL`` (0x038), which has one bit per SRAM, bit 7k + i for SRAM i of lane k. Over the TAP,
+Capture-DR of the same instruction returns {BIST_FAIL, REFUSED, FAIL, DONE, BUSY} with BUSY in bit 0. Input beats are
+discarded while the test runs, and the next frame must start with ``tuser``.
 
 The IDCODE's manufacturer field is 0. The chip team must replace it with its own JEDEC code before tape-out, which
 is one constant in the TAP's RTL.

@@ -137,7 +137,9 @@ error is discarded without being counted in ``DISCARD_COUNT``. A beat with ``tus
 next frame normally. Every other beat up to the next ``tuser`` is discarded and counted in ``DISCARD_COUNT``.
 
 A beat with both ``tuser`` and ``tlast`` is a short line. It counts as one stream error, aborts a frame in progress,
-starts no frame, takes no commit and is not counted in ``DISCARD_COUNT``.
+starts no frame, takes no commit and is not counted in ``DISCARD_COUNT``. A beat with ``tuser`` and without ``tlast``
+starts a frame wherever it falls, and inside a frame it counts as one stream error, on beat 127 too. During a memory
+test every beat is discarded instead (see "Memory BIST").
 
 A completed strip needs the line below its last line for its labels. When that line is the one that was cut, the
 pixels of it that were accepted before the error are used, and every pixel that did not arrive is replaced by the
@@ -174,12 +176,19 @@ Register bus
 The subordinate accepts single word transfers (``hsize`` = 2) at word-aligned addresses. ``hburst`` and ``hprot``
 are ignored, and bursts are taken as a sequence of single transfers. IDLE and BUSY transfers get a zero-wait OKAY
 response. Any transfer of another size, and any transfer to an address that is not in the map, gets an ERROR
-response. ERROR responses are two cycles long, as AHB-Lite requires.
+response without wait states. ERROR responses are two cycles long, as AHB-Lite requires. ``hreadyout`` is high
+whenever no transfer of this subordinate is in its data phase.
 
 Registers in the hclk domain answer without wait states. The configuration, counters and BIST registers live in the
 pixel domain. An access to one of them is passed to ``clk_pix`` through a request and acknowledge handshake with the
-address and data held stable, and the subordinate holds ``hreadyout`` low until the answer returns, which takes
-about six hclk cycles. An access to a pixel-domain register gets an ERROR response while ``STATUS.PIX_READY`` is 0.
+address and data held stable, and the subordinate holds ``hreadyout`` low until the answer returns. At the rated
+clocks this takes four or five wait states, depending on the phase of the clocks. It takes six when the access
+starts in the cycle after another pixel-domain access has completed, seven when it follows one back to back, and
+five or six in the first cycle after ``hresetn`` is released.
+
+An access to a pixel-domain register gets an ERROR response while ``STATUS.PIX_READY`` is 0. The response follows
+one wait state, two when the access is in the first cycle after ``hresetn`` is released, and up to three when it
+follows another pixel-domain access back to back.
 
 Register map
 ~~~~~~~~~~~~
@@ -286,13 +295,18 @@ Register map
      - [27:0] one bit per SRAM, bit 7k + i for SRAM i of lane k
 
 Unused bits read as zero and ignore writes. Writes to read-only registers other than the counters are ignored with
-an OKAY response.
+an OKAY response. A write of any value clears a counter. When the clear meets an increment in the same ``clk_pix``
+cycle, the clear wins and the counter reads 0.
 
-``STATUS`` resets to 0 on ``hresetn``. PIX_RESET is set whenever the pixel domain leaves reset, so it is normally 1
-after power-up, and stays 0 after ``hresetn`` alone. FRAME_ACTIVE is high while a frame is in progress at the input,
-from its first beat to its last beat or to a stream error. BIST_BUSY and BIST_FAIL show BUSY and FAIL of
-``BIST_CTRL``. The live bits are synchronized from the pixel domain and lag it by up to three hclk cycles.
-``irq`` is high while any of STATUS bits 3 to 0 is set together with its ``IRQ_EN`` bit.
+``STATUS`` resets to 0 on ``hresetn``. PIX_RESET is set whenever the pixel domain leaves reset, and stays 0 after
+``hresetn`` alone. After power-up it is set whichever of the two resets is released first, at most nine hclk cycles
+after the later release. FRAME_ACTIVE is high while a frame is in progress at the input, from its first beat to its
+last beat or to a stream error. BIST_BUSY and BIST_FAIL show BUSY and FAIL of ``BIST_CTRL``. The live bits are
+synchronized from the pixel domain and lag it by up to three hclk cycles. For two hclk cycles after ``hresetn`` is
+released, PIX_READY reads 1 and the other live bits read 0.
+
+``irq`` is registered. It is high one hclk cycle after any of STATUS bits 3 to 0 is set together with its
+``IRQ_EN`` bit, and low one cycle after none is.
 
 SRAM index i within a lane is 0 for the line buffer, 1 and 2 for the moment banks, and 3 to 6 for the strip buffers.
 
@@ -321,25 +335,29 @@ however short the frames and however closely they follow each other.
 Memory BIST
 ~~~~~~~~~~~
 
-The BIST controller runs March C- on all 28 SRAMs in parallel, through each SRAM's BIST port, in 5,120 cycles of
-``clk_pix`` plus a few for setup and drain. Each lane compares its own read data and keeps one sticky fail bit per
-SRAM. A start request comes from ``BIST_CTRL.START`` or from the TAP's ``BIST`` instruction.
+The BIST controller runs March C- on all 28 SRAMs in parallel, through each SRAM's BIST port, with one of its 5,120
+operations per ``clk_pix`` cycle. Each lane compares its own read data and keeps one sticky fail bit per SRAM. A
+start request comes from ``BIST_CTRL.START`` or from the TAP's ``BIST`` instruction.
 
 A start request is accepted only when no test is running, no frame is in progress and the unit has drained, which
-means that no beat has been accepted for 2,048 cycles (or since ``rst_pix_n`` was released). Otherwise it is refused:
-REFUSED is set in ``BIST_CTRL`` and in ``STATUS.BIST_REFUSED``, and nothing else changes. When two requests reach the
-pixel domain in the same cycle they count as one start. A request that arrives while a test runs is refused.
+means that no beat has been taken into a frame for 2,048 cycles (or since ``rst_pix_n`` was released). Beats
+discarded outside a frame do not restart the count. Otherwise the start is refused: REFUSED is set in ``BIST_CTRL``
+and in ``STATUS.BIST_REFUSED``, and nothing else changes. When two requests reach the pixel domain in the same cycle
+they count as one start. A request that arrives while a test runs is refused.
 
-An accepted start clears ``BIST_FAIL``, DONE, FAIL and REFUSED and sets BUSY. While the test runs, valid input beats
-are discarded and counted, and ``m_axis_res_tvalid`` stays low. At the end BUSY falls, DONE rises, FAIL is the OR of
-``BIST_FAIL``, and ``STATUS.BIST_DONE`` is set. The lanes clear their strip state, and beats are then discarded up to
-the next ``tuser``. The configuration is unchanged by a test.
+An accepted start clears ``BIST_FAIL``, DONE, FAIL and REFUSED and sets BUSY at the end of the cycle that accepts
+it. While the test runs, every valid beat is discarded and counted, one with ``tuser`` and ``tlast`` too, and none is
+a stream error. ``m_axis_res_tvalid`` stays low. DONE rises 5,208 ``clk_pix`` cycles after the cycle that accepts
+the start. BUSY then falls, FAIL is the OR of ``BIST_FAIL``, and ``STATUS.BIST_DONE`` is set. The lanes clear their
+strip state. The next frame starts with a ``tuser`` beat sampled at the ``clk_pix`` edge at which DONE rises, or
+later. The configuration is unchanged by a test.
 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset selects IDCODE. The instruction
-register captures 0b0001.
+The TAP follows the IEEE 1149.1 controller and instruction register, which is 4 bits wide, but has no boundary-scan
+register, so EXTEST and SAMPLE/PRELOAD are not provided and their codes select BYPASS. Test-Logic-Reset selects
+IDCODE. The instruction register captures 0b0001.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +378,14 @@ register captures 0b0001.
 
 Data is shifted in on ``tdi`` at the rising edge of ``tck`` and out on ``tdo`` at the falling edge, least
 significant bit first. ``tdo`` is driven at all times and is the shift register's output in Shift-IR and Shift-DR,
-and 0 in every other state. The BIST status captured in Capture-DR is synchronized from the pixel domain and may lag
-it by three ``tck`` cycles.
+and 0 in every other state. ``trst_n`` sets ``tdo`` to 0 at once. The BIST status captured in Capture-DR is
+synchronized from the pixel domain and may lag it by three ``tck`` cycles.
+
+An Update-DR of the ``BIST`` instruction with bit 0 set sends its start request at the rising ``tck`` edge that
+leaves Update-DR. The pixel domain accepts or refuses it by the rules of "Memory BIST" and sets BUSY or REFUSED 16 to
+24 ns after that edge. A start is lost when ``rst_pix_n`` is asserted in that time, or less than two ``tck`` cycles
+before the edge. A start made while ``rst_pix_n`` has been asserted for longer waits for the release. It is then
+accepted or refused by the same rules, with BUSY or REFUSED set 240 to 350 ns after the release.
 
 Resets
 ------
@@ -572,10 +596,10 @@ With ``edge_west`` high the lane ignores ``nbr_w_in``, sends nothing on ``nbr_w_
 its own column 0 and fits group 0 from groups 0 and 1 alone. ``edge_east`` works alike on the east side with column
 255 and group 3. Both ties are read without a register and may change only while ``rst_n`` is low.
 
-``scan_in`` and ``scan_out`` are the lane's five chains in ``clk_pix``, of 1,862 flops each. The layout flow puts in
-the scan flops and stitches the chains, so in the RTL ``scan_out`` is tied low and ``scan_in`` is unused. ``scan_en``
-is the shift enable and the test enable of every clock gate. ``test_mode`` bypasses the reset release register, so
-that shifting cannot reset the lane. Both are held low in functional use.
+``scan_in`` and ``scan_out`` are the lane's five chains in ``clk_pix``, of 1,864 or 1,865 flops each. The layout
+flow puts in the scan flops and stitches the chains, so in the RTL ``scan_out`` is tied low and ``scan_in`` is
+unused. ``scan_en`` is the shift enable and the test enable of every clock gate. ``test_mode`` bypasses the reset
+release register, so that shifting cannot reset the lane. Both are held low in functional use.
 
 Port timing
 ~~~~~~~~~~~
