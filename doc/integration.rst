@@ -314,13 +314,13 @@ Scan uses 24 chains, one clock domain each. The project's scan shift check passe
      - Flops per chain
    * - 5k to 5k + 4, the five chains of lane k
      - ``clk_pix``
-     - 1,864 or 1,865
+     - 1,865
    * - 20 and 21
      - ``clk_pix``
-     - 846 and 845
+     - 850 and 850
    * - 22
      - ``hclk``
-     - 119
+     - 120
    * - 23
      - ``tck``
      - 114

@@ -305,6 +305,10 @@ last beat or to a stream error. BIST_BUSY and BIST_FAIL show BUSY and FAIL of ``
 synchronized from the pixel domain and lag it by up to three hclk cycles. For two hclk cycles after ``hresetn`` is
 released, PIX_READY reads 1 and the other live bits read 0.
 
+A STATUS event sets its sticky bit 50 to 70 ns after the ``clk_pix`` edge that causes it. An event that comes while
+the report of an earlier event of the same kind is still being acknowledged is reported once that handshake has
+closed, at most 170 ns after the event. Events never cancel each other, however close together they come.
+
 ``irq`` is registered. It is high one hclk cycle after any of STATUS bits 3 to 0 is set together with its
 ``IRQ_EN`` bit, and low one cycle after none is.
 
@@ -413,15 +417,22 @@ transfer, and it is taken.
 
 While ``rst_pix_n`` is asserted, beats are ignored, ``m_axis_res_tvalid`` is low and pixel-domain register accesses
 get an ERROR response. A beat with ``tuser`` in the first cycle after release is accepted and starts a frame with the
-reset configuration. After the release the register handshake re-arms within about six hclk cycles, and
-``STATUS.PIX_READY`` then rises. ``STATUS.PIX_RESET`` is set, so software knows to program the unit again.
+reset configuration. After the release the register handshake re-arms, and ``STATUS.PIX_READY`` rises within 170 ns
+(six to nine hclk cycles). ``STATUS.PIX_RESET`` is set, so software knows to program the unit again. A STATUS event
+whose report has not reached the bus side when ``rst_pix_n`` is asserted may be lost.
 
 A pixel-domain access that is in progress when ``rst_pix_n`` is asserted ends with an ERROR response, and a write
-in it may or may not have taken effect before the reset. A transfer in the first hclk cycle after ``hresetn`` is
-released is accepted, with wait states where its register needs them. A pixel-domain write that ``hresetn`` cuts
-takes effect either completely or not at all. A read that it cuts returns nothing. A transfer after ``hresetn``
-waits until the pixel side has closed the cut handshake. A TAP sequence that starts in the first ``tck`` cycle after
-``trst_n`` is released is taken.
+that ends with ERROR has not taken effect after the release. An access whose answer has already left the pixel side,
+in its last three hclk cycles, may still end OKAY. A read then returns the value from before the reset, and a write
+took effect before the reset cleared it. A request raised before the release is never executed after it.
+
+An event during ``hresetn`` sets its STATUS bit after the release, and so does every event after it. One whose
+report is crossing when ``hresetn`` is asserted may or may not set it.
+
+A transfer in the first hclk cycle after ``hresetn`` is released is accepted, with wait states where its register
+needs them. A pixel-domain write that ``hresetn`` cuts takes effect either completely or not at all. A read that it
+cuts returns nothing. A transfer after ``hresetn`` waits until the pixel side has closed the cut handshake. A TAP
+sequence that starts in the first ``tck`` cycle after ``trst_n`` is released is taken.
 
 Lane ports
 ----------
@@ -596,7 +607,7 @@ With ``edge_west`` high the lane ignores ``nbr_w_in``, sends nothing on ``nbr_w_
 its own column 0 and fits group 0 from groups 0 and 1 alone. ``edge_east`` works alike on the east side with column
 255 and group 3. Both ties are read without a register and may change only while ``rst_n`` is low.
 
-``scan_in`` and ``scan_out`` are the lane's five chains in ``clk_pix``, of 1,864 or 1,865 flops each. The layout
+``scan_in`` and ``scan_out`` are the lane's five chains in ``clk_pix``, of 1,865 flops each. The layout
 flow puts in the scan flops and stitches the chains, so in the RTL ``scan_out`` is tied low and ``scan_in`` is
 unused. ``scan_en`` is the shift enable and the test enable of every clock gate. ``test_mode`` bypasses the reset
 release register, so that shifting cannot reset the lane. Both are held low in functional use.

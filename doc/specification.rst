@@ -344,9 +344,16 @@ two stripes of a chain leave in the same beat.
 The configuration lives only in the pixel domain. AHB accesses to it cross between ``hclk`` and ``clk_pix`` through a
 four-phase request and acknowledge handshake with the address and data held stable, and the subordinate inserts wait
 states until the answer returns. The held address and data are not reset by ``hresetn``, so a write that the reset
-cuts lands whole or not at all. After ``rst_pix_n`` the pixel side stays not ready until it has seen the request low,
-so a request left over from before the reset is never executed. After ``hresetn`` the bus side starts no request until
+cuts lands whole or not at all. After ``rst_pix_n`` the pixel side stays not ready until the bus side has answered an
+arm request of its own, which the bus side does only with no request up and after it has seen the pixel side not
+ready in a sample taken after the arm request rose. A request raised before the reset, even one raised on the old
+ready level just after it, is therefore dropped with an ERROR answer and never executed. The read data register has
+no reset, so it stays stable until the bus side has taken it. After ``hresetn`` the bus side starts no request until
 the acknowledge of the cut handshake has fallen.
+
+Each sticky STATUS event crosses to ``hclk`` as a request level of its own, which the bus side acknowledges and which
+falls again before the next one rises. An event that comes while a request or its acknowledge is up waits in a pending
+bit, so events close together are never lost.
 
 The BIST controller runs March C- on all 28 SRAMs in parallel, through each SRAM's own BIST port, and each lane
 compares its read data locally. The SRAMs' datasheets allow no access within a cycle of a change of ``A_BIST_EN``.
