@@ -253,6 +253,33 @@ proc place_port_buffers {max_distance} {
     puts "place: $moved port buffers moved beside their pins"
 }
 
+# Port buffers whose loads all stand in one region join it, since the placer keeps every other cell out of a
+# region and pushed the buffers of the top's pixel pins to the far edge of the input stage region, up to 256 um
+# from their pins.
+proc join_port_buffers_to_regions {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach term [$block getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$term getSigType] ne "SIGNAL" || [$term getIoType] ne "INPUT"} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} continue
+        set buffer [[lindex $iterms 0] getInst]
+        if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [$buffer getGroup] ne "NULL"} continue
+        set groups {}
+        foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set group [[$iterm getInst] getGroup]
+            lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+        }
+        set groups [lsort -unique $groups]
+        if {[llength $groups] != 1 || [lindex $groups 0] eq ""} continue
+        [$block findGroup [lindex $groups 0]] addInst $buffer
+        incr joined
+    }
+    puts "place: $joined port buffers join the region of their loads"
+}
+
 proc free_test_ports {} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]

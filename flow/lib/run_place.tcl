@@ -21,6 +21,7 @@ stitch_scan_chains $scan_chain_list $scan_max_flops $scan_skip_patterns $scan_la
 
 # Port buffers, timing-driven placement and repair
 buffer_ports
+join_port_buffers_to_regions
 # The timing-driven placer buffers and sizes on rough places and keeps what it adds, which in the lane grew a
 # tree of 136 buffers on the tie-high net. It only weights nets by timing here, and repair_design buffers on
 # legal places and gives constant loads tie cells of their own.
