@@ -398,3 +398,38 @@ Changes made after the plan was fixed are listed here in the same form.
        ahead of a lane clock pin that sees the clock more than 0.08 ns before the latest lane pin.
      - records ``glm_lane_clock`` and ``ninebark_glm_clock``, release 1.3; clock tree check on the release's
        sign-off extraction: lane 0.204 and 0.118 ns, top 0.222 and 0.169 ns
+   * - LR-1
+     - A strip that completed normally is output with wrong residuals and flags around column 0 of one lane when
+       two frames start during the internal line that labels its last line. Every start took the next of the
+       classifier's four line records, so the second took the record of the internal line's top line, and its
+       column-0 write overwrote the guard and column-0 bytes that the late column-0 pixel still read.
+     - serious
+     - A frame that starts while the internal line runs, or in the cycle after it, takes the record after the
+       internal line's bottom record. A frame cut there needs no record afterwards.
+     - ``cuts`` (16-line frames cut on line 8 after 0 to 127 beats and 8-line frames, each followed by one to
+       three cut frames) and the lane bench's ``random`` runs: fail before the fix, pass after
+   * - XC-1
+     - Two STATUS events within one ``hclk`` sample, or one in the first four ``hclk`` cycles after ``hresetn``, set
+       no sticky bit and no ``irq``. Each event was a toggle, so two flips cancelled, and the bus side masked every
+       toggle after ``hresetn`` until its synchronizers held real samples.
+     - serious
+     - Each event is a request level that the bus side acknowledges, with a pending bit for events that come
+       while a request or its acknowledge is up. The bus side takes every request from the release on.
+     - ``crossings`` (stream errors one or two cycles apart, errors 8 to 30 ns after ``hresetn``, a bus and a TAP
+       start of memory BIST refused a few cycles apart): fails before the fix, passes after
+   * - XC-2
+     - A pixel-register write that meets a short ``rst_pix_n`` pulse ends with ERROR, yet takes effect after the
+       release. The pixel side re-armed once it had seen the request low, before the bus side had seen it not
+       ready, and executed a request raised on the ready level from before the reset.
+     - serious
+     - After a reset the pixel side becomes ready only once the bus side has acknowledged its arm request, which
+       it does with no request up and after a not-ready sample taken after the arm request rose.
+     - ``crossings``, writes of six registers with pulses from 56 ns before to 3 ns after their address phase:
+       fails before the fix, passes after
+   * - XC-3
+     - A pixel-register read that ``rst_pix_n`` overtakes in its last ``hclk`` cycles ends OKAY with 0x0000_0000,
+       because the reset cleared the read data that the bus side was about to take.
+     - serious
+     - The read data register has no reset, so it holds the value read until the next request.
+     - ``crossings``, reads of two registers with pulses of 1 to 12 cycles 56 to 110 ns after their address phase:
+       fails before the fix, passes after

@@ -9,10 +9,10 @@ section "Lane ports", and a bench of its own checks it there.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``. Release 1.5 has new layouts of both
-levels, those of the whole sign-off runs at commit ``c728ef7``: port buffers that had stood more than 100 um from
-their pins now stand beside them. Its views are timed on sign-off's own extraction, and the top's abstract opens
-the pixel pins to the notch. Pins, outlines and the power grid are those of release 1.4. Record ``views`` compares
+``make handoff`` writes the views of both levels into ``build/handoff/``. Release 1.6 has new layouts of both
+levels from the RTL of that release, those of the whole sign-off runs at commit ``6a20cd9``. Its views are timed
+on sign-off's own extraction, and the top's abstract opens the pixel pins to the notch. Pins, outlines and the
+power grid are those of release 1.4. Record ``views`` compares
 every view with the layout that it stands for.
 
 .. list-table::
@@ -139,21 +139,20 @@ pair).
      - Value
      - Run
    * - power of the unit at 1.2 V
-     - 304.2 mW, so about 0.25 A in each rail (0.32 A at 1.25 times)
-     - ``ninebark_glm_signoff``, release 1.5
+     - 299.3 mW, so about 0.25 A in each rail (0.31 A at 1.25 times)
+     - ``ninebark_glm_signoff``, release 1.6
    * - drop in the top
-     - 0.811% (9.7 mV)
-     - ``ninebark_glm_signoff``, release 1.5
+     - 0.797% (9.6 mV)
+     - ``ninebark_glm_signoff``, release 1.6
    * - drop in the lane
-     - 0.053% at 70.9 mW a lane, the lane bench's workload
-     - ``glm_lane_signoff``, release 1.5
+     - 0.060% at 69.8 mW a lane, the lane bench's workload
+     - ``glm_lane_signoff``, release 1.6
    * - worst path from a tap to a lane cell
-     - 0.85%, against 1.6%
-     - ``make -f checks.mk ir-report`` on the sign-off runs of release 1.5
+     - 0.86%, against 1.6%
+     - ``make -f checks.mk ir-report`` on the sign-off runs of release 1.6
    * - worst current density at 1.25 times the power
-     - 47.4% of the technology limit, against 70%, on a cell's Metal1 supply pin in the top's east arm at
-       (3,070, 1,694) um
-     - ``make -f checks.mk ir-report`` on the sign-off runs of release 1.5
+     - 45.4% of the technology limit, against 70%, on a lane's TopMetal1 supply pin at (127, 905) um
+     - ``make -f checks.mk ir-report`` on the sign-off runs of release 1.6
 
 Clocks and modes
 ----------------
@@ -192,31 +191,31 @@ pin, beside the arrivals at the registers of the routed layout timed on sign-off
      - View, longest
      - Layout, registers and lanes
    * - ``clk_pix``, slow
-     - 2.81 ns
-     - 3.33 ns
-     - 2.80 to 3.22 ns on the clock's rise (3.32 ns on its fall)
+     - 2.41 ns
+     - 2.98 ns
+     - 2.43 to 2.86 ns
    * - ``clk_pix``, typical
-     - 1.87 ns
-     - 2.22 ns
-     - 1.84 to 2.12 ns
+     - 1.56 ns
+     - 1.96 ns
+     - 1.57 to 1.86 ns
    * - ``clk_pix``, fast
-     - 1.30 ns
-     - 1.55 ns
-     - 1.29 to 1.50 ns
+     - 1.08 ns
+     - 1.36 ns
+     - 1.08 to 1.30 ns
    * - ``hclk``, slow, typical, fast
-     - 0.98, 0.63 and 0.43 ns
-     - 1.03, 0.67 and 0.46 ns
-     - 0.98 to 1.00, 0.63 to 0.65 and 0.43 to 0.44 ns
+     - 0.94, 0.61 and 0.42 ns
+     - 0.99, 0.65 and 0.45 ns
+     - 0.94 to 0.98, 0.61 to 0.64 and 0.42 to 0.44 ns
    * - ``tck``, slow, typical, fast
-     - 1.02, 0.66 and 0.45 ns
-     - 1.02, 0.66 and 0.45 ns
-     - 1.00 to 1.06, 0.64 to 0.68 and 0.44 to 0.46 ns
+     - 0.99, 0.65 and 0.44 ns
+     - 0.99, 0.65 and 0.44 ns
+     - 0.94 to 0.99, 0.60 to 0.63 and 0.41 to 0.43 ns
 
 For ``clk_pix`` the registers inside the lanes count, at each lane's clock pin plus the lane's own arrival. The
 view's shortest path ends at the earliest SRAM clock pin of a lane, and its longest at the latest register, at
 the top or in a lane. Clock gates are not counted. The view gives ``tck`` one figure, within the spread of its
 registers. The pixel clock's skew over the whole unit, each lane counted at its clock pin plus its view's longest
-insertion delay, is 0.232 ns at the slow corner and 0.187 ns at the fast corner by the project's clock tree
+insertion delay, is 0.299 ns at the slow corner and 0.177 ns at the fast corner by the project's clock tree
 check, within the specification's 0.3 ns.
 
 .. list-table::

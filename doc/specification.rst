@@ -39,7 +39,7 @@ Size
 ~~~~
 
 The first plan estimated 25,000 cells a lane and 22,000 at the top, about 122,000 in all. As built, the unit
-places 189,886 cells and 28 SRAMs. The lane count stays at four, because 1.0 Gpixel/s at 125 MHz needs eight
+places 192,981 cells and 28 SRAMs. The lane count stays at four, because 1.0 Gpixel/s at 125 MHz needs eight
 pixels a cycle and each lane takes two. The table counts placed cells of the routed levels by the step of the flow
 that added them (``make -f checks.mk cell-breakdown``, on the layouts of the sign-off runs named in the README).
 
@@ -50,37 +50,37 @@ that added them (``make -f checks.mk cell-breakdown``, on the layouts of the sig
      - Lane
      - Top
    * - synthesized logic, scan flops swapped in
-     - 34,810
-     - 3,521
+     - 34,863
+     - 3,536
    * - setup repair
-     - 1,911
-     - 1,017
+     - 1,991
+     - 1,104
    * - port and electrical repair buffers
-     - 4,942
-     - 1,783
+     - 4,940
+     - 1,838
    * - clock tree
-     - 2,249
-     - 556
+     - 2,106
+     - 526
    * - tie cells, one for each constant load
      - 1,195
-     - 266
+     - 298
    * - hold repair
-     - 560
-     - 54
+     - 1,312
+     - 44
    * - antenna diodes
      - 1
-     - 17
+     - 3
    * - placed
-     - 45,668
-     - 7,214
+     - 46,408
+     - 7,349
 
 The lane's logic is 40% above the estimate, mostly in the fit engine and the moment unit, whose arithmetic and
 registers came out larger than planned. About a fifth of the lane's placed cells are buffers that layout adds.
 Most of them are fanout trees, because the kit's cells take a fanout of at most 8: the scan enable and the lane
-reset, with 10,368 and 8,797 loads, take 1,785 and 1,524 buffers. The names of the setup and electrical repairs
+reset, with 10,378 and 8,798 loads, take 1,920 and 1,513 buffers. The names of the setup and electrical repairs
 only tell which step last rebuilt a tree. The clock tree has one buffer under each of about 1,000 small clock
-gates, and 477 of the 560 hold cells sit on the SRAMs' inputs, most of them delay cells (record ``recovery``). The
-top's own logic is far below the estimate of 22,000.
+gates. Of the 1,312 hold cells, 841 sit on register data and scan inputs and 429 on the SRAMs' inputs, most of
+them delay cells (record ``recovery``). The top's own logic is far below the estimate of 22,000.
 
 .. list-table::
    :header-rows: 1

@@ -482,3 +482,31 @@ for byte (DEF, GDS, the three Liberty views and the LEF):
    clock tree: PASS glm_lane fast clk_pix, insertion 0.711 to 0.854 ns, skew 0.142 ns (bound 0.300)
    view timing: PASS glm_lane, 7434 arcs at 3 corners, none optimistic beyond 10 ps at the notes' slew and load
    view ports: PASS glm_lane, 5 views and 3 SDC files agree on 53 ports (18 buses, 416 bits) and 2 supplies
+
+Release 1.6
+-----------
+
+The lane's line records no longer let a second frame start during the internal line overwrite the records that
+the line still reads (record ``crossings``), and the lane was laid out again from that RTL. ``signoff run
+signoff/glm_lane.toml -j 8 --record`` on the build of commit ``2fff57f`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS glm_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=======================  =====================  =====================
+Figure                   Release 1.5            Release 1.6
+=======================  =====================  =====================
+setup, hold              +0.505 ns, +0.097 ns   +0.601 ns, +0.096 ns
+power in the window      70.90 mW               69.82 mW
+static drop              0.053 %                0.060 %
+clock skew (own check)   0.244 ns, 0.142 ns     0.249 ns, 0.144 ns
+placed cells             45,668                 46,408
+lines, branches          99.9 %, 99.4 %         99.9 %, 99.4 %
+mutants, all, control    27 of 30, 15 of 20     27 of 30, 15 of 20
+synthesized cells        35,642                 35,740
+=======================  =====================  =====================
+
+The lock check compared the locked limits and the locked testbench. The sequencer's new register and the lane
+bench's new case of cut frames changed the netlist and the workload, so the placement and the power window moved
+with them. The layout of commit ``6a20cd9``, whose flow change concerns only the top, is byte for byte this one.

@@ -144,6 +144,14 @@ clone of ``948c0fa`` (PASS)                     +1.004           +0.121         
 ``make signoff --release``, clean  sign-off     +0.505,  0       +0.097,       n/a             0      both levels PASS,
 clone of ``d88ee44`` (PASS)                     +1.173           +0.100                               lock compared; every
                                                                                                       own check passes
+``crossings``, runs ``cuts`` and   bench        n/a      n/a     n/a           n/a             n/a    both fail on the RTL
+``crossings``                                                                                         of 1.5, pass on 1.6
+``glm_lane_signoff``, release 1.6  sign-off     +0.601   0       +0.096        n/a             0      46,408 cells,
+(PASS)                                                                                                69.8 mW
+``ninebark_glm_signoff``, first    sign-off     +1.415   0       +0.137        n/a             0      own view timing FAIL,
+build of release 1.6 (PASS)                                                                           0.0105 ns optimistic
+``ninebark_glm_signoff``, release  sign-off     +1.934   0       +0.100        n/a             0      7,349 cells, 299 mW,
+1.6 (PASS)                                                                                            skew 0.299 ns
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records
@@ -172,4 +180,6 @@ Records
   the fixes of release 1.4 and their trials.
 - ``views.rst``: the hand-off views of both levels against their layouts, ports and abstract, the causes of their
   differences and the fixes of release 1.5.
+- ``crossings.rst``: the faults of release 1.5 at the unit's ports, in the lane's line records and in the register
+  bus crossings, their mends and the bench runs that show them.
 - ``signoff.csv``: the figures that the sign-off runs recorded.

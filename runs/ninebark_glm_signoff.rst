@@ -529,3 +529,38 @@ layout equal to the build's byte for byte (DEF, GDS, the three Liberty views and
    view timing: PASS ninebark_glm, 6372 arcs at 3 corners, none optimistic beyond 10 ps at the notes' slew and load
    abstract layout: PASS, 377 pins compared, 7 layers compared, 0 shapes uncovered, 133 of 133 pixel pins on the
    notch edge, 0 of 5 checks failed, 2 s
+
+Release 1.6
+-----------
+
+The register handshake is armed again after ``rst_pix_n`` only once the bus side has seen the pixel side not
+ready, the STATUS events cross as requests with an acknowledge, and the read data has no reset (record
+``crossings``). The top was laid out again from that RTL on the lane of release 1.6, and its pixel pins' port
+buffers now join the input stage region beside their pins. With the lane of release 1.6 signed off, ``signoff run
+signoff/ninebark_glm.toml -j 12 --record`` on the build of commit ``6a20cd9`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS ninebark_glm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=======================  =====================  =====================
+Figure                   Release 1.5            Release 1.6
+=======================  =====================  =====================
+setup, hold              +1.173 ns, +0.100 ns   +1.934 ns, +0.100 ns
+pixel inputs             +3.294 ns, +0.168 ns   +3.540 ns, +0.164 ns
+power                    304.2 mW               299.3 mW
+static drop              0.811 %                0.797 %
+clock skew (own check)   0.232 ns, 0.187 ns     0.299 ns, 0.177 ns
+placed cells             7,214                  7,349
+mutants, all, control    28 of 30, 19 of 20     28 of 30, 19 of 20
+lines, branches          99.8 %, 99.4 %         99.8 %, 99.4 %
+=======================  =====================  =====================
+
+The pixel input figures of release 1.6 are sign-off's own timing of the func mode (setup at the slow corner, hold
+at the fast one); those of release 1.5 came from the layout tool's timer on the sign-off extraction. The pixel
+clock's skew over the whole unit is 1 ps inside the 0.3 ns limit at the slow corner, with arrivals from 2.566 to
+2.864 ns by the clock tree check. Sign-off's port skew item names the west fail-bit register
+``u_fail_west.out_data[10]`` as the latest port register (2.865 ns).
+A first build of this release without the region for the port buffers had 0.237 ns of skew, but its timing view
+was 0.0105 ns optimistic on the hold of ``s_axis_pix_tdata[46]``, whose buffer stood 256 um from its pin. The
+own checks all pass on these layouts, view timing at 0.004 ns of worst optimism.
