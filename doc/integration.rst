@@ -12,8 +12,7 @@ Hand-off views
 ``make handoff`` writes the views of both levels into ``build/handoff/``. Release 1.6 has new layouts of both
 levels from the RTL of that release, those of the whole sign-off runs at commit ``6a20cd9``. Its views are timed
 on sign-off's own extraction, and the top's abstract opens the pixel pins to the notch. Pins, outlines and the
-power grid are those of release 1.4. Record ``views`` compares
-every view with the layout that it stands for.
+power grid are those of release 1.4. Record ``views`` compares every view with the layout that it stands for.
 
 .. list-table::
    :header-rows: 1

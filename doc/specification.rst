@@ -392,7 +392,7 @@ east arm above the notch holds the input stage along the notch edge, in a 300 um
 pins, then the register file and TAP under their north pins, the BIST controller, and the top's decap. Without the
 region the placer draws the input stage up the arm toward the register file and ``u_lane1``, and some pin registers
 end up 1.5 mm from their pins. Held beside the pins, the input stage leaves the way to the lanes to the chains'
-pipeline flops.
+pipeline flops. The pins' input buffers stand in the region too, since the placer keeps every other cell out of it.
 
 Lane
 ~~~~

@@ -510,3 +510,16 @@ synthesized cells        35,642                 35,740
 The lock check compared the locked limits and the locked testbench. The sequencer's new register and the lane
 bench's new case of cut frames changed the netlist and the workload, so the placement and the power window moved
 with them. The layout of commit ``6a20cd9``, whose flow change concerns only the top, is byte for byte this one.
+
+The release bar ran in ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` on a clean clone of the
+release commit ``6bf423e``, with the locked limits beside it. Its lane layout equals the build's byte for byte (DEF,
+GDS, the three Liberty views and the LEF):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS glm_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   clock tree: PASS glm_lane slow clk_pix, insertion 1.412 to 1.661 ns, skew 0.249 ns (bound 0.300)
+   clock tree: PASS glm_lane fast clk_pix, insertion 0.620 to 0.764 ns, skew 0.144 ns (bound 0.300)
+   view timing: PASS glm_lane, 7434 arcs at 3 corners, none optimistic beyond 10 ps at the notes' slew and load

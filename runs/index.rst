@@ -152,6 +152,9 @@ clone of ``d88ee44`` (PASS)                     +1.173           +0.100         
 build of release 1.6 (PASS)                                                                           0.0105 ns optimistic
 ``ninebark_glm_signoff``, release  sign-off     +1.934   0       +0.100        n/a             0      7,349 cells, 299 mW,
 1.6 (PASS)                                                                                            skew 0.299 ns
+``make signoff --release``, clean  sign-off     +0.601,  0       +0.096,       n/a             0      both levels PASS,
+clone of ``6bf423e`` (PASS)                     +1.934           +0.100                               lock compared; every
+                                                                                                      own check passes
 =================================  ===========  =======  ======  ============  ==============  =====  ====================
 
 Records

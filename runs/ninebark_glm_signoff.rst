@@ -564,3 +564,18 @@ clock's skew over the whole unit is 1 ps inside the 0.3 ns limit at the slow cor
 A first build of this release without the region for the port buffers had 0.237 ns of skew, but its timing view
 was 0.0105 ns optimistic on the hold of ``s_axis_pix_tdata[46]``, whose buffer stood 256 um from its pin. The
 own checks all pass on these layouts, view timing at 0.004 ns of worst optimism.
+
+The release bar ran in ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` on a clean clone of the
+release commit ``6bf423e``, with the locked limits beside it, on a top layout equal to the build's byte for byte
+(DEF, GDS, the three Liberty views and the cut LEF):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ninebark_glm: 31 passed; not applicable: frozen, rebuilt, faults
+   clock tree: PASS ninebark_glm slow clk_pix, insertion 2.566 to 2.864 ns, skew 0.299 ns (bound 0.300)
+   clock tree: PASS ninebark_glm fast clk_pix, insertion 1.127 to 1.304 ns, skew 0.177 ns (bound 0.300)
+   view timing: PASS ninebark_glm, 6372 arcs at 3 corners, none optimistic beyond 10 ps at the notes' slew and load
+   abstract layout: PASS, 377 pins compared, 7 layers compared, 0 shapes uncovered, 133 of 133 pixel pins on the
+   notch edge, 0 of 5 checks failed
