@@ -182,9 +182,9 @@ whenever no transfer of this subordinate is in its data phase.
 Registers in the hclk domain answer without wait states. The configuration, counters and BIST registers live in the
 pixel domain. An access to one of them is passed to ``clk_pix`` through a request and acknowledge handshake with the
 address and data held stable, and the subordinate holds ``hreadyout`` low until the answer returns. At the rated
-clocks this takes four or five wait states, depending on the phase of the clocks. It takes six when the access
-starts in the cycle after another pixel-domain access has completed, seven when it follows one back to back, and
-five or six in the first cycle after ``hresetn`` is released.
+clocks this takes four or five wait states, depending on the phase of the clocks. It takes five or six when the
+access starts in the cycle after another pixel-domain access has completed, six or seven when it follows one back to
+back, and five or six in the first cycle after ``hresetn`` is released.
 
 An access to a pixel-domain register gets an ERROR response while ``STATUS.PIX_READY`` is 0. The response follows
 one wait state, two when the access is in the first cycle after ``hresetn`` is released, and up to three when it
@@ -303,7 +303,7 @@ cycle, the clear wins and the counter reads 0.
 after the later release. FRAME_ACTIVE is high while a frame is in progress at the input, from its first beat to its
 last beat or to a stream error. BIST_BUSY and BIST_FAIL show BUSY and FAIL of ``BIST_CTRL``. The live bits are
 synchronized from the pixel domain and lag it by up to three hclk cycles. For two hclk cycles after ``hresetn`` is
-released, PIX_READY reads 1 and the other live bits read 0.
+released, PIX_READY reads 1, even while the pixel side is not yet ready, and the other live bits read 0.
 
 A STATUS event sets its sticky bit 50 to 70 ns after the ``clk_pix`` edge that causes it. An event that comes while
 the report of an earlier event of the same kind is still being acknowledged is reported once that handshake has
@@ -387,9 +387,10 @@ synchronized from the pixel domain and may lag it by three ``tck`` cycles.
 
 An Update-DR of the ``BIST`` instruction with bit 0 set sends its start request at the rising ``tck`` edge that
 leaves Update-DR. The pixel domain accepts or refuses it by the rules of "Memory BIST" and sets BUSY or REFUSED 16 to
-24 ns after that edge. A start is lost when ``rst_pix_n`` is asserted in that time, or less than two ``tck`` cycles
-before the edge. A start made while ``rst_pix_n`` has been asserted for longer waits for the release. It is then
-accepted or refused by the same rules, with BUSY or REFUSED set 240 to 350 ns after the release.
+24 ns after that edge. A start is lost when ``rst_pix_n`` is asserted in that time. When ``rst_pix_n`` was asserted
+less than two ``tck`` cycles before the edge, the start may be lost; if it is not, BUSY or REFUSED is set by 350 ns
+after the later of the edge and the release. A start made while ``rst_pix_n`` is asserted, or up to 230 ns after its
+release, waits: BUSY or REFUSED is set 240 to 350 ns after the release, by the same rules.
 
 Resets
 ------
@@ -418,8 +419,9 @@ transfer, and it is taken.
 While ``rst_pix_n`` is asserted, beats are ignored, ``m_axis_res_tvalid`` is low and pixel-domain register accesses
 get an ERROR response. A beat with ``tuser`` in the first cycle after release is accepted and starts a frame with the
 reset configuration. After the release the register handshake re-arms, and ``STATUS.PIX_READY`` rises within 170 ns
-(six to nine hclk cycles). ``STATUS.PIX_RESET`` is set, so software knows to program the unit again. A STATUS event
-whose report has not reached the bus side when ``rst_pix_n`` is asserted may be lost.
+of the release, or of the release of ``hresetn`` where that comes later, as at power-up. ``STATUS.PIX_RESET`` is
+set, so software knows to program the unit again. A STATUS event whose report has not reached the bus side when
+``rst_pix_n`` is asserted may be lost.
 
 A pixel-domain access that is in progress when ``rst_pix_n`` is asserted ends with an ERROR response, and a write
 that ends with ERROR has not taken effect after the release. An access whose answer has already left the pixel side,
