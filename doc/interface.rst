@@ -305,9 +305,9 @@ last beat or to a stream error. BIST_BUSY and BIST_FAIL show BUSY and FAIL of ``
 synchronized from the pixel domain and lag it by up to three hclk cycles. For two hclk cycles after ``hresetn`` is
 released, PIX_READY reads 1, even while the pixel side is not yet ready, and the other live bits read 0.
 
-A STATUS event sets its sticky bit 50 to 70 ns after the ``clk_pix`` edge that causes it. An event that comes while
+A STATUS event sets its sticky bit 45 to 70 ns after the ``clk_pix`` edge that causes it. An event that comes while
 the report of an earlier event of the same kind is still being acknowledged is reported once that handshake has
-closed, at most 170 ns after the event. Events never cancel each other, however close together they come.
+closed, at most 230 ns after the event. Events never cancel each other, however close together they come.
 
 ``irq`` is registered. It is high one hclk cycle after any of STATUS bits 3 to 0 is set together with its
 ``IRQ_EN`` bit, and low one cycle after none is.
@@ -389,8 +389,8 @@ An Update-DR of the ``BIST`` instruction with bit 0 set sends its start request 
 leaves Update-DR. The pixel domain accepts or refuses it by the rules of "Memory BIST" and sets BUSY or REFUSED 16 to
 24 ns after that edge. A start is lost when ``rst_pix_n`` is asserted in that time. When ``rst_pix_n`` was asserted
 less than two ``tck`` cycles before the edge, the start may be lost; if it is not, BUSY or REFUSED is set by 350 ns
-after the later of the edge and the release. A start made while ``rst_pix_n`` is asserted, or up to 230 ns after its
-release, waits: BUSY or REFUSED is set 240 to 350 ns after the release, by the same rules.
+after the later of the edge and the release. Any other start made while ``rst_pix_n`` is asserted, or up to 230 ns
+after its release, waits: BUSY or REFUSED is set 240 to 350 ns after the release, by the same rules.
 
 Resets
 ------
